@@ -1,0 +1,509 @@
+Mahogany-CSE interface
+======================
+
+This is what the collective scan engine (``cse_top``) shows at its ports and
+registers. The behaviour of the scan itself, the pipeline and the floorplan are
+in the design specification. Everything a testbench needs to check the block
+from its pins is here.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``
+     - in
+     - core clock, 0.98 ns (0.94 ns after the timing ECO); 10 ns in scan shift
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous at the pin
+   * - ``axi_aclk``
+     - in
+     - register port clock, twice the ``clk`` period, rising edges aligned with ``clk``
+   * - ``axi_aresetn``
+     - in
+     - register port reset, active low, asynchronous at the pin
+
+``axi_aclk`` is derived from the same source as ``clk`` and is synchronous to
+it. Every rising edge of ``axi_aclk`` coincides with a rising edge of ``clk``.
+
+Each reset passes through a two-stage synchronizer in its own clock domain. The
+internal reset of a domain asserts two or three of its clock edges after the
+pin falls and releases two or three edges after the pin rises.
+
+Minimum reset lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Derivation
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - 2 synchronizer stages, 1 edge to clear the core registers, and the
+       register port must see the core reset on at least one ``axi_aclk``
+       edge with its synchronizer latency (4 ``clk`` cycles), rounded up to
+       the next power of two
+   * - ``axi_aresetn``
+     - 4 ``axi_aclk`` cycles (8 ``clk`` cycles)
+     - 2 synchronizer stages, 1 edge to clear the slave and 1 ``axi_aclk``
+       cycle in which the core side of the handshake sees the reset
+
+A reset shorter than its minimum has an undefined effect. The two resets may
+be asserted and released in any order and in any cycle relative to each other.
+
+While the core is in reset:
+
+- no child or parent flit is accepted (``*_rx_valid`` is ignored),
+- no credit is returned (``*_rx_credit`` is low),
+- every ``*_tx_valid`` is low and received ``*_tx_credit`` pulses are ignored,
+- the register port holds ``axi_awready``, ``axi_wready`` and ``axi_arready``
+  low, and an access that was accepted before the core reset asserted
+  completes with SLVERR,
+- the pass-through bus keeps running (its stages are not reset).
+
+A core reset clears every context, every credit counter, every buffer, the
+totals queue and every register (``ROOT`` and the error registers too).
+
+A reset of the register port alone (``axi_aresetn``) clears the AXI4-Lite
+slave and the core side of its handshake. An access in flight is lost, with no
+response. The engine, its contexts and its registers keep running and keep
+their values. While the register port is in reset, all of its ready and valid
+outputs are low.
+
+After a core reset ends, the engine waits ``CREDIT_START_DELAY`` = 8 cycles
+after its internal reset releases, and then returns its whole receive buffer on
+each link as one credit pulse a cycle: 6 pulses on each ``chN_rx_credit`` and
+8 on ``par_rx_credit``. The first of these pulses appears at the pins between
+10 and 13 ``clk`` cycles after ``rst_n`` rises at the pin. The engine's
+transmit credit counters start at zero. A link partner must be reset with the
+core and must leave reset within 8 cycles of the engine.
+
+Links
+-----
+
+The eight child links ``ch0_`` to ``ch7_`` and the parent link ``par_`` share
+one format. On a child link, ``rx`` carries contributions from the child into
+the engine and ``tx`` carries the child's results out. On the parent link,
+``par_tx`` carries group totals up to the parent and ``par_rx`` carries offsets
+back down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``X_rx_valid``
+     - in
+     - 1
+     - a flit is on the link in this cycle
+   * - ``X_rx_data``
+     - in
+     - 128
+     - element 0 in bits 63:0, element 1 in bits 127:64
+   * - ``X_rx_ctx``
+     - in
+     - 4
+     - context
+   * - ``X_rx_beat``
+     - in
+     - 4
+     - beat index, from 0 in order
+   * - ``X_rx_last``
+     - in
+     - 1
+     - last beat of the contribution
+   * - ``X_rx_op``
+     - in
+     - 4
+     - op code, bit 3 selects the exclusive scan
+   * - ``X_rx_credit``
+     - out
+     - 1
+     - one pulse for each freed slot of the engine's receive buffer
+   * - ``X_tx_valid``
+     - out
+     - 1
+     - a flit is on the link in this cycle
+   * - ``X_tx_data``
+     - out
+     - 128
+     - as ``rx_data``
+   * - ``X_tx_ctx``
+     - out
+     - 4
+     - context
+   * - ``X_tx_beat``
+     - out
+     - 4
+     - beat index
+   * - ``X_tx_last``
+     - out
+     - 1
+     - last beat
+   * - ``X_tx_op``
+     - out
+     - 4
+     - op code
+   * - ``X_tx_credit``
+     - in
+     - 1
+     - one pulse for each slot that the partner's receive buffer frees
+
+``X`` is ``ch0`` to ``ch7`` or ``par``. Every port is sampled and driven on the
+rising edge of ``clk``. A flit is one cycle with ``valid`` high. The sideband
+fields are only meaningful in that cycle, and the engine's ``tx`` sideband and
+data outputs are undefined in cycles without ``valid``.
+
+Credits
+~~~~~~~
+
+The receiver owns a buffer and returns one credit pulse (``rx_credit`` high for
+one cycle) for each slot that it frees. A sender may send one flit for each
+credit that it holds. The engine's child receive buffers hold 6 flits and its
+parent receive buffer holds 8. A credit is only returned for a flit that took a
+slot: a flit that arrives while the buffer is full is dropped with no credit and
+is an overflow error. A flit that breaks a rule below still took a slot, so its
+credit is returned after it is dropped.
+
+The engine's transmit counters count up to 15 credits. A credit pulse that would
+take a counter past 15 is a credit error, and the counter stays at 15. A link
+partner may therefore grant at most 15 slots.
+
+Contributions
+~~~~~~~~~~~~~
+
+A child sends a contribution of 1 to 16 beats on a context, with ``beat`` from 0
+in order and ``last`` on the final beat. Every beat of one child's contribution
+carries the same op code. The children of one context must agree on op bits 2:0
+and on the length. Op bit 3 is each child's own choice (inclusive or
+exclusive). A child may start on a context again only after it has received
+every result beat of its previous scan on that context. Beats of different
+contexts may interleave on one link.
+
+Ops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code (bits 2:0)
+     - Op
+     - Identity
+   * - 0
+     - wrapping 64-bit sum
+     - 0
+   * - 1
+     - signed minimum
+     - ``0x7fff_ffff_ffff_ffff``
+   * - 2
+     - signed maximum
+     - ``0x8000_0000_0000_0000``
+   * - 3
+     - bitwise AND
+     - all ones
+   * - 4
+     - bitwise OR
+     - 0
+   * - 5
+     - bitwise XOR
+     - 0
+
+Codes 6 and 7 (6, 7, 14 and 15 with bit 3) are illegal.
+
+Results and totals
+~~~~~~~~~~~~~~~~~~
+
+For one element position of beat ``b`` of context ``c``, with contributions
+``x0`` to ``x7`` from children 0 to 7 and parent offset ``O``:
+
+- child ``i`` with op bit 3 clear receives ``O op x0 op ... op xi``,
+- child ``i`` with op bit 3 set receives ``O op x0 op ... op x(i-1)``, which is
+  ``O`` for child 0,
+- the parent receives the total ``x0 op ... op x7`` on ``par_tx``.
+
+Each 64-bit element of a beat is scanned on its own. Every result flit to child
+``i`` carries the context, the beat index, ``last`` on the final beat, and child
+``i``'s own op code. A total flit carries the context, the beat index, ``last``
+on the final beat and op ``{1, op[2:0]}``. Totals of one context leave in beat
+order, and all eight children receive the result of one beat in the same cycle.
+
+The parent returns one offset beat for each total beat, on ``par_rx``, with the
+total's context and beat index, in beat order within a context. Offset beats of
+different contexts may interleave. The ``op`` and ``last`` fields of an offset
+beat are not checked. Offset beat ``b`` is accepted as soon as total beat ``b``
+of that context has left on ``par_tx``.
+
+A context whose ``ROOT`` bit is set sends no totals and takes the identity as
+its offset. Its results start as soon as its scan has crossed the prefix
+network. The ``ROOT`` bit and each child's op code are taken when the first
+beat of a scan arrives on that context (the context leaves the free state), so a
+later write to ``ROOT`` applies to the next scan on that context.
+
+Example (sum, one element shown, not root, children 1 and 5 exclusive, the
+others inclusive): contributions 1, 2, 3, 4, 5, 6, 7, 8 give a total of 36 with
+op 8. With the parent's offset 100, children 0 to 7 receive 101, 101, 106,
+110, 115, 115, 128 and 136.
+
+Downsweep latency
+~~~~~~~~~~~~~~~~~
+
+When no other access contends for the offset banks and every child has a
+transmit credit, a result beat is at the ``chN_tx`` pins 4 cycles after its
+offset beat was at the ``par_rx`` pins. The specification's bound is 5 cycles.
+
+Order of traffic
+~~~~~~~~~~~~~~~~
+
+Ready contexts enter the prefix network oldest first, in the order in which
+their last contribution beat was stored. A context that is not root enters only
+when the totals queue has room for all of its beats. Results of different
+contexts may interleave on the child links in any order that keeps each
+context's beats in order.
+
+The sustained rate is one 16-beat scan every 32 cycles, because each beat costs
+one write and one read on every single-port bank. A scan whose contributions
+are already stored crosses the network in 16 consecutive cycles, so its 16
+totals leave on ``par_tx`` in 16 consecutive cycles when the parent grants
+enough credits.
+
+Errors
+------
+
+Every error sets its bit in ``ERR_STATUS``. The first error while
+``ERR_FIRST.valid`` is clear is captured in ``ERR_FIRST``. The offending flit is
+dropped, and its credit is returned if it took a slot. Errors that name a
+context stop that context: it produces no further totals or results until
+software writes its bit in ``CTX_CLEAR``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Case
+     - Source
+     - Stops the context
+   * - 0
+     - ``ILLEGAL_OP``
+     - a beat with op 6, 7, 14 or 15
+     - child
+     - yes
+   * - 1
+     - ``OP_MISMATCH``
+     - a beat whose op bits 2:0 differ from those of the context's first beat,
+       or whose bit 3 differs from that child's first beat
+     - child
+     - yes
+   * - 2
+     - ``LENGTH``
+     - a contribution that ends at a different length than an earlier one of
+       the same scan, or a beat at or past that length
+     - child
+     - yes
+   * - 3
+     - ``ORDER``
+     - a beat whose index is not the next one of that child's contribution
+     - child
+     - yes
+   * - 4
+     - ``NO_LAST``
+     - beat 15 without ``last``
+     - child
+     - yes
+   * - 5
+     - ``NOT_GATHERING``
+     - a beat on a context that is not gathering, or from a child whose
+       contribution to it is already complete
+     - child
+     - yes
+   * - 6
+     - ``EARLY_OFFSET``
+     - an offset beat whose total has not left, out of order, or for a root
+       or free context
+     - parent
+     - yes
+   * - 7
+     - ``OVERFLOW``
+     - a flit into a full receive buffer
+     - child or parent
+     - yes, the flit's context
+   * - 8
+     - ``CREDIT``
+     - a credit pulse beyond a transmit counter's 15
+     - child or parent
+     - no
+
+Once a context is stopped, its remaining offset beats are taken from the parent
+receive buffer and discarded without waiting for child credits, and its beats
+from children are dropped as ``NOT_GATHERING``. A scan that has entered the
+prefix network always sends all of its totals, even if its context is stopped
+meanwhile.
+
+Writing a context's bit in ``CTX_CLEAR`` frees a stopped context. If the
+context still owes offsets (totals have left and their offsets have not all
+arrived), it is freed only when the last owed offset has arrived and been
+discarded, and ``CTX_STOPPED`` stays set until then. This keeps an old offset
+from being combined with a new scan on the same context. A ``CTX_CLEAR`` bit
+for a context that is not stopped has no effect.
+
+Registers
+---------
+
+The register port is AXI4-Lite with 12-bit addresses and 32-bit data, on
+``axi_aclk``. Byte address bits 1:0 are ignored. An access to an address that
+is not listed responds SLVERR, reads 0 and writes nothing. Writes to read-only
+registers are ignored and respond OKAY. ``axi_wstrb`` selects the bytes that a
+write changes or acts on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4353_4501
+     - block identifier and version
+   * - 0x004
+     - ``ROOT``
+     - RW
+     - 0
+     - bits 15:0, one per context: the context has no parent
+   * - 0x008
+     - ``CTX_CLEAR``
+     - WO, reads 0
+     - 0
+     - bits 15:0, write 1 to free a stopped context
+   * - 0x00C
+     - ``ERR_STATUS``
+     - RW1C
+     - 0
+     - bits 8:0, one sticky bit per error kind
+   * - 0x010
+     - ``ERR_FIRST``
+     - RO
+     - 0
+     - bit 31 valid, bits 19:16 kind (the ``ERR_STATUS`` bit index), bits 11:8
+       source (0 to 7 a child, 8 the parent), bits 3:0 context (0 for a
+       ``CREDIT`` error)
+   * - 0x014
+     - ``CTX_STOPPED``
+     - RO
+     - 0
+     - bits 15:0, the context is stopped by an error
+   * - 0x018
+     - ``CTX_BUSY``
+     - RO
+     - 0
+     - bits 15:0, the context is not free
+
+``ERR_FIRST.valid`` is cleared by a write to ``ERR_STATUS`` that leaves every
+bit of ``ERR_STATUS`` clear. Unused bits read 0.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a write to ``ERR_STATUS`` clears a bit in the cycle in which hardware
+       sets it
+     - the bit stays set; ``ERR_FIRST`` keeps or captures the new error
+   * - several errors in one cycle
+     - every bit is set; ``ERR_FIRST`` captures one of them, which one is free
+   * - a write to ``ROOT`` during a scan on that context
+     - the scan keeps the value taken at its first beat
+   * - a ``CTX_CLEAR`` write during a healthy scan
+     - no effect
+   * - a ``CTX_CLEAR`` write to a stopped context with offsets still owed
+     - the context stays stopped until the owed offsets have arrived, and is
+       then freed
+   * - a read and a write request in the same ``axi_aclk`` cycle
+     - the write is served first
+   * - AW and W in different cycles
+     - the slave waits for both and accepts them in the same cycle
+   * - a network read and a child write on one partial bank
+     - the read goes first; the write waits in the receive buffer, which holds
+       back that credit
+   * - a network write and a downsweep read on one offset bank
+     - the write goes first; the downsweep beat waits
+   * - offsets and totals of one context
+     - offset beat ``b`` is accepted in any cycle after total beat ``b`` has
+       left on ``par_tx``, also while later totals are still leaving
+
+Each AXI4-Lite channel follows the usual rules: ``valid`` stays high until
+``ready``, and the slave accepts one access at a time, so ``axi_bvalid`` or
+``axi_rvalid`` rises before the next request is accepted. Read data and
+responses are held until the master takes them.
+
+Pass-through bus
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``bus_in_data``
+     - in
+     - 512
+     - return bus from the crossbar, north edge
+   * - ``bus_in_valid``
+     - in
+     - 1
+     - its valid
+   * - ``bus_out_data``
+     - out
+     - 512
+     - the same bus toward the next port group, south edge
+   * - ``bus_out_valid``
+     - out
+     - 1
+     - its valid
+
+``bus_out_data`` and ``bus_out_valid`` are ``bus_in_data`` and
+``bus_in_valid`` delayed by exactly 2 ``clk`` cycles, bit for bit.
+``bus_out_data`` holds its last valid value while ``bus_out_valid`` is low. The
+bus ignores both resets and keeps passing through during a core reset. Its two
+valid stages are not reset, so the crossbar must hold ``bus_in_valid`` low for
+two cycles after power-up.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable; held low in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs, low before the chains are stitched
+
+In scan shift both clocks run at 100 MHz, in phase, and ``scan_en`` is high.
