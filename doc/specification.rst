@@ -1,0 +1,801 @@
+Mahogany-CSE design specification
+=================================
+
+Mahogany-CSE is the collective scan engine of one group of eight switch ports.
+It runs MPI inclusive and exclusive scans in rank order for its eight children,
+which can be hosts or downstream switches. Each child sends a contribution of up
+to 16 beats on one of 16 contexts. Once every child has delivered, the prefix
+network reads one beat position from all eight partial banks per cycle, sends
+the group total to the parent, and writes each child's own prefix into that
+child's offset bank. The parent answers every total beat with an offset beat,
+which is combined with the eight stored prefixes of that beat position, so each
+child gets its own result.
+
+The block is one flat level (``cse``, top module ``cse_top``) in ASAP7 with
+sixteen ``fakeram_256x128`` macros, closed at 0.98 ns and raised to 0.94 ns by a
+timing ECO. What is seen at the ports and registers is fixed in the document
+*Mahogany-CSE interface*. This specification explains how the engine produces
+that behaviour, and how it is clocked and laid out. The stage-by-stage tables
+are in *Mahogany-CSE pipeline*.
+
+Scan semantics
+--------------
+
+Children are ranked by port index, so child 0 is the lowest rank. Each 64-bit
+element of a beat is scanned on its own. For one element position with
+contributions ``x0`` to ``x7`` we write ``P(i) = x0 op ... op xi`` for the
+inclusive prefix of child ``i`` and take ``P(-1)`` as the op's identity. With
+the parent offset ``O``, child ``i`` receives ``O op P(i)`` when its op bit 3 is
+clear and ``O op P(i-1)`` when it is set. The total ``P(7)`` goes up with op
+bit 3 set, whatever the children asked for, because the parent must return the
+exclusive prefix of the ranks ahead of our group.
+
+Inclusive or exclusive is chosen by each child, and the children of a context
+agree only on op bits 2:0. This is what lets a downstream switch sit beside
+hosts in one group. The switch always needs the exclusive prefix of the ranks
+ahead of it, while the hosts next to it may ask for the inclusive one.
+
+Inclusive and exclusive sum
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take a context that is not root, with the offset ``O = 10`` from the parent and
+one element shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Child
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - contribution
+     - 3
+     - 1
+     - 4
+     - 1
+     - 5
+     - 9
+     - 2
+     - 6
+   * - prefix ``P(i)``
+     - 3
+     - 4
+     - 8
+     - 9
+     - 14
+     - 23
+     - 25
+     - 31
+   * - result, every child inclusive (op 0)
+     - 13
+     - 14
+     - 18
+     - 19
+     - 24
+     - 33
+     - 35
+     - 41
+   * - result, every child exclusive (op 8)
+     - 10
+     - 13
+     - 14
+     - 18
+     - 19
+     - 24
+     - 33
+     - 35
+
+In both cases the parent receives the total 31 with op 8 before it sends the
+offset.
+
+A group of hosts and a downstream switch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An upper engine U has a host as child 0, a lower engine L (a downstream switch)
+as child 1 and hosts as children 2 to 7. L has eight hosts. All fifteen hosts
+ask for an inclusive sum and contribute 1, and the context is root in U. L
+sends its total 8 upward with op 8, as every engine does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - U's child
+     - 0 (host)
+     - 1 (engine L)
+     - 2
+     - 3 to 7
+   * - contribution and op
+     - 1, op 0
+     - 8, op 8
+     - 1, op 0
+     - 1, op 0
+   * - result from U (offset 0, root)
+     - 1
+     - 1 (exclusive, ``P(0)``)
+     - 10
+     - 11 to 15
+
+L takes 1 as its offset and returns 2 to 9 to its hosts. The fifteen hosts, in
+rank order, receive 1 to 15, which is the inclusive sum over all ranks. If L
+had passed op 0 upward, U would have returned 9 to L and every host under L
+would have been 8 too high. If U required the children's full op codes to
+agree, it would have stopped the context on an op mismatch.
+
+A root context and the identities
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A context with its ``ROOT`` bit set has no parent. Its offset is the identity
+of its op, and its downsweep starts as soon as its upsweep has written the
+offset banks. Child 0 of an exclusive root scan therefore receives the
+identity. The table shows this for every op, with ``x0 = 0x00f0`` and
+``x1 = 0x0f0f``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Child 0 exclusive
+     - Child 1 exclusive
+     - Child 1 inclusive
+   * - sum (0)
+     - ``0``
+     - ``0x00f0``
+     - ``0x0fff``
+   * - signed min (1)
+     - ``0x7fff_ffff_ffff_ffff``
+     - ``0x00f0``
+     - ``0x00f0``
+   * - signed max (2)
+     - ``0x8000_0000_0000_0000``
+     - ``0x00f0``
+     - ``0x0f0f``
+   * - and (3)
+     - ``0xffff_ffff_ffff_ffff``
+     - ``0x00f0``
+     - ``0x0000``
+   * - or (4)
+     - ``0``
+     - ``0x00f0``
+     - ``0x0fff``
+   * - xor (5)
+     - ``0``
+     - ``0x00f0``
+     - ``0x0fff``
+
+Signed boundaries
+~~~~~~~~~~~~~~~~~
+
+The min and max ops compare as signed 64-bit numbers. In a root inclusive min
+with ``x0 = 5``, ``x1 = 0x8000_0000_0000_0000`` and
+``x2 = 0xffff_ffff_ffff_ffff`` (-1), children 0, 1 and 2 receive 5,
+``0x8000_0000_0000_0000`` and ``0x8000_0000_0000_0000``. An unsigned compare
+would give 5 to all three, so this case must be in the testbench. The max
+identity is also a legal contribution: a max prefix of
+``0x8000_0000_0000_0000`` cannot be told apart from an empty one, which is
+correct. The sum wraps without an error, so ``0x7fff_ffff_ffff_ffff + 1`` gives
+``0x8000_0000_0000_0000``.
+
+Links and credits
+-----------------
+
+The nine links share one format and one credit rule, both given in
+*Mahogany-CSE interface, Links*. The receiver owns its buffer and returns a
+pulse for each slot that it frees. A flit that arrives at a full buffer held no
+slot, so it is dropped without a credit. Returning one for it would leave a
+sender that was once over-credited with the excess forever.
+
+The child receive buffers hold six flits. Four slots cover the fastest credit
+loop of a partner that registers the credit it receives and the flit it sends,
+as this engine does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Engine
+     - Child
+   * - 0
+     - flit at the ``chN_rx`` pins, registered at the end of the cycle
+     -
+   * - 1
+     - flit written to its partial bank, slot freed, credit registered
+     -
+   * - 2
+     - ``chN_rx_credit`` high at the pin
+     - credit registered
+   * - 3
+     -
+     - counter incremented, next flit registered
+   * - 4
+     - that flit at the pins, in the freed slot
+     -
+
+A slot is therefore reused every four cycles, and a link kept full needs four
+slots. The two extra slots keep the link full when the child answers a credit
+up to two cycles later than this, or when a bank write slips by a cycle. While
+the network reads a partial bank the child's write waits in the buffer and its
+credit is held back, so the link slows during a crossing by design (see Bank
+ports and throughput).
+
+The parent receive buffer holds eight flits. A slot there is freed at D1, when
+the offset issues into the downsweep. An offset waits at D1 while the offset
+banks take a network write or a child has no credit, and the four slots beyond
+the loop keep the parent link full through short waits of that kind.
+
+A sender may hold at most 15 credits. The totals queue holds 16 beats, so a
+non-root scan never waits on parent credits once it has entered the network.
+With a parent of this design, which grants six credits over a loop of about
+seven cycles, a 16-beat scan still crosses the network in 16 cycles and its
+totals drain from the queue at the parent's pace. The totals leave on
+``par_tx`` in 16 consecutive cycles only when the parent grants at least as
+many credits as its loop is long.
+
+Contexts
+--------
+
+Each of the 16 contexts is in one of the states below. ``CTX_BUSY`` shows every
+state but free, and ``CTX_STOPPED`` shows the stopped state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Left when
+   * - free
+     - after reset, when the last result beat issues, or when a cleared
+       context has nothing left in flight
+     - the first beat of a scan arrives from any child (the ``ROOT`` bit and
+       that child's op are latched)
+   * - gathering
+     - that first beat
+     - every child has stored its last beat, at one length
+   * - ready
+     - the last beat is stored
+     - the scheduler picks it, oldest first, and a non-root context also
+       needs room for all its beats in the totals queue
+   * - in network
+     - its first network read issues
+     - its last network read issues
+   * - waiting for offsets
+     - its last network read
+     - its last result beat issues
+   * - stopped
+     - an error that names the context, in any state but free
+     - ``CTX_CLEAR`` is written and nothing of the old scan is in flight
+
+A child's op is latched at its own first beat, and the ``ROOT`` bit at the
+context's first beat. A register write during a scan therefore applies to the
+next scan on that context. Offset beat ``b`` is accepted as soon as total beat
+``b`` has left, because a parent may answer each beat as it arrives, often
+while later beats of the same context are still in the network. A root context
+owes no offsets, so it is in the waiting state only while its results issue.
+
+A stopped context produces no further results, and the beats that children
+still send on it are dropped as ``NOT_GATHERING``. A scan that has already
+entered the network still runs to the end and sends all of its totals, because
+the parent is counting on them. Its offsets are taken from the parent receive
+buffer at D1 and discarded without waiting for child credits, so they never
+block offsets of other contexts.
+
+``CTX_CLEAR`` frees a stopped context only after its last network read has
+issued, every total has left and every owed offset has arrived and been
+discarded. Until then ``CTX_STOPPED`` stays set. Consider a stopped context that
+is not root and has sent all 16 totals, and suppose it were freed at once. The
+children start a new scan on it, and an old offset that arrives now carries a
+context and beat that match the new scan, passes every check and is combined
+with the new prefixes. The new totals also reach the parent while the parent is
+still working on the old scan, so the parent sees a second contribution from
+one child. Waiting for the owed offsets removes both.
+
+Software must write ``CTX_CLEAR`` only after the children have stopped sending
+on that context. A beat of the old contribution that arrives after the context
+is free is taken as the start of a new scan and fails with ``ORDER``.
+
+Prefix network (upsweep)
+------------------------
+
+The scheduler picks a ready context and issues one beat position per cycle to
+all eight partial banks, with address ``{ctx, beat}``. The network is a
+Sklansky scan over the eight children, with ``LANES`` 64-bit lanes in each
+position. Its first two levels combine children 0 to 3 on the west side and
+children 4 to 7 on the east side. Level three, on the east side, combines the
+west total with the four east prefixes, so only the west total (64 bits a lane)
+crosses the middle of the block. Each level takes 4 combines, 12 in all for
+each lane.
+
+Each level is one pipeline stage, because one combine (a 64-bit compare and
+select) takes about 0.45 ns at the slow corner. Level three's stage also
+carries the west total across the middle column, which leaves it about 0.5 ns
+for that wire and its buffers. The last stage writes ``P(i)`` or ``P(i-1)`` into offset bank ``i``,
+selected by child ``i``'s own op bit 3, and pushes ``P(7)`` into the totals
+queue for a scan that is not root. With two lanes both elements of a beat are
+scanned in one cycle. With one lane they take two cycles and a beat issues
+every other cycle. The stage tables, with the fixed distance from a read to its
+offset bank write, are in *Mahogany-CSE pipeline*.
+
+Downsweep
+---------
+
+An offset beat passes five stages, counted from the cycle (D0) in which it is
+at the ``par_rx`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - D0
+     - offset beat at the pins, registered at the south edge into the parent
+       receive buffer
+   * - D1
+     - issued when the offset banks are free in its read cycle and every child
+       has a transmit credit, or discarded for a stopped context
+   * - D2
+     - address ``{ctx, beat}`` to all eight offset banks, offset copied to the
+       west and east sides
+   * - D3
+     - offset bank read and combine with the offset, in one cycle
+   * - D4
+     - egress register, driving the ``chN_tx`` pins
+
+The result is at the child pins in D4, four cycles after the offset was at the
+parent pins. The requirements' bound is 5 cycles without contention, so there
+is one cycle of margin, which we keep in case the D3 path must be split. The
+testbench checks 4 cycles on every uncontended offset beat, as stated in
+*Mahogany-CSE interface, Downsweep latency*.
+
+For a root context the scheduler issues the downsweep itself with the identity
+as offset, once the network has written the last beat of the context to the
+offset banks.
+
+D3 is the path that the bound holds against the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 0.98 ns
+     - 0.94 ns
+   * - period less setup uncertainty (29.4 ps)
+     - 950.6 ps
+     - 910.6 ps
+   * - macro read, 218 ps with the 10% derate (estimate)
+     - 240 ps
+     - 240 ps
+   * - one combine at the slow corner (estimate)
+     - about 450 ps
+     - about 450 ps
+   * - left for the wire from the offset row, egress setup and skew
+     - about 260 ps
+     - about 220 ps
+
+The macro read figure rests on the macro's typical-only Liberty view and is an
+estimate. The egress registers sit in the side bands near the child pins, so
+the wire from the south macro row must stay well under the remaining 220 ps at
+0.94 ns.
+
+Bank ports and throughput
+-------------------------
+
+Every bank has one port, and the scheduler owns both kinds.
+
+- On a partial bank the network read beats a child's write. The write waits in
+  the receive buffer, and its credit is held back until it lands.
+- On an offset bank the network write lands a fixed number of cycles after its
+  read issued. A downsweep beat issues at D1 only into a read cycle with no
+  network write, so the write always wins.
+
+A scan whose contributions are already stored crosses the network in 16
+consecutive cycles with two lanes (32 with one), and its totals leave in 16
+consecutive cycles when the parent has enough credits. Under a sustained
+stream every beat costs one write and one read on each partial bank, and one
+write and one read on each offset bank. A 16-beat scan therefore occupies each
+bank for 32 cycles, and the sustained rate is one 16-beat scan every 32 cycles
+with either lane setting.
+
+The testbench's workload run is a sustained stream of non-root 16-beat scans
+from all eight children over many contexts, with a parent that returns credits
+at once. It reports two figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Goal
+   * - ``scan_cycles``
+     - the largest number of cycles from a scan's first total beat on
+       ``par_tx`` to its last, inclusive
+     - at most 16 (the specification's limit)
+   * - ``sustained_cycles``
+     - the mean spacing of first total beats after the first 16 contexts have
+       turned over
+     - 32, reported only
+
+With one lane the totals of a stored scan leave every other cycle, so
+``scan_cycles`` would be 31.
+
+Errors
+------
+
+The error kinds, their bits and which of them stop a context are listed in
+*Mahogany-CSE interface, Errors*. The ingress units check every child beat
+(op, length, order, ``last``, state of the context, overflow) before it is
+written to a partial bank. The parent link checks every offset beat against
+the totals that have left. The egress units and the parent link check the
+credit counters. The context table records the first error in ``ERR_FIRST``,
+sets the bits of ``ERR_STATUS`` and moves the named context to stopped. The
+offending flit is dropped, and its slot, if it took one, is freed and credited
+in the usual way.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 0.98 ns (0.94 ns after the ECO)
+     - 10 ns
+   * - ``axi_clk``
+     - ``axi_aclk``
+     - twice the ``clk`` period
+     - 10 ns, in phase with ``clk``
+
+``axi_clk`` comes from the same source as ``clk`` and every one of its rising
+edges meets a rising edge of ``clk``. It is created on its own port with twice
+the period and its first rising edge at time zero, and the sign-off
+configuration lists the two clocks as related. We do not use a generated
+clock, because a generated clock on an input port has no path from its master
+and the timer warns about it in ``check_setup``. Paths between the two domains
+are timed as synchronous, so no synchronizers sit between them. A path from
+``clk`` to ``axi_clk`` can be captured one ``clk`` period after launch, which
+makes it as tight as a core path. The two clock trees are balanced to each
+other after clock tree synthesis.
+
+``cse_axi_slave`` (on ``axi_clk``) and ``cse_regs`` (on ``clk``) exchange
+requests and responses over a four-phase handshake of levels. A single-cycle
+pulse from the fast side could fall between two ``axi_clk`` edges, and a pulse
+from the slow side would be seen on two ``clk`` edges. Levels avoid both. The
+``cse_regs`` side of the handshake is also cleared by the AXI reset, so a reset
+of the register port alone cannot leave it waiting for a phase that never comes.
+
+In ``func`` ``scan_en`` is low. In ``shift`` the tester drives both clock ports
+at 100 MHz and holds ``scan_en`` high, and only the chain paths are timed.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_aresetn`` the register port. Both are
+asynchronous and active low at the pins. Each passes through its own two-stage
+synchronizer (``cse_reset_sync``) into a synchronous reset of its domain,
+because the kit's scan flops have no asynchronous reset. What each reset does
+at the ports, alone and with the other, is given in *Mahogany-CSE interface,
+Clocks and resets*. In outline:
+
+- A core reset alone clears every context, counter, buffer, the totals queue
+  and every register. It is a reset of all nine links, so every link partner
+  is reset with it. The register port stays alive but holds its ready outputs
+  low, and an access it had already accepted completes with SLVERR.
+- A reset of the register port alone clears the slave and the core side of the
+  handshake. An access in flight is lost, and the engine keeps running.
+- The two resets may overlap in any order and any cycle. Each domain leaves
+  reset on its own synchronizer, and the register port accepts no access until
+  the core is out of reset too.
+- The pass-through bus is in neither reset domain (see Pass-through bus).
+
+The minimum lengths are those of the interface. They are derived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Derivation
+     - Minimum
+   * - ``rst_n``
+     - 2 synchronizer stages, 1 edge that clears the core registers, and 4
+       ``clk`` cycles (two ``axi_clk`` edges) for the register port to see the
+       core reset: 7 cycles, rounded up to 8
+     - 8 ``clk`` cycles
+   * - ``axi_aresetn``
+     - 2 synchronizer stages, 1 edge that clears the slave, and 1 ``axi_clk``
+       cycle in which the core side of the handshake sees the reset
+     - 4 ``axi_clk`` cycles (8 ``clk`` cycles)
+
+After the core reset the engine waits ``CREDIT_START_DELAY`` (8 cycles) and
+then returns its whole receive buffer on each link, one credit a cycle. The
+wait lets a partner that left reset a few cycles after us clear its counter
+before our first credit arrives. The partners' side of this rule is in
+*Mahogany-CSE integration notes*.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flop. There are 16 chains, on ``scan_in[15:0]`` and
+``scan_out[15:0]`` with ``scan_en``. The RTL declares them and ties
+``scan_out`` low, and the flops are swapped and stitched by location after
+the first global placement. The macros are not on the chains.
+
+- A chain that passes from one clock domain to the other does so through a
+  lockup latch, clocked by the launching domain and transparent while its clock
+  is low. This gives the crossing half a cycle of hold margin against the skew
+  between the two trees.
+- The two stages of a reset synchronizer are stitched next to each other, first
+  stage then second, and no chain ends on a first stage. The first stage's
+  output then reaches only the second stage, as the crossing check expects.
+- ``scan_en`` gets a buffer tree of its own, because it reaches every flop and
+  every clock gate.
+
+Clock gates are the kit's integrated gate (``ICGx*_ASAP7_75t_R``) behind the
+``cse_clock_gate`` wrapper, with the test enable on ``scan_en`` so that every
+gated flop shifts. Gated groups:
+
+- the two data stages of the pass-through bus, enabled by the valid,
+- the network stages,
+- the receive buffers,
+- the combine and egress registers of the downsweep,
+- the context table.
+
+The bus valid stages, the credit counters, the synchronizers and the register
+port run on the free clock.
+
+Size and lane setting
+---------------------
+
+``LANES`` in ``cse_pkg`` is 2. The requirements plan two lanes and accept one
+only when the trial synthesis runs over. The specification's planned size is
+100,000 cells, and the throughput goal of 16 cycles needs two lanes, because
+one lane spans at least 31 cycles. One lane is taken only if the two-lane
+synthesis comes to more than 100,000 cells.
+
+Counted from this plan, about 14,000 cells are flip-flops (the receive
+buffers, the totals queue, the network stages and the bus), and most of the
+logic is in the 64-bit combine units of about 1,100 cells each, 12 for each
+network lane and 16 in the downsweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Estimate
+     - Synthesis
+     - ``scan_cycles``
+   * - ``LANES = 2``
+     - about 65,000 cells
+     - to be filled from run synth_lanes
+     - 16
+   * - ``LANES = 1``
+     - about 50,000 cells
+     - to be filled from run synth_lanes
+     - 31
+
+Floorplan
+---------
+
+The die is one rectangle, fixed at RTL freeze for 46% utilization of standard
+cells and macros together and never grown afterwards.
+
+Each side holds the eight banks of its four children in two rows: the partial
+banks of that side form the north row and its offset banks the south row. A
+``fakeram_256x128`` is 16.72 um wide and 84 um tall, with its pins on the
+west long edge on M4 and blockages on M1 to M4 only. The macros face each other
+in pairs across a 10 um channel, mirrored (MY) on the left of a pair and
+unrotated on the right, so both pin edges open into the channel. Children 0
+and 1 share a channel, as do 2 and 3, 4 and 5, and 6 and 7. A row of two pairs
+is 2 x (2 x 16.72 + 10) = 86.9 um wide and 84 um tall.
+
+The height follows from the stack of rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From north to south
+     - Height
+   * - strip, bus stage one
+     - 8 um
+   * - partial bank row
+     - 84 um
+   * - band: receive buffers, network half, combine units
+     - 120 um
+   * - offset bank row
+     - 84 um
+   * - strip, bus stage two
+     - 8 um
+   * - core height
+     - 304 um
+
+The width then follows from the utilization. The 16 macros take
+16 x 16.72 x 84 = 22,472 um2. With a cell area ``A`` the width is
+``(22,472 + A) / (0.46 x 304 um)``. For the plan's 10,000 um2 of cells this is
+232 um, an aspect of 1.31. The width cannot go below
+2 x 86.9 + 45 = 219 um, the two rows and the middle column. The remainder is
+split evenly between the two gaps beside the column, whose rows then run the
+whole way between the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cell area
+     - to be filled from run synth_lanes
+   * - core width and height
+     - to be filled from run synth_lanes (232 x 304 um at 10,000 um2)
+   * - utilization
+     - 46%
+
+The channels carry wires only. Rows are cut from them and from any gap under
+14 um beside a macro, because such short rows get no well taps. The buffers for
+the macro pins are placed at the channel mouths, in the band and the strips. A
+channel serves 2 x 267 signal pins. The 10 um hold about 640 vertical tracks on
+M3, M5 and M7, and the routes can also leave over the macros on M5 to M7.
+
+The band between the rows, about 120 um tall, holds the side's receive buffers
+near the edge pins, its half of the prefix network in the middle, and the
+combine units just above the offset row. The egress registers sit beside the
+child pins. A column about 45 um wide in the middle of the die holds the
+scheduler, the context table and level three's crossing, and toward the south
+edge the parent link, the registers and the AXI slave.
+
+Pins
+~~~~
+
+The pin order is generated into ``flow/pin_order``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+     - Place
+   * - west
+     - M4, M6
+     - ``ch0_`` to ``ch3_``, about 1,150
+     - beside the band, child 0 at the north end
+   * - east
+     - M4, M6
+     - ``ch4_`` to ``ch7_``, about 1,150
+     - beside the band, child 4 at the north end
+   * - north
+     - M5, M7
+     - ``bus_in_``, 513
+     - across the width
+   * - south
+     - M5, M7
+     - ``bus_out_``, 513, and ``par_``, ``axi_``, ``scan_``, ``clk``,
+       ``rst_n``, about 440
+     - the bus across the width, the rest under the middle column and beside
+       it
+
+A vertical edge takes horizontal layers, and a horizontal edge vertical ones.
+The 1,144 child pins of one side fit into the 120 um beside the band at one pin
+every 0.21 um on each of M4 and M6, which is about four tracks on M4 and three
+on M6. ``bus_out_data[k]`` leaves the south edge at the same x as
+``bus_in_data[k]`` enters the north edge, with bits 255 to 0 over the west half
+and 511 to 256 over the east half, bit 0 at the west end.
+
+Pass-through bus
+~~~~~~~~~~~~~~~~
+
+The crossbar's 512-bit return bus and its valid pass through in exactly two
+stages. Stage one is placed as a band in the north strip under its pins, and
+stage two as a band in the south strip over its pins. The long hop between
+them, about 290 um, then gets one full cycle on M7 (with M5 where needed), over
+the macro rows and across the side bands. The input and output budgets leave
+441 ps from the north pins to stage one and 539 ps from stage two to the south
+pins, which only a stage at the pins can meet. The bus also stays out of the
+middle column, where the two halves of the network meet. The 513 wires take
+about 14% of the M7 tracks across the die.
+
+The bus stages are in neither reset domain, so the bus keeps passing through
+during a core reset. The valid stages are flushed by ``bus_in_valid``, which the
+crossbar holds low for two cycles after power-up.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use
+   * - M1, M2
+     - standard cell rails
+   * - M5
+     - straps across every macro, down to its M4 supply stripes
+   * - M6, M7
+     - straps that carry the grid up
+   * - M8, M9
+     - mesh, M9 the top supply layer
+
+Signals are routed on M1 to M7. Power enters at the bumps of the chip above,
+taken as a 50 um pitch on each rail and fed over each bump's footprint on M9.
+The static drop limit is 3% on each rail, which is 21 mV at the typical 0.7 V
+at which the drop is computed.
+
+Each macro is taken at 5 mW. The macro's Liberty view already gives about
+2.9 mW at this clock (1.345 pJ on each of the two clock edges, 2.75 mW at
+1.02 GHz, and 0.13 mW of leakage), and sign-off adds the locked 2.1 mW on top.
+Four macros fill a block of 87 x 84 um of a macro row, which then draws about
+20 mW (29 mA at 0.7 V) over about three bump sites per rail. This sets the
+M8 and M9 strap density over the rows. At 0.94 ns the Liberty share rises to
+about 3.0 mW, so the ECO revision takes each macro at about 5.1 mW. These macro
+figures rest on the typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power of the block
+     - to be filled from run place_ir
+   * - static drop, VDD and VSS
+     - to be filled from run place_ir
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 0.98 ns
+     - 0.94 ns
+   * - setup uncertainty, ``clk``
+     - 29.4 ps
+     - 29.4 ps, kept from the base limits
+   * - setup uncertainty, ``axi_clk``
+     - 58.8 ps
+     - 58.8 ps
+   * - hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - child link input and output delay (45%)
+     - 441 ps
+     - 423 ps
+   * - parent link input and output delay (50%)
+     - 490 ps
+     - 470 ps
+   * - bus input delay (55%)
+     - 539 ps
+     - 517 ps
+   * - bus output delay (45%)
+     - 441 ps
+     - 423 ps
+   * - AXI4-Lite input and output delay (40% of ``axi_clk``)
+     - 784 ps
+     - 752 ps
+   * - D3 read and combine
+     - 240 ps and about 450 ps
+     - the same
+   * - SLVT cells
+     - at most 28%
+     - at most 28%, after every ECO round
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
+with 5% OCV and 10% on the macros, which have only a typical view. In ``shift``
+every port is budgeted at 30% of the 10 ns period (3 ns), with 300 ps of setup
+uncertainty. Port drivers are ``BUFx2_ASAP7_75t_L`` and loads 5 fF.
+
+Timing ECO
+----------
+
+The 0.94 ns revision is made by scripted rounds on the routed base database.
+The RTL, floorplan, macros, pins, clock tree and bus stages stay frozen. A round
+may resize cells, swap their threshold voltage, insert buffers and move cells,
+and all rounds together may touch at most 5% of the instances (to be filled
+from run route_base). Each round is proved equivalent to the frozen RTL and
+signed off with the same limits in its own configuration. Its record gives the
+instances touched so far and the SLVT share, which must stay at or under 28%.
