@@ -238,8 +238,9 @@ many credits as its loop is long.
 Contexts
 --------
 
-Each of the 16 contexts is in one of the states below. ``CTX_BUSY`` shows every
-state but free, and ``CTX_STOPPED`` shows the stopped state.
+Each of the 16 contexts is in one of five states, and a stopped flag beside
+the state marks a context that an error has named. ``CTX_BUSY`` shows every
+state but free, and ``CTX_STOPPED`` shows the flag.
 
 .. list-table::
    :header-rows: 1
@@ -250,8 +251,7 @@ state but free, and ``CTX_STOPPED`` shows the stopped state.
    * - free
      - after reset, when the last result beat issues, or when a cleared
        context has nothing left in flight
-     - the first beat of a scan arrives from any child (the ``ROOT`` bit and
-       that child's op are latched)
+     - the first beat of a scan is accepted from any child
    * - gathering
      - that first beat
      - every child has stored its last beat, at one length
@@ -260,14 +260,11 @@ state but free, and ``CTX_STOPPED`` shows the stopped state.
      - the scheduler picks it, oldest first, and a non-root context also
        needs room for all its beats in the totals queue
    * - in network
-     - its first network read issues
-     - its last network read issues
+     - it is picked
+     - its last beat is written into the offset banks
    * - waiting for offsets
-     - its last network read
+     - the network is done with it
      - its last result beat issues
-   * - stopped
-     - an error that names the context, in any state but free
-     - ``CTX_CLEAR`` is written and nothing of the old scan is in flight
 
 A child's op is latched at its own first beat, and the ``ROOT`` bit at the
 context's first beat. A register write during a scan therefore applies to the
@@ -283,11 +280,13 @@ the parent is counting on them. Its offsets are taken from the parent receive
 buffer at D1 and discarded without waiting for child credits, so they never
 block offsets of other contexts.
 
-``CTX_CLEAR`` frees a stopped context only after its last network read has
-issued, every total has left and every owed offset has arrived and been
-discarded. Until then ``CTX_STOPPED`` stays set. Consider a stopped context that
-is not root and has sent all 16 totals, and suppose it were freed at once. The
-children start a new scan on it, and an old offset that arrives now carries a
+``CTX_CLEAR`` frees a stopped context only once nothing of its scan is left in
+flight. A context that never entered the network is freed at once. One that did
+is freed when it has left the network, every total has left and every owed
+offset has arrived and been discarded. Until then ``CTX_STOPPED`` stays set.
+
+Consider a stopped context that is not root and has sent all 16 totals, and
+suppose it were freed at once. The children start a new scan on it, and an old offset that arrives now carries a
 context and beat that match the new scan, passes every check and is combined
 with the new prefixes. The new totals also reach the parent while the parent is
 still working on the old scan, so the parent sees a second contribution from
@@ -322,33 +321,19 @@ offset bank write, are in *Mahogany-CSE pipeline*.
 Downsweep
 ---------
 
-An offset beat passes five stages, counted from the cycle (D0) in which it is
-at the ``par_rx`` pins.
+An offset beat passes five stages, D0 to D4, counted from the cycle in which it
+is at the ``par_rx`` pins. It is registered into the parent receive buffer at
+the south edge (D0) and issues (D1) when the offset banks are free in its read
+cycle and every child has a transmit credit. The offset banks are then
+addressed and the offset is copied to both sides (D2), each bank is read and
+combined with the offset in one cycle (D3), and the egress register drives the
+child pins (D4). The stage table is in *Mahogany-CSE pipeline, Downsweep*.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Work
-   * - D0
-     - offset beat at the pins, registered at the south edge into the parent
-       receive buffer
-   * - D1
-     - issued when the offset banks are free in its read cycle and every child
-       has a transmit credit, or discarded for a stopped context
-   * - D2
-     - address ``{ctx, beat}`` to all eight offset banks, offset copied to the
-       west and east sides
-   * - D3
-     - offset bank read and combine with the offset, in one cycle
-   * - D4
-     - egress register, driving the ``chN_tx`` pins
-
-The result is at the child pins in D4, four cycles after the offset was at the
-parent pins. The requirements' bound is 5 cycles without contention, so there
-is one cycle of margin, which we keep in case the D3 path must be split. The
-testbench checks 4 cycles on every uncontended offset beat, as stated in
-*Mahogany-CSE interface, Downsweep latency*.
+The result is at the child pins four cycles after the offset was at the parent
+pins. The requirements' bound is 5 cycles without contention, so there is one
+cycle of margin, which we keep in case the D3 path has to be split. The
+testbench checks the interface's figure of 4 cycles on every uncontended
+offset beat.
 
 For a root context the scheduler issues the downsweep itself with the identity
 as offset, once the network has written the last beat of the context to the
@@ -426,13 +411,13 @@ Errors
 
 The error kinds, their bits and which of them stop a context are listed in
 *Mahogany-CSE interface, Errors*. The ingress units check every child beat
-(op, length, order, ``last``, state of the context, overflow) before it is
-written to a partial bank. The parent link checks every offset beat against
-the totals that have left. The egress units and the parent link check the
-credit counters. The context table records the first error in ``ERR_FIRST``,
-sets the bits of ``ERR_STATUS`` and moves the named context to stopped. The
-offending flit is dropped, and its slot, if it took one, is freed and credited
-in the usual way.
+against the context table before it is written to a partial bank, and flag a
+flit that meets a full buffer as an overflow. The parent link checks every
+offset beat against the totals that have left. The egress units and the parent
+link check their credit counters. The context table captures the first error in
+``ERR_FIRST``, sets the bits of ``ERR_STATUS`` and sets the stopped flag of the
+named context. The offending flit is dropped, and a slot that it took is freed
+and credited in the usual way.
 
 Clocks and modes
 ----------------
