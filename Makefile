@@ -1,0 +1,141 @@
+# Mahogany-CSE build, from RTL to the placed block and its checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+PYTHON := python3
+SIGNOFF := signoff
+STAMP := $(PYTHON) scripts/stamp.py
+STAMPS := build/stamps
+CONFIG := signoff/cse.toml
+FUNC_SDC := constraints/cse_func.sdc
+SHIFT_SDC := constraints/cse_shift.sdc
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: FORCE synth synth-lanes1 breakdown eqcheck eqcheck-synth eqcheck-place early so-bench ci clean
+
+# Synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/cse_top.v
+SYNTH_COMMAND = $(call synth_run,$(SYNTH_DIR),$(RTL),$(FUNC_SDC))
+
+$(STAMPS)/synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) --value '$(SYNTH_COMMAND)'
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.stamp
+	@mkdir -p $(SYNTH_DIR)
+	rm -f $@
+	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/breakdown.csv
+
+# Cells by unit
+BREAKDOWN = $(PYTHON) scripts/cell_breakdown.py $(1) $(foreach lib,$(LIB_SS) $(LIB_MACRO),--lib $(lib)) --csv $(2)
+
+$(SYNTH_DIR)/breakdown.csv: $(SYNTH_NETLIST) scripts/cell_breakdown.py
+	$(call BREAKDOWN,$<,$@)
+
+# The same RTL at LANES = 1, from a copy of the package in build/
+LANES1_DIR := build/synth_lanes1
+LANES1_PKG := $(LANES1_DIR)/rtl/cse_pkg.sv
+LANES1_RTL := $(LANES1_PKG) $(filter-out rtl/cse_pkg.sv,$(RTL))
+LANES1_COMMAND = $(call synth_run,$(LANES1_DIR),$(LANES1_RTL),$(FUNC_SDC))
+
+$(LANES1_PKG): rtl/cse_pkg.sv
+	@mkdir -p $(dir $@)
+	sed 's/localparam int LANES = 2;/localparam int LANES = 1;/' $< > $@
+	grep -q 'localparam int LANES = 1;' $@
+
+$(STAMPS)/synth_lanes1.stamp: $(LANES1_PKG) FORCE
+	@$(STAMP) $@ $(LANES1_RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) --value '$(LANES1_COMMAND)'
+
+$(LANES1_DIR)/cse_top.v: $(STAMPS)/synth_lanes1.stamp
+	rm -f $@
+	$(LANES1_COMMAND) > $(LANES1_DIR)/synth.log 2>&1 || { tail -n 30 $(LANES1_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(LANES1_DIR)/synth.log
+
+$(LANES1_DIR)/breakdown.csv: $(LANES1_DIR)/cse_top.v scripts/cell_breakdown.py
+	$(call BREAKDOWN,$<,$@)
+
+synth-lanes1: $(LANES1_DIR)/cse_top.v $(LANES1_DIR)/breakdown.csv
+
+breakdown: $(SYNTH_DIR)/breakdown.csv $(LANES1_DIR)/breakdown.csv
+	@paste -d, $^ | column -s, -t
+
+# Floorplan, power grid, scan and placement
+-include flow/flow.mk
+ifeq ($(wildcard flow/flow.mk),)
+place check-floorplan:
+	@echo "flow/flow.mk is missing, so the layout stages have no rules" >&2; exit 1
+endif
+
+# Architecture model
+-include model/model.mk
+
+# Equivalence of a netlist with the RTL
+# $(call equiv_stage,NAME,NETLIST,REMOVED_PORTS) checks NETLIST in build/equiv/NAME and leaves a
+# file "passed" there only on the checker's exit 0.
+EQUIV_DIR := build/equiv
+EQUIV_LIBS := $(LIB_SS) $(LIB_MACRO)
+equiv_command = $(EQUIV_JOB) $(EQUIV_DIR)/$(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+  --clock clk --clock axi_aclk --const scan_en=0 --stages --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS)
+
+define equiv_stage
+$(STAMPS)/equiv_$(1).stamp: $(2) FORCE
+	@$$(STAMP) $$@ $(2) $$(RTL) tools/equiv_job.py scripts/drop_ports.py --value '$$(call equiv_command,$(1)) $(3)'
+
+$(EQUIV_DIR)/$(1)/passed: $(STAMPS)/equiv_$(1).stamp
+	rm -rf $(EQUIV_DIR)/$(1)
+	mkdir -p $(EQUIV_DIR)/$(1)/in
+	$(PYTHON) scripts/drop_ports.py $(2) $(EQUIV_DIR)/$(1)/in/net.v $(3)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
+	$$(call equiv_ref,$(EQUIV_DIR)/$(1)/in/ref.v,$$(RTL),$(3)) > $(EQUIV_DIR)/$(1)/ref.log 2>&1
+	$$(call equiv_command,$(1))
+	($$(call equiv_run,$(EQUIV_DIR)/$(1))) > $(EQUIV_DIR)/$(1)/run.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/$(1)/run.log; exit 1; }
+	@tail -n 3 $(EQUIV_DIR)/$(1)/run.log
+	touch $$@
+endef
+
+$(eval $(call equiv_stage,synth,$(SYNTH_NETLIST),))
+$(eval $(call equiv_stage,place,$(PLACE_NETLIST),scan_out))
+
+eqcheck-synth: $(EQUIV_DIR)/synth/passed
+eqcheck-place: $(EQUIV_DIR)/place/passed
+
+# The last netlist of the flow is the placed one, with its scan chains stitched.
+eqcheck: eqcheck-place
+
+# Constraints and taps on the placed design, every mode and corner
+early: $(PLACE_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF) --out build/ci/early
+
+# The design's files and the testbench
+so-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/ci/so_bench
+
+# Continuous integration, in order, with the time of each step
+CI_STEPS := so-bench synth place eqcheck early check-floorplan
+
+# A flow step that fails stops the flow steps after it, which are then counted as failed.
+ci:
+	@mkdir -p build/ci
+	@rm -f build/ci/steps.txt
+	@passed=0; failed=0; stopped=; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  begin=$$(date +%s); \
+	  if [ -n "$$stopped" ]; then result="skipped after $$stopped"; failed=$$((failed + 1)); \
+	  elif $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); [ $$step = so-bench ] || stopped=$$step; fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - begin )) s" | tee -a build/ci/steps.txt; \
+	done; \
+	echo "ci: total $$(( $$(date +%s) - start )) s" | tee -a build/ci/steps.txt; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LANES1_DIR) $(EQUIV_DIR) build/ci $(STAMPS)
