@@ -580,43 +580,35 @@ unrotated on the right, so both pin edges open into the channel. Children 0
 and 1 share a channel, as do 2 and 3, 4 and 5, and 6 and 7. A row of two pairs
 is 2 x (2 x 16.72 + 10) = 86.9 um wide and 84 um tall.
 
-The height follows from the stack of rows.
+From north to south the core holds an 8 um strip for bus stage one, the
+partial bank row (84 um), the band of the side logic, the offset bank row
+(84 um) and an 8 um strip for bus stage two. Across it holds the west rows, the
+middle column of 45 um and the east rows.
 
-.. list-table::
-   :header-rows: 1
-
-   * - From north to south
-     - Height
-   * - strip, bus stage one
-     - 8 um
-   * - partial bank row
-     - 84 um
-   * - band: receive buffers, network half, combine units
-     - 120 um
-   * - offset bank row
-     - 84 um
-   * - strip, bus stage two
-     - 8 um
-   * - core height
-     - 304 um
-
-The width then follows from the utilization. The 16 macros take
-16 x 16.72 x 84 = 22,472 um2. With a cell area ``A`` the width is
-``(22,472 + A) / (0.46 x 304 um)``. For the plan's 10,000 um2 of cells this is
-232 um, an aspect of 1.31. The width cannot go below
-2 x 86.9 + 45 = 219 um, the two rows and the middle column. The remainder is
-split evenly between the two gaps beside the column, whose rows then run the
-whole way between the rows.
+The outline follows from the utilization and the aspect. The 16 macros take
+16 x 16.72 x 84 = 22,472 um2, and the cell area ``A`` is counted from the
+synthesized netlist with the scan flops already swapped in, because they are
+larger than the plain flops. The core area is ``(22,472 + A) / 0.46``, the
+width is the square root of that area over 1.3, and the height is 1.3 times
+the width. For the plan's 10,000 um2 of cells this gives about 233 by 303 um.
+The band is then the height less 2 x (8 + 84) um, or about 119 um, and the
+width leaves 233 - (2 x 86.9 + 45) = 14 um, which goes to the two gaps beside
+the middle column, so the column's rows run on into them. The rows and
+the column need at least 219 um of width, so a netlist much smaller than
+planned would be laid out at a lower utilization rather than in a narrower
+outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - cell area
+   * - cell area with scan flops
      - to be filled from run synth_lanes
    * - core width and height
-     - to be filled from run synth_lanes (232 x 304 um at 10,000 um2)
+     - to be filled from run synth_lanes (about 233 x 303 um at 10,000 um2)
+   * - band height
+     - to be filled from run synth_lanes (about 119 um)
    * - utilization
      - 46%
 
@@ -626,7 +618,7 @@ the macro pins are placed at the channel mouths, in the band and the strips. A
 channel serves 2 x 267 signal pins. The 10 um hold about 640 vertical tracks on
 M3, M5 and M7, and the routes can also leave over the macros on M5 to M7.
 
-The band between the rows, about 120 um tall, holds the side's receive buffers
+The band between the rows holds the side's receive buffers
 near the edge pins, its half of the prefix network in the middle, and the
 combine units just above the offset row. The egress registers sit beside the
 child pins. A column about 45 um wide in the middle of the die holds the
@@ -636,40 +628,43 @@ edge the parent link, the registers and the AXI slave.
 Pins
 ~~~~
 
-The pin order is generated into ``flow/pin_order``.
+The pin order, with the edge, layer and position of every port bit, is
+generated into ``flow/pin_order`` from the outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Layers
      - Pins
+     - Layers
      - Place
    * - west
+     - ``ch0_`` to ``ch3_``, 1,144
      - M4, M6
-     - ``ch0_`` to ``ch3_``, about 1,150
      - beside the band, child 0 at the north end
    * - east
+     - ``ch4_`` to ``ch7_``, 1,144
      - M4, M6
-     - ``ch4_`` to ``ch7_``, about 1,150
      - beside the band, child 4 at the north end
    * - north
-     - M5, M7
      - ``bus_in_``, 513
-     - across the width
+     - M7
+     - across the width, bit 0 at the west end, the valid in the middle
    * - south
-     - M5, M7
-     - ``bus_out_``, 513, and ``par_``, ``axi_``, ``scan_``, ``clk``,
-       ``rst_n``, about 440
-     - the bus across the width, the rest under the middle column and beside
-       it
+     - ``bus_out_``, 513
+     - M7
+     - at the same x as the matching ``bus_in_`` pin
+   * - south
+     - ``par_``, ``clk``, ``rst_n``, ``axi_``, ``scan_``, about 440
+     - M5
+     - centred under the middle column, spreading beside it
 
 A vertical edge takes horizontal layers, and a horizontal edge vertical ones.
 The 1,144 child pins of one side fit into the 120 um beside the band at one pin
 every 0.21 um on each of M4 and M6, which is about four tracks on M4 and three
-on M6. ``bus_out_data[k]`` leaves the south edge at the same x as
-``bus_in_data[k]`` enters the north edge, with bits 255 to 0 over the west half
-and 511 to 256 over the east half, bit 0 at the west end.
+on M6. The bus pins fall about 0.45 um apart, seven M7 tracks. Bits 255 to 0
+lie over the west half and 511 to 256 over the east half, so the pass-through
+wires run straight down the die.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
