@@ -5,6 +5,9 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
+# Installed commands that the build needs
+TOOL_COMMANDS := $(SYNTH) $(PNR) $(SIM) $(EQUIV)
+
 SYNTH_THREADS := 8
 PNR_THREADS := 8
 EQUIV_THREADS := 8
