@@ -16,7 +16,13 @@ FUNC_SDC := constraints/cse_func.sdc
 SHIFT_SDC := constraints/cse_shift.sdc
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: FORCE synth synth-lanes1 breakdown eqcheck eqcheck-synth eqcheck-place early so-bench ci clean
+.PHONY: FORCE installed synth synth-lanes1 breakdown eqcheck eqcheck-synth eqcheck-place early so-bench ci clean
+
+# Installed tools
+installed:
+	@for command in $(TOOL_COMMANDS) $(SIGNOFF) openroad; do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed" >&2; exit 1; }; \
+	done
 
 # Synthesis
 SYNTH_DIR := build/synth
@@ -119,7 +125,7 @@ so-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/ci/so_bench
 
 # Continuous integration, in order, with the time of each step
-CI_STEPS := so-bench synth place eqcheck early check-floorplan
+CI_STEPS := installed so-bench synth place eqcheck early check-floorplan
 
 # A flow step that fails stops the flow steps after it, which are then counted as failed.
 ci:
