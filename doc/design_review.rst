@@ -1,0 +1,173 @@
+Mahogany-CSE design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked from the requirements and the plan alone. Each of them worked concrete
+cases through the plan and reported only faults that they could show. A second
+review of the context protocol and the lane rule followed. Every finding is
+listed below with its fix as it now stands in the design specification, and the
+test or run that covers it. Findings R1 to R10 and S1 and S2 are serious, R11
+to R17 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - An inclusive sum over a group of hosts and a downstream switch. If the
+       switch sends op 0 with its total, the parent returns an inclusive
+       prefix and every rank under the switch is high by the switch's own
+       total. If it sends op 8 beside hosts with op 0, the parent stops the
+       context on an op mismatch.
+     - serious
+     - Op bit 3 is each child's own choice and only bits 2:0 must agree. Offset
+       bank ``i`` takes ``P(i)`` or ``P(i-1)`` by child ``i``'s bit, and totals
+       always go up with bit 3 set.
+     - bench run due (mixed group of host and engine children), model cases
+   * - R2
+     - A core reset that a partner does not share. The engine's transmit
+       counters clear while a child still holds its buffer, so the downsweep
+       waits for credits forever, or the engine returns fresh credits to a
+       child that still holds old ones. Two synchronizers of one pin can
+       release a cycle apart and lose the first credit.
+     - serious
+     - A core reset is a reset of all nine links, partners leave reset close
+       together, and a receiver waits 8 cycles after its reset before it
+       returns its buffer.
+     - bench run due (core reset in mid-traffic, partners released up to 7
+       cycles apart)
+   * - R3
+     - A parent of this design grants few credits over a loop of about seven
+       cycles, and the network cannot stall once a read has issued, so a
+       16-beat scan either loses totals or takes about 25 cycles.
+     - serious
+     - A 16-beat totals queue in the parent link, and a non-root scan enters
+       the network only when the queue has room for all its beats.
+     - bench run due (parent with four slots and a seven-cycle loop)
+   * - R4
+     - A child that is one credit ahead sends into a full buffer. The flit is
+       dropped but its credit is returned, so the excess never clears and
+       every later full burst loses a beat.
+     - serious
+     - A credit is returned only for a flit that took a slot.
+     - bench run due (over-credited child loses one beat once, then the link
+       is exact)
+   * - R5
+     - The bus stages were in the core reset domain, so a core reset of this
+       engine alone lost beats of the crossbar's return bus for a port group
+       that was never reset.
+     - serious
+     - The bus stages are not reset and keep passing through. Their valids are
+       flushed by ``bus_in_valid``, held low for two cycles after power-up.
+     - bench run due (core reset in mid-stream on the bus)
+   * - R6
+     - With single-port banks every beat costs a write and a read on each bank,
+       so a sustained stream runs at one 16-beat scan per 32 cycles with
+       either lane setting, not the 16 that the plan claimed.
+     - serious
+     - Both figures are stated. ``scan_cycles`` (a stored scan's crossing) is
+       the goal and ``sustained_cycles`` is reported beside it.
+     - bench run due (workload run printing both figures)
+   * - R7
+     - A parent that answers each total beat at once returns offset 0 while the
+       context is still in the network. The plan called that an error and
+       stopped the context, which hung all eight children.
+     - serious
+     - Offset beat ``b`` is accepted once total beat ``b`` has left.
+     - bench run due (parent that answers every beat at once)
+   * - R8
+     - Sign-off adds its macro setting to the macro's own Liberty power of
+       about 2.9 mW, so a setting of 5 mW charged 7.9 mW a macro and about 3.5%
+       drop over the macro rows.
+     - serious
+     - The locked setting is 2.1 mW, which gives the specification's 5 mW.
+     - run due at placement (first power grid analysis on bump sources), then
+       sign-off's drop check at routing
+   * - R9
+     - Rows inside the 10 um pin channels are under 14 um long and get no taps,
+       which leaves about two thirds of the rows out of tap reach and fails the
+       early check from the first floorplan.
+     - serious
+     - Rows are cut from the channels and from any gap under 14 um beside a
+       macro, and the macro pin buffers go to the channel mouths.
+     - run due at placement (floorplan check and early sign-off)
+   * - R10
+     - By the plan's own parts two lanes come to about 60,000 to 65,000 cells,
+       so the plan's rule of keeping the setting nearer 50,000 picks one lane.
+     - serious
+     - The estimate is restated as about 65,000 cells with two lanes and
+       50,000 with one. The rule itself is replaced by S2.
+     - run due at synthesis (cell counts at both settings, run synth_lanes)
+   * - R11
+     - Offsets of a stopped context fill the parent receive buffer and block
+       every other context.
+     - minor
+     - D1 takes and discards them without child credits.
+     - bench run due (error on one context with offsets in flight)
+   * - R12
+     - Op codes 6 and 7 had no error, so a context of op 6 returned garbage
+       without a flag.
+     - minor
+     - ``ILLEGAL_OP`` for codes 6, 7, 14 and 15.
+     - bench run due (each illegal code), model cases
+   * - R13
+     - A 17th beat without ``last`` wraps the 4-bit beat count, passes the
+       order check and overwrites word 0.
+     - minor
+     - Beat 15 without ``last`` is a ``NO_LAST`` error.
+     - bench run due, model cases
+   * - R14
+     - The root bit was read live, so a write while a context waited for
+       offsets released it with the identity.
+     - minor
+     - The bit is latched when the context leaves the free state.
+     - bench run due (``ROOT`` write during a scan)
+   * - R15
+     - Single-cycle pulses across the 2:1 clock boundary can be missed or seen
+       twice.
+     - minor
+     - A four-phase handshake of levels, whose core side is also cleared by
+       the AXI reset.
+     - bench run due (accesses in each phase, each reset in each cycle of the
+       handshake)
+   * - R16
+     - A generated clock on the ``axi_aclk`` port has no path from its master,
+       and the timer warns in its setup check.
+     - minor
+     - ``axi_clk`` is a clock of its own on its port, at twice the period with
+       the same rising edge, listed as related to ``clk``.
+     - run due at placement (early sign-off, clean setup check)
+   * - R17
+     - Four-slot child buffers only equal the fastest credit loop, so any extra
+       cycle on the child's side costs link rate.
+     - minor
+     - Six child slots and eight parent slots.
+     - bench run due (child that answers credits two cycles late keeps the
+       link full)
+   * - S1
+     - A stopped non-root context has sent all 16 totals, and software clears
+       it before the parent answers. A new scan starts on it, and an old offset
+       passes every check and combines with the new prefixes. The parent also
+       sees a second contribution from this engine on one context.
+     - serious
+     - A scan that has entered the network always sends all its totals, and
+       ``CTX_CLEAR`` frees the context only once every owed offset has arrived
+       and been discarded.
+     - bench run due (clear with offsets owed, then a new scan)
+   * - S2
+     - The lane rule picks one lane, and one lane cannot meet the locked goal
+       of 16 cycles, because its totals span at least 31.
+     - serious
+     - ``LANES`` = 2 is kept. One lane is taken only if the two-lane synthesis
+       exceeds the specification's planned size of 100,000 cells.
+     - run due at synthesis (cell counts at both settings, run synth_lanes),
+       bench run due (workload ``scan_cycles``)
+
+One report was not a fault. The shift-mode port budgets (30% of 10 ns) seemed
+to conflict with the functional ones, but each limit names its modes, so only
+the shift entry applies in ``shift``.
