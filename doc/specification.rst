@@ -629,7 +629,7 @@ Pins
 ~~~~
 
 The pin order, with the edge, layer and position of every port bit, is
-generated into ``flow/pin_order`` from the outline.
+generated into ``flow/pin_order.txt`` from the outline.
 
 .. list-table::
    :header-rows: 1

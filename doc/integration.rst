@@ -1,0 +1,164 @@
+Mahogany-CSE integration notes
+==============================
+
+Mahogany-CSE is delivered to chip integration as one hardened ASAP7 block,
+``cse_top``, with sixteen ``fakeram_256x128`` macros inside. The switch places
+eight of them, one per group of eight ports. Each one connects eight child
+links, one parent link, a register port and the crossbar's return bus that
+passes through it toward the next port group. Two revisions are delivered, the
+base at 0.98 ns and the ECO revision at 0.94 ns, with the same outline, pins,
+macros and clock tree. The behaviour at the ports is defined in
+*Mahogany-CSE interface* and the design in *Mahogany-CSE design
+specification*.
+
+Outline and pins
+----------------
+
+The block is a rectangle about 1.3 times taller than wide, fixed at RTL freeze
+(to be filled from run synth_lanes, about 237 by 307 um with its margin).
+Signals use M1 to M7 inside it, and M8 and M9 carry power only. The exact edge,
+layer and position of every port bit is in ``flow/pin_order.txt``, generated
+from the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - west
+     - child links 0 to 3, child 0 at the north end
+     - M4, M6
+   * - east
+     - child links 4 to 7, child 4 at the north end
+     - M4, M6
+   * - north
+     - ``bus_in_data``, ``bus_in_valid``
+     - M7
+   * - south
+     - ``bus_out_data``, ``bus_out_valid``
+     - M7
+   * - south, middle
+     - parent link, ``clk``, ``rst_n``, register port, scan
+     - M5
+
+The child pins occupy the middle of each side edge, between the two macro
+rows. ``bus_out_data[k]`` leaves the south edge at the same x as
+``bus_in_data[k]`` enters the north edge, with bit 0 at the west end. Blocks of
+neighbouring port groups stacked north to south therefore connect the bus with
+straight vertical wires.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 0.98 ns (0.94 ns for the ECO revision)
+     - 10 ns
+   * - ``axi_aclk``
+     - twice the ``clk`` period
+     - 10 ns, in phase with ``clk``
+
+Both ports must come from one source, with every rising edge of ``axi_aclk``
+on a rising edge of ``clk`` at the block's pins. The block times the paths
+between the two as synchronous, so skew between the two pins at the boundary
+comes straight out of the setup and hold margins of those paths. The two trees
+inside the block are balanced to each other. There are no asynchronous clocks.
+
+In ``shift`` both clocks run at 100 MHz and ``scan_en`` is held high. In
+functional operation ``scan_en`` must be low. There are 16 chains on
+``scan_in[15:0]`` and ``scan_out[15:0]``.
+
+Resets and link partners
+------------------------
+
+``rst_n`` and ``axi_aresetn`` are asynchronous, active low, and are
+synchronized inside the block. Their minimum lengths are in *Mahogany-CSE
+interface, Clocks and resets*. A core reset is a reset of all nine links, so
+the chip must apply these rules to the partners.
+
+- Every link partner (the eight children and the parent) is reset with the
+  engine's core.
+- A partner leaves reset within 8 cycles of the engine, and its transmit
+  credit counters start at zero.
+- A partner, like the engine, waits 8 cycles after its reset ends before it
+  returns its receive buffer as credits, so that no credit reaches a sender
+  that is still in reset.
+- The crossbar holds ``bus_in_valid`` low for two cycles after power-up,
+  because the bus valid stages are not reset.
+
+The bus ignores both resets, so the return bus keeps passing through while the
+engine is in reset.
+
+Pass-through bus
+----------------
+
+The return bus passes through in exactly two ``clk`` cycles, bit for bit. Its
+two stages sit at the pins, stage one along the north edge and stage two along
+the south edge, and the hop between them takes a whole cycle. The crossbar's
+side gets 55% of the period to deliver ``bus_in`` to the north pins, and the
+next port group gets 45% from the south pins. The stages are frozen with the
+floorplan, and the ECO does not move them.
+
+Power
+-----
+
+The block has two supplies, ``VDD`` and ``VSS``, with a grid that ends in an
+M8 and M9 mesh. It takes its power from the chip's bumps over it, at a 50 um
+pitch on each rail, each bump fed onto the M9 straps under its footprint. The
+block's own static drop from the bumps to its cells is held to 3% of the supply
+on each rail. Any drop in the chip's package and bump stack comes on top, so
+the chip's budget must leave that share to the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - SRAM macros
+     - 16 at about 5 mW each (estimate from the typical model)
+   * - block power, base revision
+     - to be filled from run place_ir
+   * - static drop, each rail
+     - to be filled from run place_ir
+
+Hand-off views
+--------------
+
+The Makefile is to build every view from a clean checkout, for both
+revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the routed block, macros merged
+   * - LEF
+     - outline, pins and blockages
+   * - Liberty
+     - one file per corner (SS, TT and FF), with the port timing of the routed
+       block
+   * - netlist
+     - the routed Verilog netlist, with the scan chains stitched
+   * - SPEF
+     - parasitics extracted from the routed block
+   * - SDC
+     - one file per mode (``func`` and ``shift``)
+
+Open
+----
+
+The following is not delivered yet.
+
+- The hand-off target of the Makefile and every view in the table above.
+- The routed database and the sign-off results of both revisions.
+- The outline figures, the cell count and the power and drop figures, which
+  are filled in from the runs named above.
+- The ECO scripts for the 0.94 ns revision.
