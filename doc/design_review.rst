@@ -48,7 +48,8 @@ to R17 minor.
      - serious
      - A 16-beat totals queue in the parent link, and a non-root scan enters
        the network only when the queue has room for all its beats.
-     - bench run due (parent with four slots and a seven-cycle loop)
+     - bench run due (parent with four slots and a seven-cycle loop: no total
+       lost, totals at the parent's credit rate, the next scan not held up)
    * - R4
      - A child that is one credit ahead sends into a full buffer. The flit is
        dropped but its credit is returned, so the excess never clears and

@@ -309,7 +309,10 @@ crosses the middle of the block. Each level takes 4 combines, 12 in all for
 each lane.
 
 Each level is one pipeline stage, because one combine (a 64-bit compare and
-select) takes about 0.45 ns at the slow corner. Level three's stage also
+select) takes about 0.45 ns at the slow corner. Level one works in the cycle of
+the partial bank read, so it has the same budget as D3 below, with the wire
+from the north macro row to the middle of the band in place of the wire to the
+egress register. Level three's stage also
 carries the west total across the middle column, which leaves it about 0.5 ns
 for that wire and its buffers. The last stage writes ``P(i)`` or ``P(i-1)`` into offset bank ``i``,
 selected by child ``i``'s own op bit 3, and pushes ``P(7)`` into the totals
