@@ -207,10 +207,10 @@ as this engine does.
      -
    * - 2
      - ``chN_rx_credit`` high at the pin
-     - credit registered
+     - credit counted at the end of the cycle
    * - 3
      -
-     - counter incremented, next flit registered
+     - next flit registered
    * - 4
      - that flit at the pins, in the freed slot
      -
@@ -227,7 +227,8 @@ the offset issues into the downsweep. An offset waits at D1 while the offset
 banks take a network write or a child has no credit, and the four slots beyond
 the loop keep the parent link full through short waits of that kind.
 
-A sender may hold at most 15 credits. The totals queue holds 16 beats, so a
+The engine's transmit counters hold up to 15 credits, so a partner may grant
+at most 15 slots. The totals queue holds 16 beats, so a
 non-root scan never waits on parent credits once it has entered the network.
 With a parent of this design, which grants six credits over a loop of about
 seven cycles, a 16-beat scan still crosses the network in 16 cycles and its
@@ -312,14 +313,15 @@ Each level is one pipeline stage, because one combine (a 64-bit compare and
 select) takes about 0.45 ns at the slow corner. Level one works in the cycle of
 the partial bank read, so it has the same budget as D3 below, with the wire
 from the north macro row to the middle of the band in place of the wire to the
-egress register. Level three's stage also
-carries the west total across the middle column, which leaves it about 0.5 ns
-for that wire and its buffers. The last stage writes ``P(i)`` or ``P(i-1)`` into offset bank ``i``,
-selected by child ``i``'s own op bit 3, and pushes ``P(7)`` into the totals
-queue for a scan that is not root. With two lanes both elements of a beat are
-scanned in one cycle. With one lane they take two cycles and a beat issues
-every other cycle. The stage tables, with the fixed distance from a read to its
-offset bank write, are in *Mahogany-CSE pipeline*.
+egress register. Level three's stage also carries the west total across the
+middle column, which leaves it about 0.5 ns for that wire and its buffers.
+
+The last stage writes ``P(i)`` or ``P(i-1)`` into offset bank ``i``, selected by
+child ``i``'s own op bit 3, and pushes ``P(7)`` into the totals queue for a
+scan that is not root. With two lanes both elements of a beat are scanned in
+one cycle. With one lane they take two cycles and a beat issues every other
+cycle. The stage tables, with the fixed distance from a read to its offset bank
+write, are in *Mahogany-CSE pipeline*.
 
 Downsweep
 ---------
@@ -388,8 +390,9 @@ bank for 32 cycles, and the sustained rate is one 16-beat scan every 32 cycles
 with either lane setting.
 
 The testbench's workload run is a sustained stream of non-root 16-beat scans
-from all eight children over many contexts, with a parent that returns credits
-at once. It reports two figures.
+from all eight children over many contexts, with a parent that returns each
+credit at once and grants enough of them to cover its loop. It reports two
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +407,7 @@ at once. It reports two figures.
    * - ``sustained_cycles``
      - the mean spacing of first total beats after the first 16 contexts have
        turned over
-     - 32, reported only
+     - 32 expected, reported only
 
 With one lane the totals of a stored scan leave every other cycle, so
 ``scan_cycles`` would be 31.
@@ -512,8 +515,8 @@ Scan and clock gating
 
 Every flip-flop is a scan flop. There are 16 chains, on ``scan_in[15:0]`` and
 ``scan_out[15:0]`` with ``scan_en``. The RTL declares them and ties
-``scan_out`` low, and the flops are swapped and stitched by location after
-the first global placement. The macros are not on the chains.
+``scan_out`` low. The flops are swapped for scan flops after the floorplan and
+stitched by location after the first global placement. The macros are not on the chains.
 
 - A chain that passes from one clock domain to the other does so through a
   lockup latch, clocked by the launching domain and transparent while its clock
@@ -525,14 +528,15 @@ the first global placement. The macros are not on the chains.
 - ``scan_en`` gets a buffer tree of its own, because it reaches every flop and
   every clock gate.
 
-Clock gates are the kit's integrated gate (``ICGx*_ASAP7_75t_R``) behind the
+Clock gates are the kit's integrated gate (``ICGx1_ASAP7_75t_L``) behind the
 ``cse_clock_gate`` wrapper, with the test enable on ``scan_en`` so that every
 gated flop shifts. Gated groups:
 
 - the two data stages of the pass-through bus, enabled by the valid,
 - the network stages,
 - the receive buffers,
-- the combine and egress registers of the downsweep,
+- the downsweep's offset registers and their side copies, and the egress
+  registers,
 - the context table.
 
 The bus valid stages, the credit counters, the synchronizers and the register
@@ -580,8 +584,11 @@ banks of that side form the north row and its offset banks the south row. A
 west long edge on M4 and blockages on M1 to M4 only. The macros face each other
 in pairs across a 10 um channel, mirrored (MY) on the left of a pair and
 unrotated on the right, so both pin edges open into the channel. Children 0
-and 1 share a channel, as do 2 and 3, 4 and 5, and 6 and 7. A row of two pairs
-is 2 x (2 x 16.72 + 10) = 86.9 um wide and 84 um tall.
+and 1 share a channel, as do 2 and 3, 4 and 5, and 6 and 7, with child 0 at
+the west end and child 4 at the east end. A row of two pairs is
+2 x (2 x 16.72 + 10) = 86.9 um wide and 84 um tall. The rows sit flush with
+the side edges of the core and the two pairs of a row abut, so no short gap is
+left between them.
 
 From north to south the core holds an 8 um strip for bus stage one, the
 partial bank row (84 um), the band of the side logic, the offset bank row
@@ -621,8 +628,7 @@ the macro pins are placed at the channel mouths, in the band and the strips. A
 channel serves 2 x 267 signal pins. The 10 um hold about 640 vertical tracks on
 M3, M5 and M7, and the routes can also leave over the macros on M5 to M7.
 
-The band between the rows holds the side's receive buffers
-near the edge pins, its half of the prefix network in the middle, and the
+The band between the rows holds the side's receive buffers near the edge pins, its half of the prefix network in the middle, and the
 combine units just above the offset row. The egress registers sit beside the
 child pins. A column about 45 um wide in the middle of the die holds the
 scheduler, the context table and level three's crossing, and toward the south
@@ -663,9 +669,9 @@ generated into ``flow/pin_order.txt`` from the outline.
      - centred under the middle column, spreading beside it
 
 A vertical edge takes horizontal layers, and a horizontal edge vertical ones.
-The 1,144 child pins of one side fit into the 120 um beside the band at one pin
-every 0.21 um on each of M4 and M6, which is about four tracks on M4 and three
-on M6. The bus pins fall about 0.45 um apart, seven M7 tracks. Bits 255 to 0
+The 1,144 child pins of one side fit into the band's edge, about 113 um once
+the macro halos and a small inset are taken off, at one pin every 0.2 um on
+each of M4 and M6. That is about four tracks on M4 and three on M6. The bus pins fall about 0.45 um apart, seven M7 tracks. Bits 255 to 0
 lie over the west half and 511 to 256 over the east half, so the pass-through
 wires run straight down the die.
 
