@@ -49,6 +49,16 @@ module cse_axi_slave
 
   state_t state;
 
+  // AW and W are always taken together, and B and R never overlap, so one
+  // ready register and one response register serve both channels.
+  logic write_ready;
+  logic [1:0] resp;
+
+  assign awready = write_ready;
+  assign wready = write_ready;
+  assign bresp = resp;
+  assign rresp = resp;
+
   // A pending write (AW or W valid) is served ahead of a read, and a new
   // access starts only after ack from the previous one has fallen.
   logic write_pending;
@@ -65,22 +75,19 @@ module cse_axi_slave
   always_ff @(posedge aclk) begin
     if (!aresetn) begin
       state <= IDLE;
-      awready <= 1'b0;
-      wready <= 1'b0;
+      write_ready <= 1'b0;
       arready <= 1'b0;
       req <= 1'b0;
       req_write <= 1'b0;
       bvalid <= 1'b0;
-      bresp <= RESP_OKAY;
       rvalid <= 1'b0;
-      rresp <= RESP_OKAY;
+      resp <= RESP_OKAY;
       rdata <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (start_write) begin
-            awready <= 1'b1;
-            wready <= 1'b1;
+            write_ready <= 1'b1;
             req_write <= 1'b1;
             state <= ACCEPT;
           end else if (start_read) begin
@@ -94,8 +101,7 @@ module cse_axi_slave
         // high until ready. An access taken while the core has entered reset
         // is answered at once with SLVERR.
         ACCEPT: begin
-          awready <= 1'b0;
-          wready <= 1'b0;
+          write_ready <= 1'b0;
           arready <= 1'b0;
           if (core_rst_n) begin
             req <= 1'b1;
@@ -103,8 +109,7 @@ module cse_axi_slave
           end else begin
             bvalid <= req_write;
             rvalid <= !req_write;
-            bresp <= RESP_SLVERR;
-            rresp <= RESP_SLVERR;
+            resp <= RESP_SLVERR;
             rdata <= '0;
             state <= RESPOND;
           end
@@ -115,8 +120,7 @@ module cse_axi_slave
             req <= 1'b0;
             bvalid <= req_write;
             rvalid <= !req_write;
-            bresp <= core_rst_n && !ack_error ? RESP_OKAY : RESP_SLVERR;
-            rresp <= core_rst_n && !ack_error ? RESP_OKAY : RESP_SLVERR;
+            resp <= core_rst_n && !ack_error ? RESP_OKAY : RESP_SLVERR;
             rdata <= core_rst_n ? ack_rdata : '0;
             state <= RESPOND;
           end
