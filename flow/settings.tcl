@@ -1,0 +1,51 @@
+# Floorplan and layout settings of cse, read by the stage scripts and by check_floorplan.py
+
+# Outline
+set core_utilization 0.46
+set core_aspect 1.3
+set die_margin 2.16
+set site_width 0.054
+set row_height 0.27
+
+# Macros
+set macro_master fakeram_256x128
+set macro_edge_gap 8.0
+set macro_channel 10.0
+set macro_halo 1.08
+set row_min_width 14.0
+
+# Middle column and bus bands
+set middle_width 45.0
+
+# Pins
+set edge_pin_layers_vertical {M4 M6}
+set edge_pin_layers_horizontal {M5 M7}
+set bus_pin_layer M7
+set south_pin_layer M5
+
+# Routing
+set signal_layer_min M2
+set signal_layer_max M7
+set supply_layer_max M9
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_limit 30
+
+# Scan
+set scan_chains 16
+set scan_flop_from DFFHQN
+set scan_flop_to SDFH
+set scan_lockup_master DLLx1_ASAP7_75t_L
+
+# Power grid
+set bump_pitch 50.0
+set bump_pad 16.0
+set grid_top_pitch 10.0
+set grid_top_width 1.6
+
+# Placement
+set place_density 0.62
+set place_threads 8
+set place_seed 1
