@@ -1,0 +1,33 @@
+# Libraries, netlist and constraints for a fresh session
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+if {[info exists ::env(OUTLINE_FILE)]} {
+  source $::env(OUTLINE_FILE)
+} else {
+  source $flow_dir/outline.tcl
+}
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+if {[info exists ::env(IN_ODB)]} {
+  read_db $::env(IN_ODB)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design cse_top
+}
+
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* *_SL}
+set_thread_count $place_threads
