@@ -31,6 +31,10 @@ SYNTH_SCRIPT := tools/synth.tcl
 synth_run = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(LIB_SS)" SYNTH_MACRO_LIB=$(LIB_MACRO) \
   SYNTH_SDC=$(3) $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2)
 
+# Layout
+# $(call pnr_script,SCRIPT) runs one stage script of flow/ in a fresh session.
+pnr_script = $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1)
+
 # Reference for the equivalence check
 # $(call equiv_ref,OUT,SOURCES,REMOVED_PORTS) writes the RTL as a flat word-level reference.
 equiv_ref = $(SYNTH) ref --top cse_top $(foreach lib,$(LIB_SS) $(LIB_MACRO),--lib $(lib)) \
