@@ -1,6 +1,6 @@
-// AXI4-Lite slave in the axi_clk domain. It takes one access at a time: once
+// AXI4-Lite slave in the axi_clk domain. It takes one access at a time. Once
 // AW and W (or AR alone) are valid it raises ready for one cycle, then holds
-// req to the register file until ack comes back, and returns the response.
+// req to the register file until ack comes back and returns the response.
 // A core reset seen while the access is in flight ends it with SLVERR.
 module cse_axi_slave
   import cse_pkg::*;
@@ -133,7 +133,6 @@ module cse_axi_slave
             state <= IDLE;
           end
         end
-
       endcase
     end
   end
