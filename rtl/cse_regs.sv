@@ -1,7 +1,7 @@
 // Register file in the core clock domain. A request from the AXI slave is a
-// level held with a stable payload; we serve it on the first clk edge that sees
+// level held with a stable payload. We serve it on the first clk edge that sees
 // it, raise ack with the response, and drop ack once req has fallen. The
-// handshake side is cleared by either reset, the registers by the core reset only.
+// handshake side is cleared by either reset, and the registers by the core reset.
 module cse_regs
   import cse_pkg::*;
 (
