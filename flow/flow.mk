@@ -1,0 +1,83 @@
+# Layout stages of cse, included by the top Makefile after tools/tools.mk
+# pnr_script, from tools/tools.mk, runs one stage script.
+
+LAYOUT_DIR := build/cse
+PLACE_DEF := $(LAYOUT_DIR)/3_place.def
+PLACE_NETLIST := $(LAYOUT_DIR)/3_place.v
+PLACE_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
+
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LIB_SS) $(LIB_MACRO)" \
+  NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) OUT_DIR=$(LAYOUT_DIR)
+
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/outline.tcl flow/pin_order.txt flow/read_design.tcl \
+  flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/fences.tcl flow/place_pins.tcl \
+  flow/pdn.tcl flow/supply_check.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/bumps.tcl
+
+.PHONY: floorplan place outline pin-order check-floorplan check-floorplan-cases layout-picture
+
+# Outline, frozen at RTL freeze; rerun by hand before that
+outline: $(SYNTH_NETLIST)
+	$(PYTHON) flow/outline.py --netlist $(SYNTH_NETLIST) --lef $(LAYOUT_LEFS) -o flow/outline.tcl
+
+# Pin order, from the top module's ports and the outline
+pin-order:
+	$(PYTHON) flow/pin_order.py --top rtl/cse_top.sv -o flow/pin_order.txt
+
+$(LAYOUT_DIR)/pin_order.txt: rtl/cse_top.sv flow/outline.tcl flow/settings.tcl flow/pin_order.py
+	@mkdir -p $(LAYOUT_DIR)
+	$(PYTHON) flow/pin_order.py --top rtl/cse_top.sv -o $@ > /dev/null
+	@cmp -s $@ flow/pin_order.txt || { echo "flow/pin_order.txt is stale: run make pin-order" >&2; exit 1; }
+
+# Floorplan
+$(STAMPS)/floorplan.stamp: FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) --value '$(LAYOUT_ENV)' --value '$(call pnr_script,)'
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.stamp $(SYNTH_NETLIST) $(LAYOUT_DIR)/pin_order.txt
+	@test -n '$(call pnr_script,x)' || { echo "tools/tools.mk defines no pnr_script" >&2; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)
+	rm -f $@
+	$(LAYOUT_ENV) $(call pnr_script,flow/floorplan.tcl) > $(LAYOUT_DIR)/floorplan.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/floorplan.log; exit 1; }
+	@grep -E "^(floorplan|scan swap|fence|pins|supply):" $(LAYOUT_DIR)/floorplan.log
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+
+# Placement, scan stitching, repair, global route and supply drop
+$(STAMPS)/place.stamp: FORCE
+	@$(STAMP) $@ $(PLACE_SCRIPTS) --value '$(LAYOUT_ENV)'
+
+$(PLACE_DEF): $(STAMPS)/place.stamp $(LAYOUT_DIR)/1_floorplan.odb
+	rm -f $@
+	$(LAYOUT_ENV) $(call pnr_script,flow/place.tcl) > $(LAYOUT_DIR)/place.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/place.log; exit 1; }
+	@grep -E '^(scan chains|supply|placement|global route|bumps):|Percentage drop|^Design area' $(LAYOUT_DIR)/place.log
+
+$(PLACE_NETLIST) $(PLACE_CHAINS): $(PLACE_DEF)
+
+place: $(PLACE_DEF)
+
+# Floorplan and scan targets on the placed design, and the cases that must fail them
+CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
+  --chains $(PLACE_CHAINS) --lef $(LAYOUT_LEFS)
+
+check-floorplan: $(PLACE_DEF) check-floorplan-cases
+	$(CHECK_FLOORPLAN) --placed $(PLACE_DEF)
+
+check-floorplan-cases: $(PLACE_DEF)
+	@mkdir -p $(LAYOUT_DIR)/cases
+	$(PYTHON) tests/cases/floorplan_faults.py $(PLACE_DEF) $(LAYOUT_DIR)/cases/faulty.def
+	@if $(CHECK_FLOORPLAN) --placed $(LAYOUT_DIR)/cases/faulty.def > $(LAYOUT_DIR)/cases/faulty.log; then \
+	  echo "check_floorplan.py passed a layout with faults" >&2; exit 1; fi
+	@grep -q 'wants MY' $(LAYOUT_DIR)/cases/faulty.log && grep -q 'pins off their edge' $(LAYOUT_DIR)/cases/faulty.log \
+	  || { echo "check_floorplan.py missed a fault" >&2; cat $(LAYOUT_DIR)/cases/faulty.log; exit 1; }
+	@if $(CHECK_FLOORPLAN) --placed $(PLACE_DEF) --settings flow/settings.tcl --settings tests/cases/settings_faulty.tcl > $(LAYOUT_DIR)/cases/settings.log; then \
+	  echo "check_floorplan.py passed faulty settings" >&2; exit 1; fi
+	@grep -q 'signal layers' $(LAYOUT_DIR)/cases/settings.log || { cat $(LAYOUT_DIR)/cases/settings.log; exit 1; }
+	@echo "check_floorplan.py fails both faulty cases"
+
+# Picture of the placement, drawn by the open tools
+layout-picture: $(PLACE_DEF)
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$(LAYOUT_DIR)/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1

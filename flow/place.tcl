@@ -1,0 +1,49 @@
+# Placement of cse, with a first look at timing, routes and supply drop
+
+set ::env(IN_ODB) $::env(OUT_DIR)/1_floorplan.odb
+source [file join [file dirname [info script]] read_design.tcl]
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Timing-driven placement at the slow corner
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Scan chains
+source $flow_dir/scan_stitch.tcl
+write_db $out_dir/2_global.odb
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+source $flow_dir/supply_check.tcl
+
+# Timing at placement
+estimate_parasitics -placement
+report_worst_slack -max > $report_dir/place_wns.rpt
+report_tns > $report_dir/place_tns.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.rpt
+puts "placement: [exec cat $report_dir/place_wns.rpt] [exec cat $report_dir/place_tns.rpt]"
+report_design_area
+
+write_db $out_dir/3_place.odb
+write_def $out_dir/3_place.def
+write_verilog $out_dir/3_place.v
+
+# Global route for the congestion map
+global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max > $report_dir/groute_wns.rpt
+report_tns > $report_dir/groute_tns.rpt
+report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/groute_paths.rpt
+puts "global route: [exec cat $report_dir/groute_wns.rpt] [exec cat $report_dir/groute_tns.rpt]"
+
+# Static drop, fed at the bumps
+source $flow_dir/bumps.tcl
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -vsrc $out_dir/bumps_$net.csv -voltage_file $report_dir/ir_$net.csv
+}

@@ -1,0 +1,179 @@
+# Scan chain stitching by location
+
+# The flops are ordered along a snake of horizontal strips over the die and cut into chains of
+# equal length. Inside a chain the clk flops come first and the axi_clk flops after them, behind
+# one lockup latch, so a chain changes clock domain at most once.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set strip_height 5.4
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list inst $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  return {}
+}
+
+# Follows a pin back through buffers, inverters and clock gates to the input port that drives it.
+proc source_port {iterm} {
+  for {set hop 0} {$hop < 32} {incr hop} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return {}
+    }
+    lassign $driver kind item
+    if {$kind eq "port"} {
+      return $item
+    }
+    set inst [$item getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# Flops and their clock domains
+set flops {}
+set lockup_master [$db findMaster $scan_lockup_master]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![string match "${scan_flop_to}x*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [source_port [$inst findITerm CLK]]
+  if {$clock ni {clk axi_aclk}} {
+    error "flop [$inst getName] is clocked from '$clock', not from clk or axi_aclk"
+  }
+  set first_stage [expr {[source_port [$inst findITerm D]] in {rst_n axi_aresetn}}]
+  lassign [$inst getLocation] x y
+  set row [expr {int($y / ($strip_height * $dbu))}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  lappend flops [list $row $along [$inst getName] $clock $first_stage]
+}
+set count [llength $flops]
+if {$count < $scan_chains} {
+  error "only $count scan flops"
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+
+# Chains of equal length, clk first
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $count / $scan_chains}]
+  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+  set members [lrange $flops $first $last]
+  set core_flops [lsearch -all -inline -index 3 $members clk]
+  set axi_flops [lsearch -all -inline -index 3 $members axi_aclk]
+  set ordered [concat $core_flops $axi_flops]
+
+  # A synchronizer's first stage must not end a chain.
+  set tail [lindex $ordered end]
+  if {[lindex $tail 4]} {
+    for {set index [expr {[llength $ordered] - 2}]} {$index >= 0} {incr index -1} {
+      if {![lindex $ordered $index 4] && [lindex $ordered $index 3] eq [lindex $tail 3]} {
+        set swap [lindex $ordered $index]
+        lset ordered $index $tail
+        lset ordered end $swap
+        break
+      }
+    }
+    if {[lindex $ordered end 4]} {
+      error "chain $chain can only end on a synchronizer's first stage"
+    }
+  }
+  lappend chains $ordered
+}
+
+proc output_net {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitching
+set chain_file [open $out_dir/scan_chains.txt w]
+puts $chain_file "# chain position instance cell clock, names as in the netlist without escapes"
+set lockups 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set ordered [lindex $chains $chain]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "no scan ports for chain $chain"
+  }
+
+  # The scan output was tied low until now.
+  set out_net [$scan_out getNet]
+  foreach iterm [$out_net getITerms] {
+    set tie [$iterm getInst]
+    $iterm disconnect
+    if {[string match TIELO* [[$tie getMaster] getName]]} {
+      set used 0
+      foreach other [$tie getITerms] {
+        if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} {
+          set used 1
+        }
+      }
+      if {!$used} {
+        odb::dbInst_destroy $tie
+      }
+    }
+  }
+
+  set previous_net [$scan_in getNet]
+  set previous_clock ""
+  set previous_inst ""
+  set position 0
+  foreach member $ordered {
+    lassign $member row along name clock first_stage
+    set inst [$block findInst $name]
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+      $latch setLocation {*}[$previous_inst getLocation]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$latch findITerm Q] connect $previous_net
+      puts $chain_file "$chain $position scan_lockup_$chain $scan_lockup_master $previous_clock"
+      incr position
+      incr lockups
+    }
+    [$inst findITerm SI] connect $previous_net
+    puts $chain_file "$chain $position [string map {\\ {}} $name] [[$inst getMaster] getName] $clock"
+    incr position
+    set previous_net [output_net $block [$inst findITerm QN] "scan_link_${chain}_$position"]
+    set previous_clock $clock
+    set previous_inst $inst
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation {*}[$previous_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $out_net
+}
+close $chain_file
+puts "scan chains: $scan_chains chains over $count flops, [expr {$count / $scan_chains}] to [expr {($count + $scan_chains - 1) / $scan_chains}] each, $lockups lockup latches"
