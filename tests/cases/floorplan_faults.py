@@ -1,0 +1,31 @@
+#!/usr/bin/env python3
+"""Write a copy of a placed DEF with two faults that check_floorplan.py must find.
+
+The first mirrored bank is turned back to R0, and the first west pin is moved to the east edge.
+"""
+
+import re
+import sys
+from pathlib import Path
+
+source, target = sys.argv[1], sys.argv[2]
+text = Path(source).read_text()
+
+# A mirrored bank unrotated
+text, turned = re.subn(r"(- \S+ fakeram_256x128 .*?\+ (?:FIXED|PLACED|FIRM) \( -?\d+ -?\d+ \) )FN", r"\1N", text, count=1, flags=re.S)
+
+# A west pin on the east edge
+die = re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( (-?\d+) -?\d+ \)", text).group(1)
+pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+block = pins.group(1)
+match = re.search(r"(- ch0_rx_valid .*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \))", block, re.S)
+moved = 0
+if match:
+    block = block[:match.start(2)] + die + block[match.end(2):]
+    moved = 1
+text = text[:pins.start(1)] + block + text[pins.end(1):]
+
+if not (turned and moved):
+    sys.exit(f"could not seed both faults into {source}")
+Path(target).write_text(text)
+print(f"wrote {target}: one bank turned to R0, ch0_rx_valid moved to the east edge")
