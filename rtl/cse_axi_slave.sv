@@ -37,9 +37,6 @@ module cse_axi_slave
   input  logic                      ack_error
 );
 
-  localparam logic [1:0] RESP_OKAY = 2'b00;
-  localparam logic [1:0] RESP_SLVERR = 2'b10;
-
   typedef enum logic [1:0] {
     IDLE,
     ACCEPT,
@@ -50,14 +47,15 @@ module cse_axi_slave
   state_t state;
 
   // AW and W are always taken together, and B and R never overlap, so one
-  // ready register and one response register serve both channels.
+  // ready register and one error register serve both channels. The response
+  // is OKAY (00) or SLVERR (10).
   logic write_ready;
-  logic [1:0] resp;
+  logic slave_error;
 
   assign awready = write_ready;
   assign wready = write_ready;
-  assign bresp = resp;
-  assign rresp = resp;
+  assign bresp = {slave_error, 1'b0};
+  assign rresp = {slave_error, 1'b0};
 
   // A pending write (AW or W valid) is served ahead of a read, and a new
   // access starts only after ack from the previous one has fallen.
@@ -81,7 +79,7 @@ module cse_axi_slave
       req_write <= 1'b0;
       bvalid <= 1'b0;
       rvalid <= 1'b0;
-      resp <= RESP_OKAY;
+      slave_error <= 1'b0;
       rdata <= '0;
     end else begin
       case (state)
@@ -109,7 +107,7 @@ module cse_axi_slave
           end else begin
             bvalid <= req_write;
             rvalid <= !req_write;
-            resp <= RESP_SLVERR;
+            slave_error <= 1'b1;
             rdata <= '0;
             state <= RESPOND;
           end
@@ -120,7 +118,7 @@ module cse_axi_slave
             req <= 1'b0;
             bvalid <= req_write;
             rvalid <= !req_write;
-            resp <= core_rst_n && !ack_error ? RESP_OKAY : RESP_SLVERR;
+            slave_error <= !core_rst_n || ack_error;
             rdata <= core_rst_n ? ack_rdata : '0;
             state <= RESPOND;
           end
