@@ -67,12 +67,18 @@ While the core is in reset:
   completes with SLVERR,
 - the pass-through bus keeps running (its stages are not reset).
 
+The register port's ready outputs are low from the fourth ``clk`` edge after
+``rst_n`` falls until the internal core reset releases, and an access accepted
+in between completes with SLVERR. All ready and valid outputs of the register
+port are low from the third ``axi_aclk`` edge after ``axi_aresetn`` falls.
+
 A core reset clears every context, every credit counter, every buffer, the
 totals queue and every register (``ROOT`` and the error registers too).
 
 A reset of the register port alone (``axi_aresetn``) clears the AXI4-Lite
 slave and the core side of its handshake. An access in flight is lost, with no
-response. The engine, its contexts and its registers keep running and keep
+response, though a write that had already reached the register file may have
+taken effect. The engine, its contexts and its registers keep running and keep
 their values. While the register port is in reset, all of its ready and valid
 outputs are low.
 
@@ -409,7 +415,8 @@ write changes or acts on.
      - bits 15:0, the context is not free
 
 ``ERR_FIRST.valid`` is cleared by a write to ``ERR_STATUS`` that leaves every
-bit of ``ERR_STATUS`` clear. Unused bits read 0.
+bit of ``ERR_STATUS`` clear. While valid is clear, ``ERR_FIRST`` reads 0.
+Unused bits read 0.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -432,7 +439,9 @@ Requests that meet
      - the context stays stopped until the owed offsets have arrived, and is
        then freed
    * - a read and a write request in the same ``axi_aclk`` cycle
-     - the write is served first
+     - the slave chooses in the cycle before it accepts: a write (AW or W
+       valid) is chosen before a read, and a request that arrives in the
+       cycle in which another is accepted waits
    * - AW and W in different cycles
      - the slave waits for both and accepts them in the same cycle
    * - a network read and a child write on one partial bank
