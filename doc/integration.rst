@@ -14,8 +14,9 @@ specification*.
 Outline and pins
 ----------------
 
-The block is a rectangle about 1.3 times taller than wide, fixed at RTL freeze
-(to be filled from run synth_lanes, about 237 by 307 um with its margin).
+The block is a rectangle 1.3 times taller than wide, 245.9 by 318.6 um from
+the first synthesis. The outline is redone until RTL freeze and fixed from
+then on.
 Signals use M1 to M7 inside it, and M8 and M9 carry power only. The exact edge,
 layer and position of every port bit is in ``flow/pin_order.txt``, generated
 from the outline.
@@ -159,6 +160,6 @@ The following is not delivered yet.
 
 - The hand-off target of the Makefile and every view in the table above.
 - The routed database and the sign-off results of both revisions.
-- The outline figures, the cell count and the power and drop figures, which
-  are filled in from the runs named above.
+- The final outline (at RTL freeze) and the power and drop figures, which are
+  filled in from the run named above.
 - The ECO scripts for the 0.94 ns revision.

@@ -596,31 +596,37 @@ partial bank row (84 um), the band of the side logic, the offset bank row
 middle column of 45 um and the east rows.
 
 The outline follows from the utilization and the aspect. The 16 macros take
-16 x 16.72 x 84 = 22,472 um2, and the cell area ``A`` is counted from the
+16 x 16.72 x 84 = 22,472 um2, and the cell area is counted from the
 synthesized netlist with the scan flops already swapped in, because they are
-larger than the plain flops. The core area is ``(22,472 + A) / 0.46``, the
-width is the square root of that area over 1.3, and the height is 1.3 times
-the width. For the plan's 10,000 um2 of cells this gives about 233 by 303 um.
-The band is then the height less 2 x (8 + 84) um, or about 119 um, and the
-width leaves 233 - (2 x 86.9 + 45) = 14 um, which goes to the two gaps beside
-the middle column, so the column's rows run on into them. The rows and
-the column need at least 219 um of width, so a netlist much smaller than
-planned would be laid out at a lower utilization rather than in a narrower
-outline.
+larger than the plain flops. The core area is the sum over 0.46, the width is
+the square root of that area over 1.3, and the height is 1.3 times the width.
+The figures below are from the first synthesis at ``LANES = 2`` and are redone
+until RTL freeze.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - cell area with scan flops
-     - to be filled from run synth_lanes
-   * - core width and height
-     - to be filled from run synth_lanes (about 233 x 303 um at 10,000 um2)
-   * - band height
-     - to be filled from run synth_lanes (about 119 um)
+   * - synthesized cells
+     - 11,114 um2
+   * - scan swap of 17,973 flops
+     - 1,310 um2
+   * - core area, (12,425 + 22,472) / 0.46
+     - 75,861 um2
+   * - core
+     - 241.6 x 314.3 um
+   * - die, with a 2.16 um margin
+     - 245.9 x 318.6 um
    * - utilization
-     - 46%
+     - 45.96%
+
+The band is the core height less 2 x (8 + 84) um, or 130 um, a little more
+than the plan's 120 um because the cells came out above the plan's
+10,000 um2. The rows and the column need 2 x 86.9 + 45 = 219 um of width, and
+the 23 um left over goes to the two gaps beside the middle column, so the
+column's rows run on into them. A netlist much smaller than planned would be
+laid out at a lower utilization rather than in a narrower outline.
 
 The channels carry wires only. Rows are cut from them and from any gap under
 14 um beside a macro, because such short rows get no well taps. The buffers for
@@ -669,9 +675,11 @@ generated into ``flow/pin_order.txt`` from the outline.
      - centred under the middle column, spreading beside it
 
 A vertical edge takes horizontal layers, and a horizontal edge vertical ones.
-The 1,144 child pins of one side fit into the band's edge, about 113 um once
-the macro halos and a small inset are taken off, at one pin every 0.2 um on
-each of M4 and M6. That is about four tracks on M4 and three on M6. The bus pins fall about 0.45 um apart, seven M7 tracks. Bits 255 to 0
+The 1,144 child pins of one side fit into the band's edge, 128 um once the
+macro halos and a small inset are taken off, at one pin every 0.22 um on each
+of M4 and M6. Their closest spacing of 0.192 um is four tracks on M4 and three
+on M6. The bus pins fall 0.448 um apart, seven M7 tracks, and the other south pins
+two M5 tracks apart within the middle 45 um. Bits 255 to 0
 lie over the west half and 511 to 256 over the east half, so the pass-through
 wires run straight down the die.
 
@@ -681,7 +689,7 @@ Pass-through bus
 The crossbar's 512-bit return bus and its valid pass through in exactly two
 stages. Stage one is placed as a band in the north strip under its pins, and
 stage two as a band in the south strip over its pins. The long hop between
-them, about 290 um, then gets one full cycle on M7 (with M5 where needed), over
+them, about 300 um, then gets one full cycle on M7 (with M5 where needed), over
 the macro rows and across the side bands. The input and output budgets leave
 441 ps from the north pins to stage one and 539 ps from stage two to the south
 pins, which only a stage at the pins can meet. The bus also stays out of the
