@@ -29,8 +29,9 @@ for lib in args.lib:
             if found and cell and cell not in areas:
                 areas[cell] = float(found.group(1))
 
-# Instances are "CELL NAME (" with NAME plain or escaped; the unit is the first level of the
-# name with its instance index taken off, so u_ingress_3 and u_ingress[3] both count as u_ingress.
+# Instances are "CELL NAME (" with NAME plain or escaped. The unit is the first level of the name
+# past the generate scopes (g_child[3].u_ingress counts as u_ingress). Cells that synthesis made
+# between modules have no path and count as top.
 instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
 counts = collections.Counter()
 unit_area = collections.Counter()
@@ -47,8 +48,9 @@ for line in args.netlist.read_text().splitlines():
     if not found or found.group(1) in ("module", "input", "output", "wire", "assign", "inout"):
         continue
     cell, name = found.group(1), found.group(2).lstrip("\\")
-    first = re.split(r"[./]", name)[0]
-    unit = re.sub(r"(_\d+|\[\d+\])+$", "", first) if "." in name or "/" in name else "top"
+    levels = re.split(r"[./]", name)[:-1]
+    scopes = [level for level in levels if not level.startswith("g_")]
+    unit = re.sub(r"\[\d+\]$", "", scopes[0]) if scopes else "top"
     counts[unit] += 1
     if cell not in areas:
         unknown.add(cell)
