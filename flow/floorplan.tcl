@@ -33,25 +33,12 @@ source $flow_dir/pdn.tcl
 source $flow_dir/supply_check.tcl
 
 # Utilization of cells and macros, taps left out
-set block [ord::get_db_block]
-set cell_area 0.0
-set macro_area 0.0
-set taps 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] eq "CORE_WELLTAP"} {
-    incr taps
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+source $flow_dir/area.tcl
+lassign [layout_area] cell_area tap_area macro_area
 set core_area [expr {$core_width * $core_height}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, utilization %.2f%%, %d taps" \
-  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $taps]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, utilization %.2f%%, taps %.1f um2" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $tap_area]
 
 write_db $out_dir/1_floorplan.odb
 write_def $out_dir/1_floorplan.def

@@ -14,8 +14,9 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/outline.tcl flow/pin_order.txt flow/read_design.tcl \
   flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/fences.tcl flow/place_pins.tcl \
-  flow/pdn.tcl flow/supply_check.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/bumps.tcl
+  flow/pdn.tcl flow/supply_check.tcl flow/area.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/place.tcl flow/macro_buffers.tcl flow/scan_stitch.tcl \
+  flow/supply_check.tcl flow/area.tcl flow/bumps.tcl
 
 .PHONY: floorplan place outline pin-order check-floorplan check-floorplan-cases layout-picture
 
@@ -36,8 +37,7 @@ $(LAYOUT_DIR)/pin_order.txt: rtl/cse_top.sv flow/outline.tcl flow/settings.tcl f
 $(STAMPS)/floorplan.stamp: FORCE
 	@$(STAMP) $@ $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) --value '$(LAYOUT_ENV)' --value '$(call pnr_script,)'
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.stamp $(SYNTH_NETLIST) $(LAYOUT_DIR)/pin_order.txt
-	@test -n '$(call pnr_script,x)' || { echo "tools/tools.mk defines no pnr_script" >&2; exit 1; }
+$(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.stamp | $(SYNTH_NETLIST) $(LAYOUT_DIR)/pin_order.txt
 	@mkdir -p $(LAYOUT_DIR)
 	rm -f $@
 	$(LAYOUT_ENV) $(call pnr_script,flow/floorplan.tcl) > $(LAYOUT_DIR)/floorplan.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/floorplan.log; exit 1; }
@@ -46,13 +46,13 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.stamp $(SYNTH_NETLIST) $(LAYO
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
 # Placement, scan stitching, repair, global route and supply drop
-$(STAMPS)/place.stamp: FORCE
-	@$(STAMP) $@ $(PLACE_SCRIPTS) --value '$(LAYOUT_ENV)'
+$(STAMPS)/place.stamp: FORCE | $(LAYOUT_DIR)/1_floorplan.odb
+	@$(STAMP) $@ $(LAYOUT_DIR)/1_floorplan.def $(PLACE_SCRIPTS) --value '$(LAYOUT_ENV)' --value '$(call pnr_script,)'
 
-$(PLACE_DEF): $(STAMPS)/place.stamp $(LAYOUT_DIR)/1_floorplan.odb
+$(PLACE_DEF): $(STAMPS)/place.stamp | $(LAYOUT_DIR)/1_floorplan.odb
 	rm -f $@
 	$(LAYOUT_ENV) $(call pnr_script,flow/place.tcl) > $(LAYOUT_DIR)/place.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/place.log; exit 1; }
-	@grep -E '^(scan chains|supply|placement|global route|bumps):|Percentage drop|^Design area' $(LAYOUT_DIR)/place.log
+	@grep -E '^(scan chains|macro buffers|supply|placement|global route|bumps):|GRT-9038|GRT-9011|Percentage drop' $(LAYOUT_DIR)/place.log | tail -n 16
 
 $(PLACE_NETLIST) $(PLACE_CHAINS): $(PLACE_DEF)
 

@@ -14,6 +14,7 @@ source $flow_dir/scan_stitch.tcl
 write_db $out_dir/2_global.odb
 
 # Repair and legalization
+source $flow_dir/macro_buffers.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -28,7 +29,10 @@ report_tns > $report_dir/place_tns.rpt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.rpt
 puts "placement: [exec cat $report_dir/place_wns.rpt] [exec cat $report_dir/place_tns.rpt]"
-report_design_area
+source $flow_dir/area.tcl
+lassign [layout_area] cell_area tap_area macro_area
+puts [format "placement: cells %.1f um2, taps %.1f um2, utilization %.2f%% with taps" $cell_area $tap_area \
+  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]]
 
 write_db $out_dir/3_place.odb
 write_def $out_dir/3_place.def
