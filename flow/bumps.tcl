@@ -1,7 +1,8 @@
 # Bump points of the supply
 
 # The chip above feeds each rail at bumps on a bump_pitch grid, the ground grid offset by half a
-# pitch in x and y. Every bump must land on an M9 strap of its own net.
+# pitch in x and y. Every bump must land on an M9 strap of its own net, and each strap of that net
+# under the bump's pad gets points along it.
 set block [ord::get_db_block]
 set straps [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
@@ -53,13 +54,19 @@ foreach net_name {VDD VSS} shift [list 0.0 $half] {
   set bumps 0
   for {set x [expr {$first_x + $shift}]} {$x <= $die_width - $pad_half} {set x [expr {$x + $bump_pitch}]} {
     for {set y [expr {$first_y + $shift}]} {$y <= $die_height - $pad_half} {set y [expr {$y + $bump_pitch}]} {
-      set centre [strap_under [dict get $straps $net_name] $x $y]
-      if {$centre eq ""} {
+      if {[strap_under [dict get $straps $net_name] $x $y] eq ""} {
         error "bump of $net_name at $x $y lands on no strap"
       }
-      puts $csv [format "%.3f,%.3f,%.1f,%.3f" $centre $y $bump_pad $volts]
-      foreach dy {-6 -3 0 3 6} {
-        lappend points [format {["M9", %.3f, %.3f]} $centre [expr {$y + $dy}]]
+      puts $csv [format "%.3f,%.3f,%.1f,%.3f" $x $y $bump_pad $volts]
+      foreach box [dict get $straps $net_name] {
+        lassign $box x1 x2 y1 y2
+        set centre [expr {($x1 + $x2) / 2.0}]
+        if {abs($centre - $x) > $pad_half || $y < $y1 || $y > $y2} {
+          continue
+        }
+        foreach dy {-6 -3 0 3 6} {
+          lappend points [format {["M9", %.3f, %.3f]} $centre [expr {$y + $dy}]]
+        }
       }
       incr bumps
     }

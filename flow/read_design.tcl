@@ -25,9 +25,10 @@ if {[info exists ::env(IN_ODB)]} {
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The platform leaves M8 and M9 without resistance, which stops the drop analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+# The platform leaves M8 and M9 without resistance, which stops the drop analysis. They get
+# 0.401 ohm a square at their least width, as sign-off's drop check reads them.
+set_layer_rc -layer M8 -resistance 1.0e-2 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 1.0e-2 -capacitance 1e-10
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* *_SL}
 set_thread_count $place_threads

@@ -42,7 +42,7 @@ set scan_lockup_master DLLx1_ASAP7_75t_L
 # Power grid
 set bump_pitch 50.0
 set bump_pad 16.0
-set grid_top_pitch 10.0
+set grid_top_pitch [expr {50.0 / 9}]
 set grid_top_width 1.6
 
 # Placement
