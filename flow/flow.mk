@@ -78,6 +78,8 @@ check-floorplan-cases: $(PLACE_DEF)
 	@echo "check_floorplan.py fails both faulty cases"
 
 # Picture of the placement, drawn by the open tools
+# Cells are only drawn when several pixels wide, so the picture is drawn large and then shrunk.
 layout-picture: $(PLACE_DEF)
-	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$(LAYOUT_DIR)/layout.png \
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$(LAYOUT_DIR)/layout_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	convert $(LAYOUT_DIR)/layout_full.png -resize 640x -colors 32 $(LAYOUT_DIR)/layout.png
