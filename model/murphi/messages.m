@@ -25,6 +25,10 @@ const
   -- 2: only once the scan has left the network
   STOP_LATE: 0;
 
+  -- 1: software writes CTX_CLEAR only when no child link holds a beat of
+  -- the context; 0: at any time
+  QUIET_CLEAR: 1;
+
   -- 1: an unexpected offset is dropped without failing the run, so that the
   -- checker goes on to the data error that it would cause
   DROP_UNEXPECTED: 0;
@@ -609,7 +613,7 @@ ruleset x: Context do
   -- Software writes CTX_CLEAR once no child sends on the context.
   rule "software writes CTX_CLEAR"
     table[x].state = Stopped & !table[x].clear_pending
-    & forall c: Child do !link_holds(c, x) end
+    & (QUIET_CLEAR = 0 | forall c: Child do !link_holds(c, x) end)
   ==>
   begin
     table[x].clear_pending := true;
