@@ -119,23 +119,30 @@ module xcheck_tb;
   endtask
 
   // Both resets at their minimum length, then idle inputs
-  // Outputs are sampled just before each rising edge, where they have settled.
+  // Every control output holds its reset value from the fifth clk edge after both pins fall
+  // (the third axi_aclk edge), so the check starts there, while the resets are still low.
+  localparam int FIRST_CHECKED_EDGE = 5;
+
   initial begin
     repeat (RESET_CYCLES) @(posedge clk);
     #(CLK_PERIOD_NS / 4);
     rst_n = 1'b1;
     axi_aresetn = 1'b1;
+  end
 
-    repeat (CHECK_CYCLES) begin
+  // Outputs are sampled at the falling edge, where they have settled.
+  initial begin
+    repeat (RESET_CYCLES + CHECK_CYCLES) begin
       @(negedge clk);
       cycle++;
-      check_outputs();
+      if (cycle >= FIRST_CHECKED_EDGE) check_outputs();
     end
 
     // The credit start after reset shows that the design left reset and ran.
     if (checked == 0) $error("no output was checked");
     if (credit_pulses != 8 * 6 + 8) $error("%0d credit pulses after reset, not 56", credit_pulses);
-    $display("xcheck: %0d checks over %0d cycles after reset, %0d unknown, %0d credit pulses", checked, CHECK_CYCLES, unknowns, credit_pulses);
+    $display("xcheck: %0d checks from clk edge %0d of the reset to %0d cycles after it, %0d unknown, %0d credit pulses",
+      checked, FIRST_CHECKED_EDGE, CHECK_CYCLES, unknowns, credit_pulses);
     if (unknowns == 0) $display("XCHECK PASS");
     else $error("XCHECK FAIL");
     $finish;
