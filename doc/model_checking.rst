@@ -1,0 +1,275 @@
+Model checking of the context protocol
+======================================
+
+The context protocol is the part of the engine where many requests meet on
+shared state. Eight children fill a context, the scheduler streams it
+through the network, the parent answers its totals, and software may stop
+and clear it at any time. We checked it in two small Murphi models
+before relying on the scheduler's RTL. Both are in ``model/murphi`` and run
+with ``make model`` (outside CI), which takes under two minutes.
+
+The models are explicit-state and exhaustive at their size. The size is the
+smallest at which requests collide: two children, two contexts and two-beat
+scans, with every buffer cut to one or two slots. A fault that needs sixteen
+contexts or sixteen beats to show is out of their reach, and the testbench
+covers those sizes.
+
+Message model
+-------------
+
+``messages.m`` has children, the engine and a parent exchanging flits over
+credited links. Each step is one message taken or sent, in any order, so it
+checks the protocol and not the timing. A message that the receiver's state
+does not expect fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Modelled as
+   * - children
+     - each child sends a two-beat contribution on a context, waits for its
+       two results, and then starts again on that context
+   * - child links
+     - two-slot receive buffer with its credits, one per child
+   * - context table
+     - free, gathering, ready, streaming, waiting and stopped, with arrival
+       counts, totals sent and offsets taken
+   * - prefix network
+     - one scan at a time, one beat per step, oldest ready context first
+   * - totals queue
+     - two slots, and a non-root scan enters only with room for both beats
+   * - parent
+     - a one-slot receive buffer that it always drains, and answers sent in
+       beat order for each context, in any order across contexts
+   * - downsweep
+     - an offset beat is taken when every child has a credit, or at once for
+       a stopped context
+   * - errors
+     - one error in a run stops a busy context in any state
+   * - software
+     - writes ``CTX_CLEAR`` and restarts the children of a stopped scan
+
+Each scan carries an epoch bit, and every stored word carries the epoch of
+the scan that wrote it. That gives the checks below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - ownership
+     - a beat accepted on a context belongs to the scan that owns it, and no
+       partial or offset word is overwritten before it is read
+   * - data
+     - every result combines the child's own scan's prefix with that scan's
+       offset (the identity for a root context)
+   * - order
+     - contribution, total and result beats arrive in beat order
+   * - no loss
+     - no total is pushed into a full totals queue
+   * - expected messages
+     - every offset is one that the context expects (no ``EARLY_OFFSET`` from
+       an honest parent), and no total leaves for a free context
+   * - progress
+     - no deadlock, and from every state each context can become free again
+
+Root contexts are covered by two start states, one with both contexts
+non-root and one with context 1 root.
+
+Pipeline model
+--------------
+
+``pipeline.m`` steps the engine one ``clk`` cycle per rule, following the
+cycle tables of the Mahogany-CSE pipeline description: ingress P0 to P2, the
+pick in U0, the partial bank read in U1, the network stages, the offset bank
+write and totals push in U5, the totals queue and its bypass, the parent
+credits, and the downsweep D0 to D4 with the root issue. Every register is
+updated from its value at the start of the cycle, and credit pulses take one
+cycle on their wire. In each cycle the model chooses freely whether each
+child sends, whether the children drain their result buffers, whether the
+parent drains its buffer and whether it answers, so children and parent can
+be as slow as they like.
+
+Context 0 runs two-beat non-root scans. Context 1 runs scans of one or two
+beats, root or not, chosen at reset. The checks are these:
+
+- a partial bank is never read by the network and written by a child in one
+  cycle, and an offset bank is never written by the network and read by the
+  downsweep in one cycle,
+- the downsweep never reads an offset word that the network has not written,
+  and the network never overwrites a word that is still unread,
+- no total is pushed into a full totals queue and no total is sent into a
+  full parent buffer, whatever the parent's pace,
+- totals and results of a context arrive in beat order,
+- every offset at D1 is one that the context expects,
+- no deadlock, every context can become free again, and every child can
+  finish its scans.
+
+Cover properties show that each stall and bypass of the pipeline description
+happens in the explored states: the totals queue bypass, back-to-back
+streams, D1 waiting for a network write and for a child credit, a buffer
+head waiting for a network read, a ready context waiting for queue room, a
+full totals queue and a root downsweep beat.
+
+What the models leave out
+-------------------------
+
+- Sixteen contexts, sixteen beats, eight children and the full buffer depths.
+  The pipeline model checks the room rule with a queue as deep as the
+  longest scan, which is the ratio the RTL has.
+- The data values. Scans are told apart by an epoch bit, and the arithmetic
+  is checked by the reference model and the testbench.
+- ``LANES`` = 1. The pipeline model has two lanes only.
+- Errors and ``CTX_CLEAR`` in the pipeline model. The message model covers
+  them, at most one error in a run.
+- The sideband checks of single flits (op, length, order, last), which the
+  reference model covers, and bad partners. Children and parent follow the
+  link rules, so a break of those rules shows up as a failed check.
+- Resets, the register port and the pass-through bus.
+- Slow children in the pipeline model drain their result buffers together.
+  Letting each child choose on its own gave 311,335 states and a liveness
+  check that ran past five minutes.
+
+What we had to decide
+---------------------
+
+- When a stopped context may be freed. The model frees it once its scan has
+  left the network and, for a non-root scan, an offset has arrived for every
+  beat of the scan, including totals that were still queued when it
+  stopped. The two weaker rules fail (see below).
+- What software does around a stop. The model writes ``CTX_CLEAR`` only when
+  no child link holds a beat of the context, and restarts the children only
+  once the context reads free and their links hold nothing of the stopped
+  scan. A stopped scan's children never get their results, so without a
+  restart they would wait for ever.
+- A stopped context that is ready is taken out of the pick order, and one that
+  is streaming finishes its stream and sends all its totals.
+- The engine's tx credits toward a child are the child's buffer slots, and
+  each child returns a credit as it drains a slot.
+
+Results
+-------
+
+These are from one ``make model`` run with ``MODEL_THREADS`` = 2. The variants
+change one constant of a model with ``sed`` and must fail with the message
+shown, so each property is seen to catch the fault it is there for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+     - States
+     - Time
+   * - ``messages``
+     - no error
+     - 334,944
+     - 6 s
+   * - ``messages_clear_at_once``
+     - result combines an offset of another scan
+     - 67,710
+     - 1 s
+   * - ``messages_clear_sent_totals``
+     - total leaves for a context that is already free
+     - 4,763
+     - under 1 s
+   * - ``messages_clear_in_network``
+     - context freed while its scan is in the network
+     - 11,502
+     - under 1 s
+   * - ``messages_clear_with_beats_in_flight``
+     - first beat of a scan is not beat 0
+     - 733
+     - under 1 s
+   * - ``messages_no_room``
+     - total lost at a full totals queue
+     - 35,521
+     - under 1 s
+   * - ``messages_short_queue``
+     - deadlock
+     - 21,050
+     - under 1 s
+   * - ``pipeline``
+     - no error, every cover hit
+     - 69,385
+     - 39 s
+   * - ``pipeline_no_network_count``
+     - total lost at a full totals queue
+     - 6,096
+     - 1 s
+   * - ``pipeline_d1_same_cycle``
+     - offset bank accessed twice in one cycle
+     - 1,786
+     - 1 s
+   * - ``pipeline_short_queue``
+     - deadlock
+     - 762
+     - under 1 s
+
+Counterexamples and their testbench cases
+-----------------------------------------
+
+Clear frees at once (``messages_clear_at_once``). Scan A on context 0 sends
+both totals, and the parent answers total 0. The context is stopped before
+that offset is taken, and ``CTX_CLEAR`` frees it at once. The children start
+scan B on context 0, B's total 0 leaves, and the waiting offset of A is taken
+as B's offset 0, so every child gets B's prefix combined with A's offset.
+Testbench case: a non-root scan whose parent holds back its offsets, a child
+beat on the waiting context to stop it, ``CTX_CLEAR``, then the held offsets,
+then a new scan on the context. ``CTX_STOPPED`` must read 1 until the last
+held offset has arrived, and the new scan's results must match the reference
+model with its own offsets.
+
+Clear counts only totals that have left (``messages_clear_sent_totals``).
+Scan A's two totals sit in the totals queue because the parent holds its
+credit. The context is stopped and cleared, and since no total has left, no
+offset is owed and it is freed. The queued totals then leave for a free
+context, and their offsets would reach the next scan on it. Testbench case:
+a parent that grants no credits while a non-root 16-beat scan crosses the
+network, a stop and ``CTX_CLEAR`` while its totals are queued, then credits.
+The context must stay busy until all 16 offsets have been taken, and no
+``EARLY_OFFSET`` may be raised.
+
+Clear during the stream (``messages_clear_in_network``). A context stopped
+while its scan streams through the network, and cleared before any total has
+left, is freed while the network still reads its beats. Testbench case: a
+stop in the cycles in which the scan streams (a child beat on that context
+right after the last contribution beat), ``CTX_CLEAR`` at once, for a root
+and a non-root context. Neither may be freed before its last beat has been
+written into the offset banks, and the non-root one not before its last
+offset.
+
+Clear with beats in flight (``messages_clear_with_beats_in_flight``). A child
+has sent both beats, the first is taken, the context is stopped and cleared,
+and the second beat then reaches a free context as the first beat of a new
+scan. This one is a rule for software, not for the RTL. Testbench case: none
+for the engine. The integration notes must carry the rule.
+
+No room check (``messages_no_room``) and a room check that counts only queue
+entries (``pipeline_no_network_count``). Two non-root scans follow each
+other while the parent holds its credit, and the second scan's totals reach
+a full queue. Testbench case: two non-root 16-beat scans ready together, a
+parent that grants one credit and answers slowly. All 32 totals must arrive,
+in order, and the second scan must not start before the queue has room.
+
+D1 looks at the wrong stage (``pipeline_d1_same_cycle``). If D1 holds back an
+offset only for a network write in its own cycle, its D2 read lands on the
+write of the next beat. Testbench case: a parent that answers every total
+in the next cycle while another scan streams, so that offset beats reach D1
+in every phase of a stream. A collision shows as a wrong or lost result
+beat, so every result must match the reference model.
+
+Findings for the specification
+------------------------------
+
+The clearing rule in the Mahogany-CSE interface (Errors) counts owed offsets
+only for totals that have left. Two of the counterexamples above follow that
+wording and fail. The pipeline description's rule (freed when waiting and
+every offset of its scan has been taken) is safe, and the context table
+implements it. The interface should say the same.
+
+A stopped scan never sends its results, so the child rule "a child may start
+on a context again only after it has received every result beat" leaves the
+children of a stopped scan with no way back. The software steps that the
+message model needed belong in the interface and the integration notes.
