@@ -266,8 +266,8 @@ Findings for the specification
 The clearing rule in the Mahogany-CSE interface (Errors) counts owed offsets
 only for totals that have left. Two of the counterexamples above follow that
 wording and fail. The pipeline description's rule (freed when waiting and
-every offset of its scan has been taken) is safe, and the context table
-implements it. The interface should say the same.
+every offset of its scan has been taken) is safe, and the context table's
+RTL is written to it. The interface should say the same.
 
 A stopped scan never sends its results, so the child rule "a child may start
 on a context again only after it has received every result beat" leaves the
