@@ -143,7 +143,7 @@ own-checks:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/summary.new
 	@failed=0; for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
 	  echo "own-checks: $$check $$result" | tee -a $(CHECKS_DIR)/summary.new; \
 	done; \
 	mv $(CHECKS_DIR)/summary.new $(CHECKS_DIR)/summary.txt; \
