@@ -143,7 +143,7 @@ class Context:
 
     The checks follow the Errors section of the interface. Where one flit
     breaks several rules, the model reports the first in this order:
-    NOT_GATHERING, ILLEGAL_OP, OP_MISMATCH, ORDER, LENGTH, NO_LAST.
+    ILLEGAL_OP, NOT_GATHERING, OP_MISMATCH, ORDER, NO_LAST, LENGTH.
     """
 
     def __init__(self, root=False):
@@ -169,23 +169,23 @@ class Context:
     # Child beats
 
     def child_error(self, child, beat, last, op):
-        if self.state not in (FREE, GATHERING) or self.complete[child]:
-            return ERR_NOT_GATHERING
         if op in ILLEGAL_OPS:
             return ERR_ILLEGAL_OP
+        if self.state not in (FREE, GATHERING) or self.complete[child]:
+            return ERR_NOT_GATHERING
         if self.op is not None and (op & 7) != self.op:
             return ERR_OP_MISMATCH
         if self.child_op[child] is not None and op != self.child_op[child]:
             return ERR_OP_MISMATCH
         if beat != self.next_beat[child]:
             return ERR_ORDER
+        if beat == BEATS - 1 and not last:
+            return ERR_NO_LAST
         if self.length is not None:
             if beat >= self.length:
                 return ERR_LENGTH
             if last and beat + 1 != self.length:
                 return ERR_LENGTH
-        if beat == BEATS - 1 and not last:
-            return ERR_NO_LAST
         return None
 
     def child_beat(self, child, beat, last, op):

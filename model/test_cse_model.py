@@ -157,6 +157,17 @@ def test_no_last():
     assert m.first_error(sequence) == (15, m.ERR_NO_LAST)
 
 
+def test_precedence():
+    context = full_context(2)
+    assert context.child_beat(0, 0, True, 6) == m.ERR_ILLEGAL_OP
+    context = m.Context()
+    for beat in range(15):
+        assert context.child_beat(0, beat, False, 0) is None
+    for beat, last, op in beats(4):
+        assert context.child_beat(1, beat, last, op) is None
+    assert context.child_beat(0, 15, False, 0) == m.ERR_NO_LAST
+
+
 def test_not_gathering():
     context = m.Context()
     assert m.first_error(beats(2), context) is None
