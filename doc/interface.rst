@@ -252,6 +252,13 @@ network. The ``ROOT`` bit and each child's op code are taken when the first
 beat of a scan arrives on that context (the context leaves the free state), so a
 later write to ``ROOT`` applies to the next scan on that context.
 
+A scan whose context is stopped sends no further results, and its children
+abandon it. Software stops every child of the scan from sending on the
+context, waits until each child has had every flit that it sent on the context
+credited back, and then writes ``CTX_CLEAR``. The children may start a new scan
+on the context once ``CTX_BUSY`` reads 0 for it, and discard any result beat of
+the stopped scan that reaches them before then.
+
 Example (sum, one element shown, not root, children 1 and 5 exclusive, the
 others inclusive): contributions 1, 2, 3, 4, 5, 6, 7, 8 give a total of 36 with
 op 8. With the parent's offset 100, children 0 to 7 receive 101, 101, 106,
@@ -269,7 +276,8 @@ Order of traffic
 
 Ready contexts enter the prefix network oldest first, in the order in which
 their last contribution beat was stored. A context that is not root enters only
-when the totals queue has room for all of its beats. Results of different
+when the totals queue has room for all of its beats, counting the totals of
+earlier scans that are still in the network. Results of different
 contexts may interleave on the child links in any order that keeps each
 context's beats in order.
 
@@ -352,12 +360,20 @@ from children are dropped as ``NOT_GATHERING``. A scan that has entered the
 prefix network always sends all of its totals, even if its context is stopped
 meanwhile.
 
-Writing a context's bit in ``CTX_CLEAR`` frees a stopped context. If the
-context still owes offsets (totals have left and their offsets have not all
-arrived), it is freed only when the last owed offset has arrived and been
-discarded, and ``CTX_STOPPED`` stays set until then. This keeps an old offset
-from being combined with a new scan on the same context. A ``CTX_CLEAR`` bit
-for a context that is not stopped has no effect.
+Writing a context's bit in ``CTX_CLEAR`` frees a stopped context. A context
+whose scan has entered the prefix network is freed only after the network has
+written the scan's last beat into the offset banks and, if the context is not
+root, an offset beat has arrived and been discarded for every beat of the scan,
+including totals that were still in the totals queue when the context stopped.
+``CTX_STOPPED`` and ``CTX_BUSY`` stay set until then. This keeps an old offset
+from being combined with a new scan on the same context, and keeps the parent
+from seeing a second contribution. A ``CTX_CLEAR`` bit for a context that is
+not stopped has no effect.
+
+A flit that breaks several rules sets only the bit of the first that applies,
+in this order: ``ILLEGAL_OP``, ``NOT_GATHERING``, ``OP_MISMATCH``, ``ORDER``,
+``NO_LAST``, ``LENGTH``. ``OVERFLOW`` is decided first, because an overflowing
+flit takes no slot and is not checked.
 
 Registers
 ---------
@@ -435,9 +451,10 @@ Requests that meet
      - the scan keeps the value taken at its first beat
    * - a ``CTX_CLEAR`` write during a healthy scan
      - no effect
-   * - a ``CTX_CLEAR`` write to a stopped context with offsets still owed
-     - the context stays stopped until the owed offsets have arrived, and is
-       then freed
+   * - a ``CTX_CLEAR`` write to a stopped context whose scan is in the
+       network or has not received an offset for every beat
+     - the context stays stopped until its scan has left the network and an
+       offset has arrived for every beat, and is then freed
    * - a read and a write request in the same ``axi_aclk`` cycle
      - the slave chooses in the cycle before it accepts: a write (AW or W
        valid) is chosen before a read, and a request that arrives in the
