@@ -530,6 +530,6 @@ Scan
    * - ``scan_out``
      - out
      - 16
-     - chain outputs, low before the chains are stitched
+     - chain outputs while ``scan_en`` is high, low while it is low
 
 In scan shift both clocks run at 100 MHz, in phase, and ``scan_en`` is high.
