@@ -115,6 +115,8 @@ proc output_net {block iterm name} {
 # Stitching
 set chain_file [open $out_dir/scan_chains.txt w]
 puts $chain_file "# chain position instance cell clock, names as in the netlist without escapes"
+puts $chain_file "# Each scan flop drives the next scan input from QN, so every flop inverts the shifted bit."
+puts $chain_file "# A lockup latch passes its bit unchanged. Position 0 is next to scan_in."
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set ordered [lindex $chains $chain]
