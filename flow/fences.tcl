@@ -5,7 +5,6 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
-set macro_height 84.0
 set north_low [expr {$die_height - $macro_edge_gap + $macro_halo}]
 set south_high [expr {$macro_edge_gap - $macro_halo}]
 
