@@ -291,6 +291,26 @@ def main():
                         frontier.append(out)
         return nets
 
+    drivers = {}
+    for net, connections in placed.nets.items():
+        for inst, pin in connections:
+            if inst != "PIN" and pin in ("Y", "Q", "QN", "GCLK", "CON", "SN", "L", "H"):
+                drivers[net] = (inst, pin)
+
+    def source_port(net):
+        """The input port behind a net, through buffers and inverters."""
+        for _ in range(16):
+            if net is None:
+                return None
+            ports = [pin for inst, pin in placed.nets.get(net, []) if inst == "PIN"]
+            if ports and net not in drivers:
+                return ports[0]
+            inst, _pin = drivers.get(net, (None, None))
+            if inst is None or not re.match(r"(BUF|INV)", masters.get(inst, "")):
+                return None
+            net = pins_of.get((inst, "A"))
+        return None
+
     broken = []
     for chain, members in sorted(chains.items()):
         members.sort()
@@ -314,8 +334,7 @@ def main():
         check.expect("scan", len(clocks) - 1 == len(lockups) and len(clocks) <= 2,
                      f"chain {chain} changes clock {len(clocks) - 1} times with {len(lockups)} lockup latches")
         last = members[-1][1]
-        d_net = pins_of.get((last, "D"))
-        first_stage = any(inst == "PIN" and pin in ("rst_n", "axi_aresetn") for inst, pin in placed.nets.get(d_net, []))
+        first_stage = source_port(pins_of.get((last, "D"))) in ("rst_n", "axi_aresetn")
         check.expect("scan", not first_stage, f"chain {chain} ends on {last}, not a synchronizer's first stage")
     check.expect("scan", not broken, f"{len(broken)} chains broken {' '.join(broken[:5])}")
 
