@@ -48,8 +48,9 @@ to R17 minor.
      - serious
      - A 16-beat totals queue in the parent link, and a non-root scan enters
        the network only when the queue has room for all its beats.
-     - bench run due (parent with four slots and a seven-cycle loop: no total
-       lost, totals at the parent's credit rate, the next scan not held up)
+     - model runs messages_no_room and pipeline_no_network_count (must fail),
+       bench run due (parent with four slots and a seven-cycle loop: no total
+       lost, totals at the parent's credit rate)
    * - R4
      - A child that is one credit ahead sends into a full buffer. The flit is
        dropped but its credit is returned, so the excess never clears and
@@ -109,7 +110,8 @@ to R17 minor.
        every other context.
      - minor
      - D1 takes and discards them without child credits.
-     - bench run due (error on one context with offsets in flight)
+     - model run messages, bench run due (error on one context with offsets
+       in flight)
    * - R12
      - Op codes 6 and 7 had no error, so a context of op 6 returned garbage
        without a flag.
@@ -159,7 +161,9 @@ to R17 minor.
      - A scan that has entered the network always sends all its totals, and
        ``CTX_CLEAR`` frees the context only once every owed offset has arrived
        and been discarded.
-     - bench run due (clear with offsets owed, then a new scan)
+     - model runs messages_clear_at_once, messages_clear_sent_totals and
+       messages_clear_in_network (must fail), bench run due (clear with
+       offsets owed, then a new scan)
    * - S2
      - The lane rule picks one lane, and one lane cannot meet the locked goal
        of 16 cycles, because its totals span at least 31.

@@ -96,6 +96,17 @@ the chip must apply these rules to the partners.
 The bus ignores both resets, so the return bus keeps passing through while the
 engine is in reset.
 
+Software
+--------
+
+The driver must follow the recovery steps for a stopped context in
+*Mahogany-CSE interface, Errors*. A stopped scan sends no results, so its
+children never finish it on their own. The driver stops every child of the
+scan from sending on the context, waits until each child has had every flit
+that it sent on the context credited back, writes ``CTX_CLEAR``, and restarts
+the children only once ``CTX_BUSY`` reads 0 for the context. Clearing earlier
+lets a beat still on a link start a new scan in the middle of a contribution.
+
 Pass-through bus
 ----------------
 

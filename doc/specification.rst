@@ -259,7 +259,8 @@ state but free, and ``CTX_STOPPED`` shows the flag.
    * - ready
      - the last beat is stored
      - the scheduler picks it, oldest first, and a non-root context also
-       needs room for all its beats in the totals queue
+       needs room for all its beats in the totals queue, counting the totals
+       of earlier scans still in the network
    * - in network
      - it is picked
      - its last beat is written into the offset banks
@@ -293,9 +294,15 @@ with the new prefixes. The new totals also reach the parent while the parent is
 still working on the old scan, so the parent sees a second contribution from
 one child. Waiting for the owed offsets removes both.
 
-Software must write ``CTX_CLEAR`` only after the children have stopped sending
-on that context. A beat of the old contribution that arrives after the context
-is free is taken as the start of a new scan and fails with ``ORDER``.
+A stopped scan never sends its results, so its children cannot finish it and
+must be restarted by software in the steps given in *Mahogany-CSE interface,
+Errors*. A beat of the old contribution that reached a freed context would be
+taken as the start of a new scan.
+
+The clearing rule, the room check and these steps were model-checked, and the
+weaker clearing rules each fail with a concrete case. The models, what they
+leave out and the testbench cases taken from their counterexamples are in
+*Model checking of the context protocol*.
 
 Prefix network (upsweep)
 ------------------------
@@ -368,7 +375,9 @@ D3 is the path that the bound holds against the clock.
 The macro read figure rests on the macro's typical-only Liberty view and is an
 estimate. The egress registers sit in the side bands near the child pins, so
 the wire from the south macro row must stay well under the remaining 220 ps at
-0.94 ns.
+0.94 ns. At placement the worst D3 path was not the read but the offset copy
+of D2: one register on each side drives the combine units of four children,
+and that path missed by 31.6 ps after global route at 0.98 ns (run place_04).
 
 Bank ports and throughput
 -------------------------
@@ -720,7 +729,7 @@ Power grid
 Signals are routed on M1 to M7. Power enters at the bumps of the chip above,
 taken as a 50 um pitch on each rail and fed over each bump's footprint on M9.
 The static drop limit is 3% on each rail, which is 21 mV at the typical 0.7 V
-at which the drop is computed.
+at which sign-off computes it and 18.9 mV at the slow corner's 0.63 V.
 
 Each macro is taken at 5 mW. The macro's Liberty view already gives about
 2.9 mW at this clock (1.345 pJ on each of the two clock edges, 2.75 mW at
@@ -736,10 +745,14 @@ figures rest on the typical-only model and are estimates.
 
    * - Figure
      - Value
-   * - power of the block
-     - to be filled from run place_ir
-   * - static drop, VDD and VSS
-     - to be filled from run place_ir
+   * - power of the block at placement, slow corner, default activity
+     - 151 mW (run place_03, estimate)
+   * - static drop at placement, VDD
+     - 1.85% (run place_04, estimate)
+   * - static drop at placement, VSS
+     - 2.28% (run place_04, estimate)
+   * - static drop at sign-off, typical corner, workload activity
+     - run due at routing
 
 Budgets
 -------
