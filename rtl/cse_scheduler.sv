@@ -1,0 +1,362 @@
+// Scheduler: network picks, downsweep issue and the ports of all sixteen banks
+//
+// The oldest ready context streams one beat position a cycle (every other
+// cycle with one lane) out of the partial banks. A non-root context starts only
+// when the totals queue has room for all of its beats, so the network never
+// waits once a stream has begun. Offset beats from the parent, and the beats
+// of root contexts, issue at D1 into a cycle without a network write on the
+// offset banks and only when every child holds a transmit credit.
+module cse_scheduler
+  import cse_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   test_enable,
+
+  input  logic [CONTEXTS-1:0]                    is_ready,
+  input  logic [CONTEXTS-1:0]                    is_waiting,
+  input  logic [CONTEXTS-1:0]                    in_network,
+  input  logic [CONTEXTS-1:0]                    become_ready,
+  input  logic [CONTEXTS-1:0]                    stopped,
+  input  logic [CONTEXTS-1:0]                    root,
+  input  logic [CONTEXTS-1:0][2:0]               op,
+  input  logic [CONTEXTS-1:0][BEAT_WIDTH-1:0]    length,
+  input  logic [CONTEXTS-1:0][CHILDREN-1:0]      exclusive,
+  input  logic [CONTEXTS-1:0][BEAT_WIDTH:0]      sent,
+  input  logic [CONTEXTS-1:0][BEAT_WIDTH:0]      taken,
+
+  output logic                                   pick_valid,
+  output logic [CTX_WIDTH-1:0]                   pick_ctx,
+  output logic                                   offset_take_valid,
+  output logic [CTX_WIDTH-1:0]                   offset_take_ctx,
+  output logic                                   offset_take_last,
+  output logic                                   early_offset_valid,
+  output logic [CTX_WIDTH-1:0]                   early_offset_ctx,
+  input  logic                                   total_sent_valid,
+
+  output logic                                   partial_read,
+  input  logic [CHILDREN-1:0]                    partial_write,
+  input  logic [CHILDREN-1:0][BANK_ADDR_WIDTH-1:0] partial_write_addr,
+  output logic [CHILDREN-1:0]                    partial_ce,
+  output logic [CHILDREN-1:0]                    partial_we,
+  output logic [CHILDREN-1:0][BANK_ADDR_WIDTH-1:0] partial_addr,
+
+  output logic                                   net_valid,
+  output logic                                   net_phase,
+  output logic [CTX_WIDTH-1:0]                   net_ctx,
+  output logic [BEAT_WIDTH-1:0]                  net_beat,
+  output logic                                   net_last,
+  output logic [2:0]                             net_op,
+  output logic [CHILDREN-1:0]                    net_exclusive,
+  output logic                                   net_root,
+
+  input  logic                                   offset_write,
+  input  logic [BANK_ADDR_WIDTH-1:0]             offset_write_addr,
+  input  logic                                   offset_write_next,
+  output logic                                   offset_ce,
+  output logic                                   offset_we,
+  output logic [BANK_ADDR_WIDTH-1:0]             offset_addr,
+
+  input  logic                                   parent_valid,
+  input  logic [FLIT_WIDTH-1:0]                  parent_data,
+  input  logic [CTX_WIDTH-1:0]                   parent_ctx,
+  input  logic [BEAT_WIDTH-1:0]                  parent_beat,
+  output logic                                   parent_pop,
+
+  input  logic [CHILDREN-1:0]                    child_has_credit,
+  output logic                                   child_credit_take,
+
+  output logic                                   result_valid,
+  output logic [CTX_WIDTH-1:0]                   result_ctx,
+  output logic [BEAT_WIDTH-1:0]                  result_beat,
+  output logic                                   result_last,
+  output logic [2:0]                             result_op,
+  output logic [CHILDREN-1:0]                    result_exclusive,
+  output logic [FLIT_WIDTH-1:0]                  result_offset_west,
+  output logic [FLIT_WIDTH-1:0]                  result_offset_east
+);
+
+  localparam int RESERVE_WIDTH = $clog2(TOTALS_QUEUE_SLOTS + 1);
+
+  // Stream register, the partial bank read address in U1
+  logic                  stream_active;
+  logic [CTX_WIDTH-1:0]  stream_ctx;
+  logic [BEAT_WIDTH-1:0] stream_beat;
+  logic                  stream_phase;
+  logic [BEAT_WIDTH-1:0] stream_length;
+  logic [2:0]            stream_op;
+  logic [CHILDREN-1:0]   stream_exclusive;
+  logic                  stream_root;
+  logic                  stream_final;
+
+  assign stream_final = stream_active && stream_beat == stream_length && (LANES == 2 || stream_phase);
+
+  // Age order of ready contexts
+  // older[j][c] is set when context j turned ready before context c. Both
+  // halves of a pair are written whenever either turns ready, so entries left
+  // from an earlier scan are never read.
+  logic [CONTEXTS-1:0][CONTEXTS-1:0] older;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (j != c) begin
+          if (become_ready[c]) begin
+            older[j][c] <= is_ready[j] || (become_ready[j] && j < c);
+          end else if (become_ready[j]) begin
+            older[j][c] <= !is_ready[c];
+          end
+        end
+      end
+    end
+  end
+
+  // Oldest eligible context
+  logic [CONTEXTS-1:0]   eligible;
+  logic [CONTEXTS-1:0]   oldest;
+  logic                  candidate;
+  logic [CTX_WIDTH-1:0]  candidate_ctx;
+  logic [RESERVE_WIDTH-1:0] reserved;
+  logic [RESERVE_WIDTH:0]   needed;
+  logic                  room;
+
+  assign eligible = is_ready & ~stopped;
+
+  always_comb begin
+    candidate = 1'b0;
+    candidate_ctx = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic beaten;
+      beaten = 1'b0;
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (j != c && eligible[j] && older[j][c]) begin
+          beaten = 1'b1;
+        end
+      end
+      oldest[c] = eligible[c] && !beaten;
+      if (oldest[c]) begin
+        candidate = 1'b1;
+        candidate_ctx = CTX_WIDTH'(c);
+      end
+    end
+  end
+
+  assign needed = (RESERVE_WIDTH + 1)'(reserved) + (RESERVE_WIDTH + 1)'(length[candidate_ctx]) + 1'b1;
+  assign room = root[candidate_ctx] || needed <= (RESERVE_WIDTH + 1)'(TOTALS_QUEUE_SLOTS);
+  assign pick_valid = candidate && room && (!stream_active || stream_final);
+  assign pick_ctx = candidate_ctx;
+
+  // Totals queue reservation, released as each total leaves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved
+                + (pick_valid && !root[candidate_ctx] ? RESERVE_WIDTH'(length[candidate_ctx]) + 1'b1 : '0)
+                - RESERVE_WIDTH'(total_sent_valid);
+    end
+  end
+
+  // Stream advance
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_active <= 1'b0;
+    end else if (pick_valid) begin
+      stream_active <= 1'b1;
+    end else if (stream_final) begin
+      stream_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      stream_ctx <= candidate_ctx;
+      stream_beat <= '0;
+      stream_phase <= 1'b0;
+      stream_length <= length[candidate_ctx];
+      stream_op <= op[candidate_ctx];
+      stream_exclusive <= exclusive[candidate_ctx];
+      stream_root <= root[candidate_ctx];
+    end else if (stream_active) begin
+      if (LANES == 1 && !stream_phase) begin
+        stream_phase <= 1'b1;
+      end else begin
+        stream_phase <= 1'b0;
+        stream_beat <= stream_beat + 1'b1;
+      end
+    end
+  end
+
+  // Partial bank ports
+  // The network read owns the port, and the context table only checks buffer
+  // heads in a cycle without it, so a write never meets a read.
+  assign partial_read = stream_active && !stream_phase;
+
+  for (genvar i = 0; i < CHILDREN; i++) begin : g_partial_port
+    assign partial_ce[i] = partial_read || partial_write[i];
+    assign partial_we[i] = !partial_read && partial_write[i];
+    assign partial_addr[i] = partial_read ? {stream_ctx, stream_beat} : partial_write_addr[i];
+  end
+
+  // Network input stage, U2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      net_valid <= 1'b0;
+    end else begin
+      net_valid <= stream_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    net_phase <= stream_phase;
+    net_ctx <= stream_ctx;
+    net_beat <= stream_beat;
+    net_last <= stream_beat == stream_length;
+    net_op <= stream_op;
+    net_exclusive <= stream_exclusive;
+    net_root <= stream_root;
+  end
+
+  // D1: offset checks and issue
+  logic                  banks_free;
+  logic                  credits;
+  logic                  early;
+  logic                  issue;
+  logic [CTX_WIDTH-1:0]  issue_ctx;
+  logic [BEAT_WIDTH-1:0] issue_beat;
+  logic                  issue_root;
+  logic [CONTEXTS-1:0]   root_pending;
+  logic                  root_candidate;
+  logic [CTX_WIDTH-1:0]  root_ctx;
+
+  assign banks_free = !offset_write_next;
+  assign credits = &child_has_credit;
+  assign early = !(in_network[parent_ctx] || is_waiting[parent_ctx])
+              || root[parent_ctx]
+              || {1'b0, parent_beat} != taken[parent_ctx]
+              || {1'b0, parent_beat} >= sent[parent_ctx];
+
+  assign root_pending = is_waiting & root & ~stopped;
+
+  always_comb begin
+    root_candidate = 1'b0;
+    root_ctx = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (root_pending[c]) begin
+        root_candidate = 1'b1;
+        root_ctx = CTX_WIDTH'(c);
+      end
+    end
+  end
+
+  // Root beats issue only while the parent buffer is empty
+  always_comb begin
+    parent_pop = 1'b0;
+    early_offset_valid = 1'b0;
+    offset_take_valid = 1'b0;
+    issue = 1'b0;
+    issue_root = 1'b0;
+    if (parent_valid) begin
+      if (early) begin
+        parent_pop = 1'b1;
+        early_offset_valid = 1'b1;
+      end else if (stopped[parent_ctx]) begin
+        parent_pop = 1'b1;
+        offset_take_valid = 1'b1;
+      end else if (banks_free && credits) begin
+        parent_pop = 1'b1;
+        offset_take_valid = 1'b1;
+        issue = 1'b1;
+      end
+    end else if (root_candidate && banks_free && credits) begin
+      offset_take_valid = 1'b1;
+      issue = 1'b1;
+      issue_root = 1'b1;
+    end
+  end
+
+  assign issue_ctx = parent_valid ? parent_ctx : root_ctx;
+  assign issue_beat = parent_valid ? parent_beat : taken[root_ctx][BEAT_WIDTH-1:0];
+  assign early_offset_ctx = parent_ctx;
+  assign offset_take_ctx = issue_ctx;
+  assign offset_take_last = issue_beat == length[issue_ctx];
+  assign child_credit_take = issue;
+
+  // D2: offset bank read address, offset copied to both sides
+  logic                  read_valid;
+  logic [CTX_WIDTH-1:0]  read_ctx;
+  logic [BEAT_WIDTH-1:0] read_beat;
+  logic                  read_last;
+  logic [2:0]            read_op;
+  logic [CHILDREN-1:0]   read_exclusive;
+  logic [FLIT_WIDTH-1:0] read_offset;
+  logic                  read_clk;
+  logic                  copy_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_ctx <= issue_ctx;
+      read_beat <= issue_beat;
+      read_last <= offset_take_last;
+      read_op <= op[issue_ctx];
+      read_exclusive <= exclusive[issue_ctx];
+    end
+  end
+
+  cse_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_offset <= issue_root ? {identity(op[issue_ctx]), identity(op[issue_ctx])} : parent_data;
+  end
+
+  // Offset bank ports
+  // D1 only issues into a cycle without a network write, so the two never meet.
+  assign offset_ce = offset_write || read_valid;
+  assign offset_we = offset_write;
+  assign offset_addr = offset_write ? offset_write_addr : {read_ctx, read_beat};
+
+  // D3: side copies for the combine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      result_ctx <= read_ctx;
+      result_beat <= read_beat;
+      result_last <= read_last;
+      result_op <= read_op;
+      result_exclusive <= read_exclusive;
+    end
+  end
+
+  cse_clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(read_valid),
+    .test_enable(test_enable),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    result_offset_west <= read_offset;
+    result_offset_east <= read_offset;
+  end
+
+endmodule
