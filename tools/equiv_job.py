@@ -9,6 +9,10 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
+def pairs(items):
+    return "{" + ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in items)) + "}"
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("work_dir", type=Path)
 parser.add_argument("--lib", action="append", default=[])
@@ -28,7 +32,9 @@ lines = [
     "verilog_design2_top: 'cse_top'",
     f"liberty_files: {quoted(args.lib)}",
     "mode: replace",
-    "golden_x: free",
+    # The reference keeps the RTL's x (reads past the end of six-entry buffers, for one), and no
+    # netlist can match every value of an x, so an x of the reference lets any value pass.
+    "golden_x: dont_care",
     "coarse_cells: true",
     f"clock: {quoted(args.clock)}",
 ]
@@ -38,8 +44,7 @@ if len(args.clock) > 1:
     lines.append("control_rule: off")
 
 if args.const:
-    pairs = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.const))
-    lines.append(f"constants: {{{pairs}}}")
+    lines.append(f"constants: {pairs(args.const)}")
 
 if args.stages:
     lines.append("hints: ['in/stages']")
