@@ -89,7 +89,8 @@ endif
 EQUIV_DIR := build/equiv
 EQUIV_LIBS := $(LIB_SS) $(LIB_MACRO)
 equiv_command = $(EQUIV_JOB) $(EQUIV_DIR)/$(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-  --clock clk --clock axi_aclk --const scan_en=0 --stages --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS)
+  --clock clk --clock axi_aclk --const scan_en=0 \
+  --stages --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS)
 
 define equiv_stage
 $(STAMPS)/equiv_$(1).stamp: $(2) FORCE
