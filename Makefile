@@ -74,14 +74,10 @@ breakdown: $(SYNTH_DIR)/breakdown.csv $(LANES1_DIR)/breakdown.csv
 	@paste -d, $^ | column -s, -t
 
 # Floorplan, power grid, scan and placement
--include flow/flow.mk
-ifeq ($(wildcard flow/flow.mk),)
-place check-floorplan:
-	@echo "flow/flow.mk is missing, so the layout stages have no rules" >&2; exit 1
-endif
+include flow/flow.mk
 
 # Architecture model
--include model/model.mk
+include model/model.mk
 
 # Equivalence of a netlist with the RTL
 # $(call equiv_stage,NAME,NETLIST,REMOVED_PORTS) checks NETLIST in build/equiv/NAME and leaves a

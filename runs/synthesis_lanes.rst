@@ -51,7 +51,7 @@ Breakdown by unit
 Logic is optimised across module borders, and synthesis then groups each cell into one module,
 so cells on a border may land on either side. At one lane this moved the downsweep's combine
 cells into ``u_egress``. Children's units are summed over all eight. ``top`` holds the cells that
-synthesis made between modules, 2,875 of the 7,178 of them single inverters at two lanes.
+synthesis made between modules, and 2,875 of its 7,178 cells at two lanes are INVx1 inverters.
 
 .. list-table::
    :header-rows: 1
