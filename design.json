@@ -30,7 +30,7 @@
   "model": "model/cse_model.py",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cse_func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/cse_func.sdc"]},
   "goal": {"figure": "bench_scan_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
