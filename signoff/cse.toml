@@ -46,12 +46,35 @@ from = ["axi_aresetn"]
 modes = ["func"]
 reason = "register port reset, asynchronous at the pin, into its two-stage synchronizer on axi_clk"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_aresetn"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive during a shift, and the chains pass through the synchronizer flops"
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk and axi_clk domains"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register port answers only OKAY or SLVERR, so bit 0 of every response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "byte address bits 1:0 are ignored, since every register is one 32-bit word"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+  "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+  "axi_wstrb[2]", "axi_wstrb[3]",
+]
+reason = "no register has a writable or write-to-act bit above bit 15"
+
+[[allow]]
+what = "unread_input"
+names = ["par_rx_last", "par_rx_op"]
+reason = "the op and last fields of an offset beat are not checked, as the interface specification states"
 
 # Supply
 # The chip above feeds each rail at bumps on a 50 um grid, the ground grid offset by half a pitch.
