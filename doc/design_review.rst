@@ -28,7 +28,8 @@ to R17 minor.
      - Op bit 3 is each child's own choice and only bits 2:0 must agree. Offset
        bank ``i`` takes ``P(i)`` or ``P(i-1)`` by child ``i``'s bit, and totals
        always go up with bit 3 set.
-     - bench run due (mixed group of host and engine children), model cases
+     - test=cases (the review's host and switch group), test=mixed,seed=1 and
+       test=mixed,seed=2 (random inclusive and exclusive children)
    * - R2
      - A core reset that a partner does not share. The engine's transmit
        counters clear while a child still holds its buffer, so the downsweep
@@ -39,8 +40,8 @@ to R17 minor.
      - A core reset is a reset of all nine links, partners leave reset close
        together, and a receiver waits 8 cycles after its reset before it
        returns its buffer.
-     - bench run due (core reset in mid-traffic, partners released up to 7
-       cycles apart)
+     - test=resets (core reset in mid-traffic, partners released up to 7
+       cycles after the engine)
    * - R3
      - A parent of this design grants few credits over a loop of about seven
        cycles, and the network cannot stall once a read has issued, so a
@@ -49,15 +50,15 @@ to R17 minor.
      - A 16-beat totals queue in the parent link, and a non-root scan enters
        the network only when the queue has room for all its beats.
      - model runs messages_no_room and pipeline_no_network_count (must fail),
-       bench run due (parent with four slots and a seven-cycle loop: no total
-       lost, totals at the parent's credit rate)
+       test=mixed,seed=1 and test=mixed,seed=2 (parent with four slots and a
+       seven-cycle loop)
    * - R4
      - A child that is one credit ahead sends into a full buffer. The flit is
        dropped but its credit is returned, so the excess never clears and
        every later full burst loses a beat.
      - serious
      - A credit is returned only for a flit that took a slot.
-     - bench run due (over-credited child loses one beat once, then the link
+     - test=credits (over-credited child loses one beat once, then the link
        is exact)
    * - R5
      - The bus stages were in the core reset domain, so a core reset of this
@@ -66,7 +67,7 @@ to R17 minor.
      - serious
      - The bus stages are not reset and keep passing through. Their valids are
        flushed by ``bus_in_valid``, held low for two cycles after power-up.
-     - bench run due (core reset in mid-stream on the bus)
+     - test=resets and test=bus (the bus runs through every reset)
    * - R6
      - With single-port banks every beat costs a write and a read on each bank,
        so a sustained stream runs at one 16-beat scan per 32 cycles with
@@ -74,22 +75,23 @@ to R17 minor.
      - serious
      - Both figures are stated. ``scan_cycles`` (a stored scan's crossing) is
        the goal and ``sustained_cycles`` is reported beside it.
-     - bench run due (workload run printing both figures)
+     - test=workload (prints both figures)
    * - R7
      - A parent that answers each total beat at once returns offset 0 while the
        context is still in the network. The plan called that an error and
        stopped the context, which hung all eight children.
      - serious
      - Offset beat ``b`` is accepted once total beat ``b`` has left.
-     - bench run due (parent that answers every beat at once)
+     - test=workload and test=downsweep (parent that answers every beat at
+       once)
    * - R8
      - Sign-off adds its macro setting to the macro's own Liberty power of
        about 2.9 mW, so a setting of 5 mW charged 7.9 mW a macro and about 3.5%
        drop over the macro rows.
      - serious
      - The locked setting is 2.1 mW, which gives the specification's 5 mW.
-     - run due at placement (first power grid analysis on bump sources), then
-       sign-off's drop check at routing
+     - run place_03 (drop fed at the bumps, 2.28% on VSS at placement), then
+       sign-off's drop check: run due at routing
    * - R9
      - Rows inside the 10 um pin channels are under 14 um long and get no taps,
        which leaves about two thirds of the rows out of tap reach and fails the
@@ -97,61 +99,62 @@ to R17 minor.
      - serious
      - Rows are cut from the channels and from any gap under 14 um beside a
        macro, and the macro pin buffers go to the channel mouths.
-     - run due at placement (floorplan check and early sign-off)
+     - run due at placement (floorplan check and early sign-off on the placed
+       layout, not yet recorded)
    * - R10
      - By the plan's own parts two lanes come to about 60,000 to 65,000 cells,
        so the plan's rule of keeping the setting nearer 50,000 picks one lane.
      - serious
      - The estimate is restated as about 65,000 cells with two lanes and
        50,000 with one. The rule itself is replaced by S2.
-     - run due at synthesis (cell counts at both settings, run synth_lanes)
+     - run synthesis_lanes (74,604 cells with two lanes, 67,023 with one)
    * - R11
      - Offsets of a stopped context fill the parent receive buffer and block
        every other context.
      - minor
      - D1 takes and discards them without child credits.
-     - model run messages, bench run due (error on one context with offsets
-       in flight)
+     - test=errors (offsets of a stopped context taken without child
+       credits)
    * - R12
      - Op codes 6 and 7 had no error, so a context of op 6 returned garbage
        without a flag.
      - minor
      - ``ILLEGAL_OP`` for codes 6, 7, 14 and 15.
-     - bench run due (each illegal code), model cases
+     - test=errors (each illegal code)
    * - R13
      - A 17th beat without ``last`` wraps the 4-bit beat count, passes the
        order check and overwrites word 0.
      - minor
      - Beat 15 without ``last`` is a ``NO_LAST`` error.
-     - bench run due, model cases
+     - test=errors (beat 15 without ``last``)
    * - R14
      - The root bit was read live, so a write while a context waited for
        offsets released it with the identity.
      - minor
      - The bit is latched when the context leaves the free state.
-     - bench run due (``ROOT`` write during a scan)
+     - test=errors (``ROOT`` written during a scan)
    * - R15
      - Single-cycle pulses across the 2:1 clock boundary can be missed or seen
        twice.
      - minor
      - A four-phase handshake of levels, whose core side is also cleared by
        the AXI reset.
-     - bench run due (accesses in each phase, each reset in each cycle of the
-       handshake)
+     - test=axi and test=reset_access (accesses in each phase, each reset in
+       each cycle of the handshake)
    * - R16
      - A generated clock on the ``axi_aclk`` port has no path from its master,
        and the timer warns in its setup check.
      - minor
      - ``axi_clk`` is a clock of its own on its port, at twice the period with
        the same rising edge, listed as related to ``clk``.
-     - run due at placement (early sign-off, clean setup check)
+     - run synthesis_lanes (early sign-off on the netlist, constrained item
+       passed in both modes)
    * - R17
      - Four-slot child buffers only equal the fastest credit loop, so any extra
        cycle on the child's side costs link rate.
      - minor
      - Six child slots and eight parent slots.
-     - bench run due (child that answers credits two cycles late keeps the
-       link full)
+     - test=credits (children that answer credits late keep the link full)
    * - S1
      - A stopped non-root context has sent all 16 totals, and software clears
        it before the parent answers. A new scan starts on it, and an old offset
@@ -162,7 +165,7 @@ to R17 minor.
        ``CTX_CLEAR`` frees the context only once every owed offset has arrived
        and been discarded.
      - model runs messages_clear_at_once, messages_clear_sent_totals and
-       messages_clear_in_network (must fail), bench run due (clear with
+       messages_clear_in_network (must fail), test=errors (clear with 16
        offsets owed, then a new scan)
    * - S2
      - The lane rule picks one lane, and one lane cannot meet the locked goal
@@ -170,8 +173,8 @@ to R17 minor.
      - serious
      - ``LANES`` = 2 is kept. One lane is taken only if the two-lane synthesis
        exceeds the specification's planned size of 100,000 cells.
-     - run due at synthesis (cell counts at both settings, run synth_lanes),
-       bench run due (workload ``scan_cycles``)
+     - run synthesis_lanes (74,604 cells with two lanes, under 100,000),
+       test=workload (``scan_cycles``)
 
 One report was not a fault. The shift-mode port budgets (30% of 10 ns) seemed
 to conflict with the functional ones, but each limit names its modes, so only

@@ -134,10 +134,12 @@ the chip's budget must leave that share to the block.
      - Value
    * - SRAM macros
      - 16 at about 5 mW each (estimate from the typical model)
-   * - block power, base revision
-     - to be filled from run place_ir
-   * - static drop, each rail
-     - to be filled from run place_ir
+   * - block power at placement, slow corner
+     - 151 mW (run place_03, estimate)
+   * - static drop at placement
+     - 1.85% on VDD, 2.28% on VSS (run place_04, estimate)
+   * - static drop at sign-off
+     - run due at routing
 
 Hand-off views
 --------------
@@ -171,6 +173,6 @@ The following is not delivered yet.
 
 - The hand-off target of the Makefile and every view in the table above.
 - The routed database and the sign-off results of both revisions.
-- The final outline (at RTL freeze) and the power and drop figures, which are
-  filled in from the run named above.
+- The final outline (at RTL freeze), and the power and drop figures of the
+  routed block.
 - The ECO scripts for the 0.94 ns revision.

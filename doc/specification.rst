@@ -560,10 +560,12 @@ only when the trial synthesis runs over. The specification's planned size is
 one lane spans at least 31 cycles. One lane is taken only if the two-lane
 synthesis comes to more than 100,000 cells.
 
-Counted from this plan, about 14,000 cells are flip-flops (the receive
-buffers, the totals queue, the network stages and the bus), and most of the
-logic is in the 64-bit combine units of about 1,100 cells each, 12 for each
-network lane and 16 in the downsweep.
+The plan counted about 14,000 flip-flops (the receive buffers, the totals
+queue, the network stages and the bus) and put most of the logic in the 64-bit
+combine units of about 1,100 cells each, 12 for each network lane and 16 in
+the downsweep. Synthesis found 17,969 flops and a second lane that costs only
+about 7,600 cells, because the flops and the control logic hardly depend on the
+lane count. Both counts include the 16 macros.
 
 .. list-table::
    :header-rows: 1
@@ -572,13 +574,13 @@ network lane and 16 in the downsweep.
      - Estimate
      - Synthesis
      - ``scan_cycles``
-   * - ``LANES = 2``
+   * - ``LANES = 2`` (kept)
      - about 65,000 cells
-     - to be filled from run synth_lanes
+     - 74,604 cells (run synthesis_lanes)
      - 16
    * - ``LANES = 1``
      - about 50,000 cells
-     - to be filled from run synth_lanes
+     - 67,023 cells (run synthesis_lanes)
      - 31
 
 Floorplan
@@ -609,8 +611,8 @@ The outline follows from the utilization and the aspect. The 16 macros take
 synthesized netlist with the scan flops already swapped in, because they are
 larger than the plain flops. The core area is the sum over 0.46, the width is
 the square root of that area over 1.3, and the height is 1.3 times the width.
-The figures below are from the first synthesis at ``LANES = 2`` and are redone
-until RTL freeze.
+The figures below are those of the outline generated from the first synthesis
+at ``LANES = 2``, and they are redone until RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -806,6 +808,6 @@ The 0.94 ns revision is made by scripted rounds on the routed base database.
 The RTL, floorplan, macros, pins, clock tree and bus stages stay frozen. A round
 may resize cells, swap their threshold voltage, insert buffers and move cells,
 and all rounds together may touch at most 5% of the instances (to be filled
-from run route_base). Each round is proved equivalent to the frozen RTL and
+from the first routing run). Each round is proved equivalent to the frozen RTL and
 signed off with the same limits in its own configuration. Its record gives the
 instances touched so far and the SLVT share, which must stay at or under 28%.
