@@ -37,9 +37,9 @@ to R17 minor.
        child that still holds old ones. Two synchronizers of one pin can
        release a cycle apart and lose the first credit.
      - serious
-     - A core reset is a reset of all nine links, partners leave reset close
-       together, and a receiver waits 8 cycles after its reset before it
-       returns its buffer.
+     - A core reset is a reset of all nine links, partners leave reset within
+       8 cycles of each other, and a receiver waits 8 cycles after its reset
+       before it returns its buffer.
      - test=resets (core reset in mid-traffic, partners released up to 7
        cycles after the engine)
    * - R3
@@ -48,7 +48,8 @@ to R17 minor.
        16-beat scan either loses totals or takes about 25 cycles.
      - serious
      - A 16-beat totals queue in the parent link, and a non-root scan enters
-       the network only when the queue has room for all its beats.
+       the network only when the queue has room for all its beats, counting
+       the totals of earlier scans still in the network.
      - model runs messages_no_room and pipeline_no_network_count (must fail),
        test=mixed,seed=1 and test=mixed,seed=2 (parent with four slots and a
        seven-cycle loop)
