@@ -288,9 +288,9 @@ is freed when it has left the network, every total has left and every owed
 offset has arrived and been discarded. Until then ``CTX_STOPPED`` stays set.
 
 Consider a stopped context that is not root and has sent all 16 totals, and
-suppose it were freed at once. The children start a new scan on it, and an old offset that arrives now carries a
-context and beat that match the new scan, passes every check and is combined
-with the new prefixes. The new totals also reach the parent while the parent is
+suppose it were freed at once. The children start a new scan on it, and an old
+offset that arrives now carries a context and beat that match the new scan,
+passes every check and is combined with the new prefixes. The new totals also reach the parent while the parent is
 still working on the old scan, so the parent sees a second contribution from
 one child. Waiting for the owed offsets removes both.
 
@@ -565,7 +565,7 @@ queue, the network stages and the bus) and put most of the logic in the 64-bit
 combine units of about 1,100 cells each, 12 for each network lane and 16 in
 the downsweep. Synthesis found 17,969 flops and a second lane that costs only
 about 7,600 cells, because the flops and the control logic hardly depend on the
-lane count. Both counts include the 16 macros.
+lane count. The counts below include the 16 macros.
 
 .. list-table::
    :header-rows: 1
