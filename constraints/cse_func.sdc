@@ -85,11 +85,19 @@ set_output_delay {*}$core_edge -min 0 $scan_outputs
 set_output_delay {*}$core_edge -max [expr {0.30 * $core_period}] $scan_outputs
 
 # Resets
-set reset_inputs [get_ports {rst_n axi_aresetn}]
+set core_reset [get_ports rst_n]
+set axi_reset [get_ports axi_aresetn]
+
+# Each reset pin also gets an input delay at its clock's edge, because layout leaves an input
+# without one untimed, and the bound below would not act there.
+set_input_delay {*}$core_edge 0 $core_reset
+set_input_delay {*}$axi_edge 0 $axi_reset
 
 # rst_n and axi_aresetn are asynchronous at the pins and enter two-stage synchronizers. The path from
-# the pin to the first stage is bounded to one core period to keep each synchronizer near its pin.
-set_max_delay -ignore_clock_latency -from $reset_inputs $core_period
+# each pin to its first stage is bounded to one period of its clock, to keep the synchronizer near
+# the pin.
+set_max_delay -ignore_clock_latency -from $core_reset $core_period
+set_max_delay -ignore_clock_latency -from $axi_reset $axi_period
 
-# The reset pins have no clock, so their paths have no hold check.
-set_false_path -hold -from $reset_inputs
+# The reset pins are asynchronous, so their paths have no hold check.
+set_false_path -hold -from [list $core_reset $axi_reset]
