@@ -1,3 +1,11 @@
-run,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,record
+run,stage,lanes,cells,cell_area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,record
 synthesis_lanes2,synthesis,2,74604,33141.6,-16,,,,,synthesis_lanes.rst
 synthesis_lanes1,synthesis,1,67023,32160.5,-14,,,,,synthesis_lanes.rst
+place_01,placement,2,,13013,-63.3,-3478,,,,place_01_first.rst
+place_01,global route,2,,13013,-35.6,-622,,0,,place_01_first.rst
+place_02,placement,2,,12978,-52.8,-898,,,,place_02_bank_outputs.rst
+place_02,global route,2,,12978,-33.1,-474,,0,,place_02_bank_outputs.rst
+place_03,placement,2,,12978,-52.9,-894,,,,place_03_bump_grid.rst
+place_03,global route,2,,12978,-34.4,-436,,0,,place_03_bump_grid.rst
+place_04,placement,2,,12978,-51.4,-515,,,,place_04_bank_readers.rst
+place_04,global route,2,,12978,-31.6,-309,,0,,place_04_bank_readers.rst
