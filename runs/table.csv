@@ -1,6 +1,6 @@
 run,stage,lanes,cells,cell_area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,record
-synthesis_lanes2,synthesis,2,74604,33141.6,-16,,,,,synthesis_lanes.rst
-synthesis_lanes1,synthesis,1,67023,32160.5,-14,,,,,synthesis_lanes.rst
+synthesis_lanes2,synthesis,2,74604,11126.6,-16,,,,,synthesis_lanes.rst
+synthesis_lanes1,synthesis,1,67023,10145.4,-14,,,,,synthesis_lanes.rst
 place_01,placement,2,,13013,-63.3,-3478,,,,place_01_first.rst
 place_01,global route,2,,13013,-35.6,-622,,0,,place_01_first.rst
 place_02,placement,2,,12978,-52.8,-898,,,,place_02_bank_outputs.rst
