@@ -1,9 +1,4 @@
 // Self-checking top-level testbench of the collective scan engine
-//
-// The bench drives every port of cse_top from link partner models (eight
-// children and a parent), an AXI4-Lite master and a bus source, and checks the
-// pins against its own reference of the scan, credit, error and register rules
-// of the interface specification. One run is chosen with +test=NAME.
 
 `timescale 1ns / 1ps
 
@@ -1582,6 +1577,17 @@ module cse_tb;
     parent_auto = saved;
   endtask
 
+  // Every receive buffer is returned in full once the links are quiet.
+  task automatic check_links_at_rest();
+    wait_queues_empty(2000);
+    wait_cycles(20);
+    for (int l = 0; l < n_links; l++) begin
+      int slots;
+      slots = (l == PARENT) ? PARENT_RX_SLOTS : CHILD_RX_SLOTS;
+      `CHECK(partner_rst[l] || child_credits[l] + child_credit_pending[l].size() == slots, ("link %0d holds %0d credits at the end, expected %0d", l, child_credits[l] + child_credit_pending[l].size(), slots))
+    end
+  endtask
+
   // Runs
   task automatic test_workload();
       partner_slots[PARENT] = 15;
@@ -2371,7 +2377,7 @@ module cse_tb;
       "cases": test_cases();
       default: `CHECK(0, ("unknown test %s", test_name))
     endcase
-    wait_cycles(10);
+    check_links_at_rest();
     finish_bench();
   end
 
