@@ -39,13 +39,13 @@ module cse_tb;
   localparam int TAG_SCAN = 1;
   localparam int TAG_RAW = 2;
 
-  localparam logic [11:0] A_ID = 12'h000;
-  localparam logic [11:0] A_ROOT = 12'h004;
-  localparam logic [11:0] A_CTX_CLEAR = 12'h008;
-  localparam logic [11:0] A_ERR_STATUS = 12'h00c;
-  localparam logic [11:0] A_ERR_FIRST = 12'h010;
-  localparam logic [11:0] A_CTX_STOPPED = 12'h014;
-  localparam logic [11:0] A_CTX_BUSY = 12'h018;
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_ROOT = 12'h004;
+  localparam logic [11:0] ADDR_CTX_CLEAR = 12'h008;
+  localparam logic [11:0] ADDR_ERR_STATUS = 12'h00c;
+  localparam logic [11:0] ADDR_ERR_FIRST = 12'h010;
+  localparam logic [11:0] ADDR_CTX_STOPPED = 12'h014;
+  localparam logic [11:0] ADDR_CTX_BUSY = 12'h018;
 
   localparam int RESP_OKAY = 0;
   localparam int RESP_SLVERR = 2;
@@ -236,31 +236,31 @@ module cse_tb;
       rand128 = {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
-  // Scoreboard, one scan per context
-  logic [63:0] sb_x [CONTEXTS][CHILDREN][BEATS][2];
-  logic [63:0] sb_total [CONTEXTS][BEATS][2];
-  logic [63:0] sb_off [CONTEXTS][BEATS][2];
-  logic [63:0] sb_plan [CONTEXTS][BEATS][2];
-  logic [63:0] sb_want_total [CONTEXTS][BEATS][2];
-  logic [63:0] sb_want_result [CONTEXTS][CHILDREN][BEATS][2];
-  bit sb_use_plan [CONTEXTS];
-  bit sb_use_want [CONTEXTS];
-  bit sb_off_known [CONTEXTS][BEATS];
-  bit sb_busy [CONTEXTS];
-  bit sb_root [CONTEXTS];
-  bit sb_stopped [CONTEXTS];
-  bit sb_in_upsweep [CONTEXTS];
-  int sb_len [CONTEXTS];
-  logic [3:0] sb_op [CONTEXTS][CHILDREN];
-  int sb_children_done [CONTEXTS];
-  int sb_totals_seen [CONTEXTS];
-  int sb_results_seen [CONTEXTS][CHILDREN];
-  int sb_result_cycle [CONTEXTS][BEATS];
-  int sb_first_total [CONTEXTS];
-  int sb_pushed [CONTEXTS][CHILDREN];
+  // Reference of the scan on each context
+  logic [63:0] contribution_word [CONTEXTS][CHILDREN][BEATS][2];
+  logic [63:0] expected_total [CONTEXTS][BEATS][2];
+  logic [63:0] offset_value [CONTEXTS][BEATS][2];
+  logic [63:0] planned_offset [CONTEXTS][BEATS][2];
+  logic [63:0] case_total [CONTEXTS][BEATS][2];
+  logic [63:0] case_result [CONTEXTS][CHILDREN][BEATS][2];
+  bit use_planned_offset [CONTEXTS];
+  bit use_case_words [CONTEXTS];
+  bit offset_known [CONTEXTS][BEATS];
+  bit context_busy [CONTEXTS];
+  bit context_root [CONTEXTS];
+  bit context_stopped [CONTEXTS];
+  bit in_upsweep [CONTEXTS];
+  int context_length [CONTEXTS];
+  logic [3:0] child_op [CONTEXTS][CHILDREN];
+  int children_done [CONTEXTS];
+  int totals_seen [CONTEXTS];
+  int results_seen [CONTEXTS][CHILDREN];
+  int result_cycle [CONTEXTS][BEATS];
+  int first_total_cycle [CONTEXTS];
+  int beats_queued [CONTEXTS][CHILDREN];
   int scans_started;
   int scans_done;
-  int first_total_cycles [$];
+  int first_total_times [$];
   int scan_cycles_max;
   int totals_checked;
   int results_checked;
@@ -321,10 +321,10 @@ module cse_tb;
   bit grant_window;
 
   // Downsweep bound
-  downsweep_t ds_list [$];
-  bit up_hist [HISTORY];
-  int ds_max_latency;
-  int ds_uncontended;
+  downsweep_t downsweep_beats [$];
+  bit upsweep_history [HISTORY];
+  int downsweep_max_latency;
+  int downsweep_uncontended;
 
   // Feeder
   bit feed_on;
@@ -385,23 +385,23 @@ module cse_tb;
 
   task automatic reset_bench_state();
       for (int c = 0; c < n_contexts; c++) begin
-      sb_busy[c] = 0;
-      sb_root[c] = 0;
-      sb_stopped[c] = 0;
-      sb_in_upsweep[c] = 0;
-      sb_use_plan[c] = 0;
-      sb_use_want[c] = 0;
-      sb_len[c] = 0;
-      sb_children_done[c] = 0;
-      sb_totals_seen[c] = 0;
-      sb_first_total[c] = -1;
+      context_busy[c] = 0;
+      context_root[c] = 0;
+      context_stopped[c] = 0;
+      in_upsweep[c] = 0;
+      use_planned_offset[c] = 0;
+      use_case_words[c] = 0;
+      context_length[c] = 0;
+      children_done[c] = 0;
+      totals_seen[c] = 0;
+      first_total_cycle[c] = -1;
       for (int b = 0; b < n_beats; b++) begin
-        sb_off_known[c][b] = 0;
-        sb_result_cycle[c][b] = -1;
+        offset_known[c][b] = 0;
+        result_cycle[c][b] = -1;
       end
       for (int i = 0; i < n_children; i++) begin
-        sb_results_seen[c][i] = 0;
-        sb_pushed[c][i] = 0;
+        results_seen[c][i] = 0;
+        beats_queued[c][i] = 0;
         child_queue[i][c] = {};
       end
     end
@@ -417,7 +417,7 @@ module cse_tb;
       child_extra_allow[l] = 0;
     end
     parent_queue.delete();
-    ds_list.delete();
+    downsweep_beats.delete();
   endtask
 
   initial begin
@@ -453,9 +453,9 @@ module cse_tb;
     axi_rise = -1000;
     axi_low = 1;
     grant_window = 0;
-    ds_max_latency = 0;
-    ds_uncontended = 0;
-    for (int k = 0; k < HISTORY; k++) up_hist[k] = 1;
+    downsweep_max_latency = 0;
+    downsweep_uncontended = 0;
+    for (int k = 0; k < HISTORY; k++) upsweep_history[k] = 1;
     feed_on = 0;
     feed_target = 0;
     feed_started = 0;
@@ -523,22 +523,22 @@ module cse_tb;
   function automatic logic [63:0] expected_result(input int c, input int i, input int b, input int e);
       logic [63:0] acc;
     int upto;
-    acc = sb_off[c][b][e];
-    upto = sb_op[c][i][3] ? i : i + 1;
-    for (int k = 0; k < upto; k++) acc = combine(sb_op[c][0][2:0], acc, sb_x[c][k][b][e]);
+    acc = offset_value[c][b][e];
+    upto = child_op[c][i][3] ? i : i + 1;
+    for (int k = 0; k < upto; k++) acc = combine(child_op[c][0][2:0], acc, contribution_word[c][k][b][e]);
     return acc;
   endfunction
 
   task automatic prepare_random_scan(input int c, input int len, input logic [2:0] op, input logic [7:0] exclusive, input bit root);
-      sb_len[c] = len;
-    sb_root[c] = root;
-    sb_use_plan[c] = 0;
-    sb_use_want[c] = 0;
+      context_length[c] = len;
+    context_root[c] = root;
+    use_planned_offset[c] = 0;
+    use_case_words[c] = 0;
     for (int i = 0; i < n_children; i++) begin
-      sb_op[c][i] = {exclusive[i], op};
+      child_op[c][i] = {exclusive[i], op};
       for (int b = 0; b < n_beats; b++) begin
-        sb_x[c][i][b][0] = rand64();
-        sb_x[c][i][b][1] = rand64();
+        contribution_word[c][i][b][0] = rand64();
+        contribution_word[c][i][b][1] = rand64();
       end
     end
   endtask
@@ -547,26 +547,26 @@ module cse_tb;
   // with push_beats.
   task automatic launch_scan(input int c, input int first_beats, input logic [7:0] child_mask = 8'hff);
       logic [63:0] acc;
-    `CHECK(!sb_busy[c], ("scan launched on busy context %0d", c))
-    sb_busy[c] = 1;
-    sb_stopped[c] = 0;
-    sb_in_upsweep[c] = 0;
-    sb_children_done[c] = 0;
-    sb_totals_seen[c] = 0;
-    sb_first_total[c] = -1;
+    `CHECK(!context_busy[c], ("scan launched on busy context %0d", c))
+    context_busy[c] = 1;
+    context_stopped[c] = 0;
+    in_upsweep[c] = 0;
+    children_done[c] = 0;
+    totals_seen[c] = 0;
+    first_total_cycle[c] = -1;
     for (int b = 0; b < n_beats; b++) begin
-      sb_result_cycle[c][b] = -1;
+      result_cycle[c][b] = -1;
       for (int e = 0; e < n_elements; e++) begin
-        acc = sb_x[c][0][b][e];
-        for (int i = 1; i < n_children; i++) acc = combine(sb_op[c][0][2:0], acc, sb_x[c][i][b][e]);
-        sb_total[c][b][e] = acc;
-        if (sb_root[c]) sb_off[c][b][e] = identity(sb_op[c][0][2:0]);
+        acc = contribution_word[c][0][b][e];
+        for (int i = 1; i < n_children; i++) acc = combine(child_op[c][0][2:0], acc, contribution_word[c][i][b][e]);
+        expected_total[c][b][e] = acc;
+        if (context_root[c]) offset_value[c][b][e] = identity(child_op[c][0][2:0]);
       end
-      sb_off_known[c][b] = sb_root[c];
+      offset_known[c][b] = context_root[c];
     end
     for (int i = 0; i < n_children; i++) begin
-      sb_results_seen[c][i] = 0;
-      sb_pushed[c][i] = 0;
+      results_seen[c][i] = 0;
+      beats_queued[c][i] = 0;
     end
     scans_started++;
     for (int i = 0; i < n_children; i++) begin
@@ -580,15 +580,15 @@ module cse_tb;
       stamp_counter++;
       child_stamp[i][c] = stamp_counter;
     end
-    for (int k = 0; k < count && sb_pushed[c][i] < sb_len[c]; k++) begin
+    for (int k = 0; k < count && beats_queued[c][i] < context_length[c]; k++) begin
       f.tag = TAG_SCAN;
       f.ctx = 4'(c);
-      f.beat = 4'(sb_pushed[c][i]);
-      f.last = (sb_pushed[c][i] == sb_len[c] - 1);
-      f.op = sb_op[c][i];
-      f.data = {sb_x[c][i][sb_pushed[c][i]][1], sb_x[c][i][sb_pushed[c][i]][0]};
+      f.beat = 4'(beats_queued[c][i]);
+      f.last = (beats_queued[c][i] == context_length[c] - 1);
+      f.op = child_op[c][i];
+      f.data = {contribution_word[c][i][beats_queued[c][i]][1], contribution_word[c][i][beats_queued[c][i]][0]};
       flit_push(i, c, f);
-      sb_pushed[c][i]++;
+      beats_queued[c][i]++;
     end
   endtask
 
@@ -611,23 +611,23 @@ module cse_tb;
       timed_flit_t t;
     logic [63:0] v0;
     logic [63:0] v1;
-    if (tracked && sb_use_plan[c]) begin
-      v0 = sb_plan[c][b][0];
-      v1 = sb_plan[c][b][1];
+    if (tracked && use_planned_offset[c]) begin
+      v0 = planned_offset[c][b][0];
+      v1 = planned_offset[c][b][1];
     end else begin
       v0 = rand64();
       v1 = rand64();
     end
     if (tracked) begin
-      sb_off[c][b][0] = v0;
-      sb_off[c][b][1] = v1;
-      sb_off_known[c][b] = 1;
+      offset_value[c][b][0] = v0;
+      offset_value[c][b][1] = v1;
+      offset_known[c][b] = 1;
     end
     t.flit.tag = tracked ? TAG_SCAN : TAG_RAW;
     t.flit.ctx = 4'(c);
     t.flit.beat = 4'(b);
-    t.flit.last = tracked ? (b == sb_len[c] - 1) : 1'b0;
-    t.flit.op = tracked ? {1'b1, sb_op[c][0][2:0]} : 4'($urandom_range(15));
+    t.flit.last = tracked ? (b == context_length[c] - 1) : 1'b0;
+    t.flit.op = tracked ? {1'b1, child_op[c][0][2:0]} : 4'($urandom_range(15));
     t.flit.data = {v1, v0};
     t.due = due;
     parent_queue.push_back(t);
@@ -645,14 +645,14 @@ module cse_tb;
   function automatic int busy_count();
       int n;
     n = 0;
-    for (int c = 0; c < n_contexts; c++) n += sb_busy[c];
+    for (int c = 0; c < n_contexts; c++) n += context_busy[c];
     return n;
   endfunction
 
   // Checks of the engine's outputs
   task automatic scan_finished(input int c);
-      sb_busy[c] = 0;
-    sb_in_upsweep[c] = 0;
+      context_busy[c] = 0;
+    in_upsweep[c] = 0;
     scans_done++;
   endtask
 
@@ -660,39 +660,39 @@ module cse_tb;
       int c;
     int b;
     c = f.ctx;
-    if (!sb_busy[c] || sb_stopped[c]) begin
+    if (!context_busy[c] || context_stopped[c]) begin
       `CHECK(0, ("child %0d result on context %0d beat %0d that owes no results", i, c, f.beat))
       return;
     end
-    b = sb_results_seen[c][i];
-    `CHECK(b < sb_len[c], ("child %0d extra result beat on context %0d", i, c))
-    if (b >= sb_len[c]) return;
+    b = results_seen[c][i];
+    `CHECK(b < context_length[c], ("child %0d extra result beat on context %0d", i, c))
+    if (b >= context_length[c]) return;
     `CHECK(f.beat == 4'(b), ("child %0d context %0d beat %0d, expected beat %0d", i, c, f.beat, b))
-    `CHECK(sb_off_known[c][b], ("child %0d context %0d beat %0d result before its offset was sent", i, c, b))
-    `CHECK(f.last == (b == sb_len[c] - 1), ("child %0d context %0d beat %0d last %0d", i, c, b, f.last))
-    `CHECK(f.op == sb_op[c][i], ("child %0d context %0d beat %0d op %h, expected %h", i, c, b, f.op, sb_op[c][i]))
+    `CHECK(offset_known[c][b], ("child %0d context %0d beat %0d result before its offset was sent", i, c, b))
+    `CHECK(f.last == (b == context_length[c] - 1), ("child %0d context %0d beat %0d last %0d", i, c, b, f.last))
+    `CHECK(f.op == child_op[c][i], ("child %0d context %0d beat %0d op %h, expected %h", i, c, b, f.op, child_op[c][i]))
     for (int e = 0; e < n_elements; e++) begin
       logic [63:0] want;
       logic [63:0] seen;
       want = expected_result(c, i, b, e);
       seen = f.data[64*e +: 64];
       `CHECK(seen == want, ("child %0d context %0d beat %0d element %0d result %h, expected %h", i, c, b, e, seen, want))
-      if (sb_use_want[c]) begin
-        `CHECK(want == sb_want_result[c][i][b][e], ("reference disagrees with the case file: child %0d context %0d beat %0d element %0d %h against %h", i, c, b, e, want, sb_want_result[c][i][b][e]))
+      if (use_case_words[c]) begin
+        `CHECK(want == case_result[c][i][b][e], ("reference disagrees with the case file: child %0d context %0d beat %0d element %0d %h against %h", i, c, b, e, want, case_result[c][i][b][e]))
       end
     end
-    if (sb_result_cycle[c][b] < 0) begin
-      sb_result_cycle[c][b] = cycle;
+    if (result_cycle[c][b] < 0) begin
+      result_cycle[c][b] = cycle;
       downsweep_done(c, b);
     end else begin
-      `CHECK(sb_result_cycle[c][b] == cycle, ("context %0d beat %0d reached child %0d in cycle %0d, others in %0d", c, b, i, cycle, sb_result_cycle[c][b]))
+      `CHECK(result_cycle[c][b] == cycle, ("context %0d beat %0d reached child %0d in cycle %0d, others in %0d", c, b, i, cycle, result_cycle[c][b]))
     end
     results_checked++;
-    sb_results_seen[c][i]++;
+    results_seen[c][i]++;
     begin
       bit all_done;
       all_done = 1;
-      for (int k = 0; k < n_children; k++) if (sb_results_seen[c][k] < sb_len[c]) all_done = 0;
+      for (int k = 0; k < n_children; k++) if (results_seen[c][k] < context_length[c]) all_done = 0;
       if (all_done) scan_finished(c);
     end
   endtask
@@ -701,33 +701,33 @@ module cse_tb;
       int c;
     int b;
     c = f.ctx;
-    if (!sb_busy[c] || sb_root[c]) begin
+    if (!context_busy[c] || context_root[c]) begin
       `CHECK(0, ("total on context %0d beat %0d that owes no totals", c, f.beat))
       return;
     end
-    b = sb_totals_seen[c];
-    `CHECK(b < sb_len[c], ("extra total beat on context %0d", c))
-    if (b >= sb_len[c]) return;
+    b = totals_seen[c];
+    `CHECK(b < context_length[c], ("extra total beat on context %0d", c))
+    if (b >= context_length[c]) return;
     `CHECK(f.beat == 4'(b), ("total context %0d beat %0d, expected beat %0d", c, f.beat, b))
-    `CHECK(f.last == (b == sb_len[c] - 1), ("total context %0d beat %0d last %0d", c, b, f.last))
-    `CHECK(f.op == {1'b1, sb_op[c][0][2:0]}, ("total context %0d beat %0d op %h", c, b, f.op))
+    `CHECK(f.last == (b == context_length[c] - 1), ("total context %0d beat %0d last %0d", c, b, f.last))
+    `CHECK(f.op == {1'b1, child_op[c][0][2:0]}, ("total context %0d beat %0d op %h", c, b, f.op))
     for (int e = 0; e < n_elements; e++) begin
-      `CHECK(f.data[64*e +: 64] == sb_total[c][b][e], ("total context %0d beat %0d element %0d %h, expected %h", c, b, e, f.data[64*e +: 64], sb_total[c][b][e]))
-      if (sb_use_want[c]) begin
-        `CHECK(sb_total[c][b][e] == sb_want_total[c][b][e], ("reference disagrees with the case file: total context %0d beat %0d element %0d", c, b, e))
+      `CHECK(f.data[64*e +: 64] == expected_total[c][b][e], ("total context %0d beat %0d element %0d %h, expected %h", c, b, e, f.data[64*e +: 64], expected_total[c][b][e]))
+      if (use_case_words[c]) begin
+        `CHECK(expected_total[c][b][e] == case_total[c][b][e], ("reference disagrees with the case file: total context %0d beat %0d element %0d", c, b, e))
       end
     end
     totals_checked++;
     if (b == 0) begin
-      sb_first_total[c] = cycle;
-      first_total_cycles.push_back(cycle);
+      first_total_cycle[c] = cycle;
+      first_total_times.push_back(cycle);
     end
-    if (b == sb_len[c] - 1) begin
-      if (cycle - sb_first_total[c] + 1 > scan_cycles_max) scan_cycles_max = cycle - sb_first_total[c] + 1;
-      sb_in_upsweep[c] = 0;
+    if (b == context_length[c] - 1) begin
+      if (cycle - first_total_cycle[c] + 1 > scan_cycles_max) scan_cycles_max = cycle - first_total_cycle[c] + 1;
+      in_upsweep[c] = 0;
     end
-    sb_totals_seen[c]++;
-    if (parent_auto && !sb_stopped[c]) push_offset(c, b, cycle + 1 + $urandom_range(parent_delay_max), 1);
+    totals_seen[c]++;
+    if (parent_auto && !context_stopped[c]) push_offset(c, b, cycle + 1 + $urandom_range(parent_delay_max), 1);
   endtask
 
   // Downsweep bound at the pins. An offset beat at the par_rx pins in the
@@ -742,7 +742,7 @@ module cse_tb;
   // pins by edge m+5.
   function automatic bit upsweep_quiet(input int from, input int upto);
       for (int t = from; t <= upto; t++) begin
-      if (up_hist[t % HISTORY]) return 0;
+      if (upsweep_history[t % HISTORY]) return 0;
     end
     return 1;
   endfunction
@@ -758,24 +758,24 @@ module cse_tb;
     d.late_reported = 0;
     d.backlog_ok = 1;
     owed = 0;
-    foreach (ds_list[k]) begin
-      if (!ds_list[k].done) begin
+    foreach (downsweep_beats[k]) begin
+      if (!downsweep_beats[k].done) begin
         owed++;
-        if (!(ds_list[k].credit_ok && ds_list[k].backlog_ok && upsweep_quiet(ds_list[k].at - 2, cycle - 1))) d.backlog_ok = 0;
+        if (!(downsweep_beats[k].credit_ok && downsweep_beats[k].backlog_ok && upsweep_quiet(downsweep_beats[k].at - 2, cycle - 1))) d.backlog_ok = 0;
       end
     end
     d.credit_ok = 1;
     for (int i = 0; i < n_children; i++) begin
       if (granted_d2[i] - results_total[i] - owed < 1) d.credit_ok = 0;
     end
-    ds_list.push_back(d);
+    downsweep_beats.push_back(d);
   endtask
 
   task automatic downsweep_done(input int c, input int b);
-      foreach (ds_list[k]) begin
-      if (!ds_list[k].done && ds_list[k].ctx == c && ds_list[k].beat == b) begin
-        ds_list[k].done = 1;
-        ds_list[k].done_at = cycle;
+      foreach (downsweep_beats[k]) begin
+      if (!downsweep_beats[k].done && downsweep_beats[k].ctx == c && downsweep_beats[k].beat == b) begin
+        downsweep_beats[k].done = 1;
+        downsweep_beats[k].done_at = cycle;
         return;
       end
     end
@@ -784,22 +784,22 @@ module cse_tb;
   task automatic downsweep_monitor();
       int k;
     k = 0;
-    while (k < ds_list.size()) begin
+    while (k < downsweep_beats.size()) begin
       downsweep_t d;
       bit free_run;
-      d = ds_list[k];
+      d = downsweep_beats[k];
       free_run = d.credit_ok && d.backlog_ok;
       if (d.done) begin
         if (free_run && upsweep_quiet(d.at - 2, d.done_at)) begin
-          ds_uncontended++;
-          if (d.done_at - d.at > ds_max_latency) ds_max_latency = d.done_at - d.at;
+          downsweep_uncontended++;
+          if (d.done_at - d.at > downsweep_max_latency) downsweep_max_latency = d.done_at - d.at;
           `CHECK(d.done_at - d.at <= 5, ("uncontended offset context %0d beat %0d took %0d cycles", d.ctx, d.beat, d.done_at - d.at))
         end
-        ds_list.delete(k);
+        downsweep_beats.delete(k);
       end else begin
         if (cycle >= d.at + 5 && !d.late_reported && free_run && upsweep_quiet(d.at - 2, d.at + 5)) begin
           `CHECK(0, ("uncontended offset context %0d beat %0d at the pins in cycle %0d has no result after 5 cycles", d.ctx, d.beat, d.at))
-          ds_list[k].late_reported = 1;
+          downsweep_beats[k].late_reported = 1;
         end
         k++;
       end
@@ -809,8 +809,8 @@ module cse_tb;
   task automatic downsweep_forget(input int c);
       int k;
     k = 0;
-    while (k < ds_list.size()) begin
-      if (ds_list[k].ctx == c) ds_list.delete(k);
+    while (k < downsweep_beats.size()) begin
+      if (downsweep_beats[k].ctx == c) downsweep_beats.delete(k);
       else k++;
     end
   endtask
@@ -971,9 +971,9 @@ module cse_tb;
       int c;
       if (!ch_rx_valid[i] || partner_rst[i]) continue;
       c = ch_rx_ctx[i];
-      if (ch_rx_tag[i] == TAG_SCAN && sb_busy[c] && ch_rx_last[i]) begin
-        sb_children_done[c]++;
-        if (sb_children_done[c] == CHILDREN && !sb_stopped[c]) sb_in_upsweep[c] = 1;
+      if (ch_rx_tag[i] == TAG_SCAN && context_busy[c] && ch_rx_last[i]) begin
+        children_done[c]++;
+        if (children_done[c] == CHILDREN && !context_stopped[c]) in_upsweep[c] = 1;
       end
     end
   endtask
@@ -982,7 +982,7 @@ module cse_tb;
       int c;
     if (!ch_rx_valid[PARENT] || partner_rst[PARENT]) return;
     c = ch_rx_ctx[PARENT];
-    if (ch_rx_tag[PARENT] == TAG_SCAN && sb_busy[c] && !sb_stopped[c] && !sb_root[c]) downsweep_arrival(c, ch_rx_beat[PARENT]);
+    if (ch_rx_tag[PARENT] == TAG_SCAN && context_busy[c] && !context_stopped[c] && !context_root[c]) downsweep_arrival(c, ch_rx_beat[PARENT]);
   endtask
 
   task automatic sample_engine_flits();
@@ -1083,14 +1083,14 @@ module cse_tb;
       granted_d1[l] = granted_total[l];
     end
     active = 0;
-    for (int c = 0; c < n_contexts; c++) if (sb_in_upsweep[c]) active = 1;
+    for (int c = 0; c < n_contexts; c++) if (in_upsweep[c]) active = 1;
     sample_contributions();
-    for (int c = 0; c < n_contexts; c++) if (sb_in_upsweep[c]) active = 1;
+    for (int c = 0; c < n_contexts; c++) if (in_upsweep[c]) active = 1;
     sample_engine_flits();
     sample_offsets();
     sample_engine_credits();
     sample_reset_outputs();
-    up_hist[cycle % HISTORY] = active;
+    upsweep_history[cycle % HISTORY] = active;
     downsweep_monitor();
     sample_bus();
   end
@@ -1370,7 +1370,7 @@ module cse_tb;
 
   task automatic set_root(input logic [15:0] value);
       root_shadow = value;
-    reg_write(A_ROOT, {16'h0, value});
+    reg_write(ADDR_ROOT, {16'h0, value});
   endtask
 
   // Feeder of random scans
@@ -1382,7 +1382,7 @@ module cse_tb;
     for (int k = 0; k < n_contexts; k++) begin
       int probe;
       probe = (feed_next_ctx + k) % CONTEXTS;
-      if (!sb_busy[probe] && !feed_skip[probe]) begin
+      if (!context_busy[probe] && !feed_skip[probe]) begin
         c = probe;
         break;
       end
@@ -1413,8 +1413,8 @@ module cse_tb;
     `CHECK(waited < limit, ("%s: %0d scans still open after %0d cycles", what, busy_count(), limit))
     if (waited >= limit) begin
       for (int c = 0; c < n_contexts; c++) begin
-        if (sb_busy[c]) $display("  context %0d: length %0d, root %0d, totals %0d, results of child 0 %0d, children done %0d, stopped %0d",
-          c, sb_len[c], sb_root[c], sb_totals_seen[c], sb_results_seen[c][0], sb_children_done[c], sb_stopped[c]);
+        if (context_busy[c]) $display("  context %0d: length %0d, root %0d, totals %0d, results of child 0 %0d, children done %0d, stopped %0d",
+          c, context_length[c], context_root[c], totals_seen[c], results_seen[c][0], children_done[c], context_stopped[c]);
       end
     end
   endtask
@@ -1422,11 +1422,11 @@ module cse_tb;
   task automatic wait_totals(input int c, input int limit);
       int waited;
     waited = 0;
-    while (sb_totals_seen[c] < sb_len[c] && waited < limit) begin
+    while (totals_seen[c] < context_length[c] && waited < limit) begin
       @(negedge clk);
       waited++;
     end
-    `CHECK(waited < limit, ("context %0d sent %0d of %0d totals", c, sb_totals_seen[c], sb_len[c]))
+    `CHECK(waited < limit, ("context %0d sent %0d of %0d totals", c, totals_seen[c], context_length[c]))
   endtask
 
   task automatic wait_queues_empty(input int limit);
@@ -1492,17 +1492,17 @@ module cse_tb;
   endtask
 
   task automatic expect_clean_registers(input string what);
-      expect_reg(A_ERR_STATUS, 32'h0, what);
-    expect_reg(A_ERR_FIRST, 32'h0, what);
-    expect_reg(A_CTX_STOPPED, 32'h0, what);
+      expect_reg(ADDR_ERR_STATUS, 32'h0, what);
+    expect_reg(ADDR_ERR_FIRST, 32'h0, what);
+    expect_reg(ADDR_CTX_STOPPED, 32'h0, what);
   endtask
 
   task automatic expect_reset_registers(input string what);
-      expect_reg(A_ID, ID_VALUE, what);
-    expect_reg(A_ROOT, 32'h0, what);
-    expect_reg(A_CTX_CLEAR, 32'h0, what);
+      expect_reg(ADDR_ID, ID_VALUE, what);
+    expect_reg(ADDR_ROOT, 32'h0, what);
+    expect_reg(ADDR_CTX_CLEAR, 32'h0, what);
     expect_clean_registers(what);
-    expect_reg(A_CTX_BUSY, 32'h0, what);
+    expect_reg(ADDR_CTX_BUSY, 32'h0, what);
   endtask
 
   task automatic quiet_links();
@@ -1544,22 +1544,22 @@ module cse_tb;
       logic [31:0] status;
     logic [31:0] first;
     logic [31:0] want_first;
-    reg_read(A_ERR_STATUS, status);
+    reg_read(ADDR_ERR_STATUS, status);
     `CHECK((status[8:0] & required) == required && (status & ~{23'h0, allowed | required}) == 0, ("%s: ERR_STATUS %h, expected bits %h (allowed %h)", what, status, required, allowed))
     want_first = 32'h8000_0000 | (32'(kind) << 16) | (32'(source) << 8) | 32'(ctx);
-    reg_read(A_ERR_FIRST, first);
+    reg_read(ADDR_ERR_FIRST, first);
     `CHECK(first == want_first, ("%s: ERR_FIRST %h, expected %h", what, first, want_first))
-    expect_reg(A_CTX_STOPPED, {16'h0, stopped}, what);
+    expect_reg(ADDR_CTX_STOPPED, {16'h0, stopped}, what);
   endtask
 
   task automatic clear_errors(input logic [15:0] contexts, input string what);
-      reg_write(A_ERR_STATUS, 32'h1ff);
-    if (contexts != 0) reg_write(A_CTX_CLEAR, {16'h0, contexts});
+      reg_write(ADDR_ERR_STATUS, 32'h1ff);
+    if (contexts != 0) reg_write(ADDR_CTX_CLEAR, {16'h0, contexts});
     wait_cycles(4);
     expect_clean_registers(what);
     begin
       logic [31:0] busy;
-      reg_read(A_CTX_BUSY, busy);
+      reg_read(ADDR_CTX_BUSY, busy);
       `CHECK((busy[15:0] & contexts) == 0, ("%s: CTX_BUSY %h after the clear", what, busy))
     end
   endtask
@@ -1596,24 +1596,24 @@ module cse_tb;
     begin
       int count;
       longint span;
-      count = first_total_cycles.size();
+      count = first_total_times.size();
       `CHECK(scans_done == 180, ("workload finished %0d of 180 scans", scans_done))
       `CHECK(count > 20, ("workload saw %0d first totals", count))
       if (count > 20) begin
-        span = first_total_cycles[count-1] - first_total_cycles[16];
+        span = first_total_times[count-1] - first_total_times[16];
         $display("FIGURE scan_cycles %0d", scan_cycles_max);
         $display("FIGURE sustained_cycles %0d", (span + (count - 17) / 2) / (count - 17));
       end
       $display("workload: %0d scans, %0d totals and %0d results checked", scans_done, totals_checked, results_checked);
     end
     expect_clean_registers("after the workload");
-    expect_reg(A_CTX_BUSY, 32'h0, "after the workload");
+    expect_reg(ADDR_CTX_BUSY, 32'h0, "after the workload");
   endtask
 
   task automatic send_offsets(input int c, input int gap_min, input int gap_max);
       int due;
     due = cycle + 2;
-    for (int b = 0; b < sb_len[c]; b++) begin
+    for (int b = 0; b < context_length[c]; b++) begin
       push_offset(c, b, due, 1);
       due += 1 + $urandom_range(gap_max, gap_min);
     end
@@ -1646,9 +1646,9 @@ module cse_tb;
     parent_auto = 1;
     set_root(16'hc000);
     run_random_scans(40, 1, 6000, "downsweep with offsets at once");
-    $display("FIGURE downsweep_cycles %0d", ds_max_latency);
-    $display("downsweep: %0d uncontended offset beats, largest latency %0d cycles", ds_uncontended, ds_max_latency);
-    `CHECK(ds_uncontended >= 300, ("only %0d uncontended offset beats were measured", ds_uncontended))
+    $display("FIGURE downsweep_cycles %0d", downsweep_max_latency);
+    $display("downsweep: %0d uncontended offset beats, largest latency %0d cycles", downsweep_uncontended, downsweep_max_latency);
+    `CHECK(downsweep_uncontended >= 300, ("only %0d uncontended offset beats were measured", downsweep_uncontended))
     expect_clean_registers("after the downsweep run");
   endtask
 
@@ -1660,11 +1660,11 @@ module cse_tb;
     random_links();
     partner_loop[PARENT] = 7;
     set_root(16'hf000);
-    expect_reg(A_ROOT, 32'h0000_f000, "ROOT written");
+    expect_reg(ADDR_ROOT, 32'h0000_f000, "ROOT written");
     parent_hold = 1;
     for (int c = 0; c < n_contexts; c++) start_scan(c, ($urandom_range(1) == 1) ? BEATS : 1, 3'($urandom_range(5)), 8'($urandom));
     for (int c = 0; c < 12; c++) wait_totals(c, 3000);
-    reg_read(A_CTX_BUSY, busy);
+    reg_read(ADDR_CTX_BUSY, busy);
     `CHECK(busy[11:0] == 12'hfff, ("CTX_BUSY %h while twelve contexts wait for offsets", busy))
     parent_hold = 0;
     wait_all_done(4000, "all sixteen contexts");
@@ -1675,7 +1675,7 @@ module cse_tb;
     parent_delay_max = 12;
     run_random_scans(48, 2, 8000, "mixed traffic with slow offsets");
     expect_clean_registers("after mixed traffic");
-    expect_reg(A_CTX_BUSY, 32'h0, "after mixed traffic");
+    expect_reg(ADDR_CTX_BUSY, 32'h0, "after mixed traffic");
   endtask
 
   task automatic test_credits();
@@ -1743,7 +1743,7 @@ module cse_tb;
       slots = (l == PARENT) ? PARENT_RX_SLOTS : CHILD_RX_SLOTS;
       `CHECK(child_credits[l] + child_credit_pending[l].size() == slots, ("link %0d holds %0d credits at rest", l, child_credits[l] + child_credit_pending[l].size()))
     end
-    reg_read(A_ERR_STATUS, status);
+    reg_read(ADDR_ERR_STATUS, status);
     `CHECK(status == 0, ("ERR_STATUS %h after credit traffic", status))
   endtask
 
@@ -1821,20 +1821,20 @@ module cse_tb;
     wait_totals(13, 2000);
     push_raw(6, 13, 0, 1, {1'b0, OP_MIN});
     wait_cycles(30);
-    sb_stopped[13] = 1;
+    context_stopped[13] = 1;
     expect_error(9'h020, 9'h000, ERR_NOT_GATHERING, 6, 13, 16'h2000, "beat on a context that waits for offsets");
-    reg_write(A_ERR_STATUS, 32'h1ff);
-    reg_write(A_CTX_CLEAR, 32'h2000);
+    reg_write(ADDR_ERR_STATUS, 32'h1ff);
+    reg_write(ADDR_CTX_CLEAR, 32'h2000);
     wait_cycles(10);
-    expect_reg(A_CTX_STOPPED, 32'h2000, "cleared context that still owes 16 offsets");
+    expect_reg(ADDR_CTX_STOPPED, 32'h2000, "cleared context that still owes 16 offsets");
     for (int b = 0; b < 6; b++) push_offset(13, b, cycle + 1, 0);
     wait_cycles(40);
-    expect_reg(A_CTX_STOPPED, 32'h2000, "cleared context that still owes 10 offsets");
-    expect_reg(A_CTX_BUSY, 32'h2000, "cleared context that still owes 10 offsets");
+    expect_reg(ADDR_CTX_STOPPED, 32'h2000, "cleared context that still owes 10 offsets");
+    expect_reg(ADDR_CTX_BUSY, 32'h2000, "cleared context that still owes 10 offsets");
     for (int b = 6; b < n_beats; b++) push_offset(13, b, cycle + 1, 0);
     wait_cycles(40);
-    expect_reg(A_CTX_STOPPED, 32'h0, "cleared context after its owed offsets");
-    expect_reg(A_CTX_BUSY, 32'h0, "cleared context after its owed offsets");
+    expect_reg(ADDR_CTX_STOPPED, 32'h0, "cleared context after its owed offsets");
+    expect_reg(ADDR_CTX_BUSY, 32'h0, "cleared context after its owed offsets");
     expect_clean_registers("offsets of a cleared context discarded");
     scan_finished(13);
     parent_auto = 1;
@@ -1858,32 +1858,32 @@ module cse_tb;
     wait_cycles(30);
     push_offset(0, 0, cycle + 1, 0);
     wait_cycles(30);
-    sb_stopped[0] = 1;
+    context_stopped[0] = 1;
     expect_error(9'h040, 9'h000, ERR_EARLY_OFFSET, SOURCE_PARENT, 0, 16'h0001, "offset for a root context");
-    reg_write(A_ERR_STATUS, 32'h1ff);
-    reg_write(A_CTX_CLEAR, 32'h0001);
+    reg_write(ADDR_ERR_STATUS, 32'h1ff);
+    reg_write(ADDR_CTX_CLEAR, 32'h0001);
     wait_cycles(10);
     scan_finished(0);
     expect_clean_registers("after the offset for a root context");
-    expect_reg(A_CTX_BUSY, 32'h0, "after the offset for a root context");
+    expect_reg(ADDR_CTX_BUSY, 32'h0, "after the offset for a root context");
     set_root(16'h0000);
     start_scan(1, 2, OP_SUM, 8'h0);
     wait_totals(1, 2000);
     push_offset(1, 1, cycle + 1, 0);
     wait_cycles(30);
-    sb_stopped[1] = 1;
+    context_stopped[1] = 1;
     expect_error(9'h040, 9'h000, ERR_EARLY_OFFSET, SOURCE_PARENT, 1, 16'h0002, "offset out of order");
     for (int b = 0; b < 2; b++) push_offset(1, b, cycle + 1, 0);
     wait_cycles(30);
-    reg_write(A_ERR_STATUS, 32'h1ff);
-    reg_write(A_CTX_CLEAR, 32'h0002);
+    reg_write(ADDR_ERR_STATUS, 32'h1ff);
+    reg_write(ADDR_CTX_CLEAR, 32'h0002);
     wait_cycles(10);
     scan_finished(1);
-    expect_reg(A_CTX_STOPPED, 32'h0, "after the offset out of order and the clear");
-    expect_reg(A_CTX_BUSY, 32'h0, "after the offset out of order and the clear");
+    expect_reg(ADDR_CTX_STOPPED, 32'h0, "after the offset out of order and the clear");
+    expect_reg(ADDR_CTX_BUSY, 32'h0, "after the offset out of order and the clear");
 
     // Credit beyond the counter, from a child and from the parent
-    reg_write(A_ERR_STATUS, 32'h1ff);
+    reg_write(ADDR_ERR_STATUS, 32'h1ff);
     inject_credits(3, 8);
     wait_cycles(20);
     expect_error(9'h100, 9'h000, ERR_CREDIT, 3, 0, 16'h0000, "child credit beyond 15");
@@ -1895,22 +1895,22 @@ module cse_tb;
     // ERR_FIRST keeps the first error, and wstrb selects the bytes a clear acts on
     push_raw(0, 4, 0, 1, 4'd7);
     wait_cycles(30);
-    reg_read(A_ERR_STATUS, value);
+    reg_read(ADDR_ERR_STATUS, value);
     `CHECK(value == 32'h101, ("ERR_STATUS %h with a credit and an illegal op error", value))
-    expect_reg(A_ERR_FIRST, 32'h8000_0000 | (ERR_CREDIT << 16) | (SOURCE_PARENT << 8), "first of two errors");
-    reg_write(A_ERR_STATUS, 32'h1ff, 4'b0001);
-    expect_reg(A_ERR_STATUS, 32'h100, "clear of byte 0 only");
-    expect_reg(A_ERR_FIRST, 32'h8000_0000 | (ERR_CREDIT << 16) | (SOURCE_PARENT << 8), "ERR_FIRST with a bit still set");
-    reg_write(A_ERR_STATUS, 32'h0, 4'b1111);
-    expect_reg(A_ERR_STATUS, 32'h100, "write of zeros to ERR_STATUS");
-    reg_write(A_ERR_STATUS, 32'h1ff, 4'b0010);
-    expect_reg(A_ERR_STATUS, 32'h0, "clear of byte 1");
-    expect_reg(A_ERR_FIRST, 32'h0, "ERR_FIRST after every bit is clear");
-    reg_write(A_CTX_CLEAR, 32'h0010, 4'b0010);
-    expect_reg(A_CTX_STOPPED, 32'h0010, "CTX_CLEAR with the wrong byte strobe");
-    reg_write(A_CTX_CLEAR, 32'h0010, 4'b0001);
+    expect_reg(ADDR_ERR_FIRST, 32'h8000_0000 | (ERR_CREDIT << 16) | (SOURCE_PARENT << 8), "first of two errors");
+    reg_write(ADDR_ERR_STATUS, 32'h1ff, 4'b0001);
+    expect_reg(ADDR_ERR_STATUS, 32'h100, "clear of byte 0 only");
+    expect_reg(ADDR_ERR_FIRST, 32'h8000_0000 | (ERR_CREDIT << 16) | (SOURCE_PARENT << 8), "ERR_FIRST with a bit still set");
+    reg_write(ADDR_ERR_STATUS, 32'h0, 4'b1111);
+    expect_reg(ADDR_ERR_STATUS, 32'h100, "write of zeros to ERR_STATUS");
+    reg_write(ADDR_ERR_STATUS, 32'h1ff, 4'b0010);
+    expect_reg(ADDR_ERR_STATUS, 32'h0, "clear of byte 1");
+    expect_reg(ADDR_ERR_FIRST, 32'h0, "ERR_FIRST after every bit is clear");
+    reg_write(ADDR_CTX_CLEAR, 32'h0010, 4'b0010);
+    expect_reg(ADDR_CTX_STOPPED, 32'h0010, "CTX_CLEAR with the wrong byte strobe");
+    reg_write(ADDR_CTX_CLEAR, 32'h0010, 4'b0001);
     wait_cycles(4);
-    expect_reg(A_CTX_STOPPED, 32'h0, "CTX_CLEAR of context 4");
+    expect_reg(ADDR_CTX_STOPPED, 32'h0, "CTX_CLEAR of context 4");
 
     // Offsets of a stopped context do not wait for child credits or block others
     parent_auto = 0;
@@ -1920,12 +1920,12 @@ module cse_tb;
     wait_totals(7, 2000);
     push_raw(7, 6, 0, 1, {1'b0, OP_SUM});
     wait_cycles(30);
-    sb_stopped[6] = 1;
+    context_stopped[6] = 1;
     for (int i = 0; i < n_children; i++) partner_hold_credits[i] = 1;
     set_root(16'h0100);
     start_scan(8, BEATS, OP_OR, 8'h00);
     wait_cycles(80);
-    `CHECK(sb_results_seen[8][0] == 8, ("root scan used %0d child credits, expected the 8 granted", sb_results_seen[8][0]))
+    `CHECK(results_seen[8][0] == 8, ("root scan used %0d child credits, expected the 8 granted", results_seen[8][0]))
     for (int b = 0; b < n_beats; b++) push_offset(6, b, cycle + 1, 0);
     wait_cycles(60);
     `CHECK(parent_queue.size() == 0 && child_credits[PARENT] + child_credit_pending[PARENT].size() == PARENT_RX_SLOTS, ("offsets of a stopped context not consumed without child credits: %0d queued, %0d credits", parent_queue.size(), child_credits[PARENT]))
@@ -1933,7 +1933,7 @@ module cse_tb;
     wait_cycles(10);
     for (int i = 0; i < n_children; i++) partner_hold_credits[i] = 0;
     wait_cycles(100);
-    reg_write(A_CTX_CLEAR, 32'h0040);
+    reg_write(ADDR_CTX_CLEAR, 32'h0040);
     wait_cycles(10);
     scan_finished(6);
     wait_all_done(2000, "context beside a stopped one");
@@ -1948,16 +1948,16 @@ module cse_tb;
     for (int i = 0; i < n_children; i++) push_beats(9, i, BEATS);
     parent_auto = 1;
     wait_all_done(2000, "ROOT set during a scan");
-    `CHECK(sb_totals_seen[9] == BEATS, ("scan that started without ROOT sent %0d totals", sb_totals_seen[9]))
+    `CHECK(totals_seen[9] == BEATS, ("scan that started without ROOT sent %0d totals", totals_seen[9]))
     prepare_random_scan(10, BEATS, OP_MIN, 8'h18, 1);
     root_shadow = 16'h0400;
-    reg_write(A_ROOT, 32'h0400);
+    reg_write(ADDR_ROOT, 32'h0400);
     launch_scan(10, 1);
     wait_cycles(20);
     set_root(16'h0000);
     for (int i = 0; i < n_children; i++) push_beats(10, i, BEATS);
     wait_cycles(5);
-    reg_write(A_CTX_CLEAR, 32'h0400);
+    reg_write(ADDR_CTX_CLEAR, 32'h0400);
     wait_all_done(2000, "ROOT cleared during a scan");
     expect_clean_registers("after ROOT writes during scans");
     run_random_scans(16, 1, 3000, "traffic after the error cases");
@@ -1984,7 +1984,7 @@ module cse_tb;
       wait_cycles($urandom_range(300, 100));
       feed_on = 0;
       fork
-        axi_read(A_ROOT, value, status);
+        axi_read(ADDR_ROOT, value, status);
         begin
           wait_cycles($urandom_range(6));
           core_reset(length, spread);
@@ -2007,7 +2007,7 @@ module cse_tb;
     feed_on = 1;
     wait_cycles(150);
     fork
-      axi_read(A_ERR_FIRST, value, status);
+      axi_read(ADDR_ERR_FIRST, value, status);
       begin
         wait_cycles(2);
         axi_reset(8);
@@ -2016,9 +2016,9 @@ module cse_tb;
     `CHECK(status == RESP_ABORTED || status == RESP_OKAY, ("read across the register port reset responded %0d", status))
     wait_all_done(6000, "traffic through a register port reset");
     feed_on = 0;
-    expect_reg(A_ROOT, 32'h0f0f, "ROOT after a register port reset");
-    expect_reg(A_ERR_STATUS, 32'h040, "ERR_STATUS after a register port reset");
-    expect_reg(A_CTX_STOPPED, 32'h0008, "CTX_STOPPED after a register port reset");
+    expect_reg(ADDR_ROOT, 32'h0f0f, "ROOT after a register port reset");
+    expect_reg(ADDR_ERR_STATUS, 32'h040, "ERR_STATUS after a register port reset");
+    expect_reg(ADDR_CTX_STOPPED, 32'h0008, "CTX_STOPPED after a register port reset");
     clear_errors(16'h0008, "after the register port reset");
     feed_skip = '0;
 
@@ -2074,8 +2074,8 @@ module cse_tb;
       is_write = offset % 2;
       set_root(16'h00ff);
       fork
-        if (is_write) axi_write(A_ROOT, 32'h0000_1234, 4'hf, status);
-        else axi_read(A_ID, value, status);
+        if (is_write) axi_write(ADDR_ROOT, 32'h0000_1234, 4'hf, status);
+        else axi_read(ADDR_ID, value, status);
         begin
           wait_cycles(offset);
           core_reset(8, 7);
@@ -2086,10 +2086,10 @@ module cse_tb;
         `CHECK(value == ID_VALUE, ("ID read across a core reset gave %h", value))
       end
       wait_cycles(30);
-      reg_read(A_ROOT, value);
+      reg_read(ADDR_ROOT, value);
       `CHECK(value == 32'h0 || value == 32'h1234 && is_write && status == RESP_OKAY, ("ROOT %h after a core reset at offset %0d", value, offset))
-      expect_reg(A_ID, ID_VALUE, "ID after a core reset");
-      reg_write(A_ROOT, 32'h0);
+      expect_reg(ADDR_ID, ID_VALUE, "ID after a core reset");
+      reg_write(ADDR_ROOT, 32'h0);
     end
 
     // A register port reset in each cycle of an access
@@ -2098,8 +2098,8 @@ module cse_tb;
       is_write = offset % 2;
       set_root(16'h00ff);
       fork
-        if (is_write) axi_write(A_ROOT, 32'h0000_5678, 4'hf, status);
-        else axi_read(A_ROOT, value, status);
+        if (is_write) axi_write(ADDR_ROOT, 32'h0000_5678, 4'hf, status);
+        else axi_read(ADDR_ROOT, value, status);
         begin
           wait_cycles(offset);
           axi_reset(8);
@@ -2110,15 +2110,15 @@ module cse_tb;
         `CHECK(value == 32'h00ff, ("ROOT read across a register port reset gave %h", value))
       end
       wait_cycles(12);
-      reg_read(A_ROOT, value);
+      reg_read(ADDR_ROOT, value);
       `CHECK(value == 32'h00ff && !(is_write && status == RESP_OKAY) || value == 32'h5678 && is_write, ("ROOT %h after a register port reset at offset %0d", value, offset))
-      expect_reg(A_ID, ID_VALUE, "ID after a register port reset");
+      expect_reg(ADDR_ID, ID_VALUE, "ID after a register port reset");
     end
 
     // Both resets in each cycle of an access
     for (int offset = 0; offset < 12; offset++) begin
       fork
-        axi_read(A_ID, value, status);
+        axi_read(ADDR_ID, value, status);
         begin
           wait_cycles(offset);
           both_resets(8);
@@ -2132,18 +2132,18 @@ module cse_tb;
     // An access in the first cycle after each reset ends
     set_root(16'h0003);
     core_reset(8, 0);
-    axi_write(A_ROOT, 32'h0000_0042, 4'hf, status);
+    axi_write(ADDR_ROOT, 32'h0000_0042, 4'hf, status);
     `CHECK(status == RESP_OKAY, ("write right after a core reset responded %0d", status))
-    expect_reg(A_ROOT, 32'h0042, "write right after a core reset");
+    expect_reg(ADDR_ROOT, 32'h0042, "write right after a core reset");
     axi_reset(8);
-    axi_read(A_ROOT, value, status);
+    axi_read(ADDR_ROOT, value, status);
     `CHECK(status == RESP_OKAY && value == 32'h0042, ("read right after a register port reset: %0d, %h", status, value))
     both_resets(8);
-    axi_read(A_ID, value, status);
+    axi_read(ADDR_ID, value, status);
     `CHECK(status == RESP_OKAY && value == ID_VALUE, ("read right after both resets: %0d, %h", status, value))
     wait_cycles(30);
     root_shadow = 16'h0;
-    reg_write(A_ROOT, 32'h0);
+    reg_write(ADDR_ROOT, 32'h0);
     run_random_scans(16, 1, 3000, "traffic after the reset accesses");
     expect_clean_registers("after the reset accesses");
   endtask
@@ -2183,31 +2183,31 @@ module cse_tb;
     power_up();
     expect_reset_registers("after power-up");
 
-    expect_reg(A_ID | 12'h3, ID_VALUE, "ID with byte address bits set");
-    reg_write(A_ROOT, 32'hffff_ffff);
-    expect_reg(A_ROOT, 32'h0000_ffff, "ROOT written with ones");
-    reg_write(A_ROOT, 32'h0000_a5c3, 4'b0001);
-    expect_reg(A_ROOT, 32'h0000_ffc3, "ROOT with byte 0 strobed");
-    reg_write(A_ROOT, 32'h0000_1200, 4'b0010);
-    expect_reg(A_ROOT, 32'h0000_12c3, "ROOT with byte 1 strobed");
-    reg_write(A_ROOT, 32'h0000_0000, 4'b1100);
-    expect_reg(A_ROOT, 32'h0000_12c3, "ROOT with bytes 2 and 3 strobed");
-    reg_write(A_ROOT | 12'h2, 32'h0000_0081);
-    expect_reg(A_ROOT, 32'h0000_0081, "ROOT written with byte address bits set");
+    expect_reg(ADDR_ID | 12'h3, ID_VALUE, "ID with byte address bits set");
+    reg_write(ADDR_ROOT, 32'hffff_ffff);
+    expect_reg(ADDR_ROOT, 32'h0000_ffff, "ROOT written with ones");
+    reg_write(ADDR_ROOT, 32'h0000_a5c3, 4'b0001);
+    expect_reg(ADDR_ROOT, 32'h0000_ffc3, "ROOT with byte 0 strobed");
+    reg_write(ADDR_ROOT, 32'h0000_1200, 4'b0010);
+    expect_reg(ADDR_ROOT, 32'h0000_12c3, "ROOT with byte 1 strobed");
+    reg_write(ADDR_ROOT, 32'h0000_0000, 4'b1100);
+    expect_reg(ADDR_ROOT, 32'h0000_12c3, "ROOT with bytes 2 and 3 strobed");
+    reg_write(ADDR_ROOT | 12'h2, 32'h0000_0081);
+    expect_reg(ADDR_ROOT, 32'h0000_0081, "ROOT written with byte address bits set");
 
     // Read-only registers ignore writes
-    reg_write(A_ID, 32'h0);
-    reg_write(A_ERR_FIRST, 32'hffff_ffff);
-    reg_write(A_CTX_STOPPED, 32'hffff_ffff);
-    reg_write(A_CTX_BUSY, 32'hffff_ffff);
-    expect_reg(A_ID, ID_VALUE, "ID after a write");
-    expect_reg(A_ERR_FIRST, 32'h0, "ERR_FIRST after a write");
-    expect_reg(A_CTX_STOPPED, 32'h0, "CTX_STOPPED after a write");
-    expect_reg(A_CTX_BUSY, 32'h0, "CTX_BUSY after a write");
-    reg_write(A_CTX_CLEAR, 32'hffff);
-    expect_reg(A_CTX_CLEAR, 32'h0, "CTX_CLEAR reads zero");
-    reg_write(A_ERR_STATUS, 32'hffff_ffff);
-    expect_reg(A_ERR_STATUS, 32'h0, "ERR_STATUS after writing ones");
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(ADDR_ERR_FIRST, 32'hffff_ffff);
+    reg_write(ADDR_CTX_STOPPED, 32'hffff_ffff);
+    reg_write(ADDR_CTX_BUSY, 32'hffff_ffff);
+    expect_reg(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_reg(ADDR_ERR_FIRST, 32'h0, "ERR_FIRST after a write");
+    expect_reg(ADDR_CTX_STOPPED, 32'h0, "CTX_STOPPED after a write");
+    expect_reg(ADDR_CTX_BUSY, 32'h0, "CTX_BUSY after a write");
+    reg_write(ADDR_CTX_CLEAR, 32'hffff);
+    expect_reg(ADDR_CTX_CLEAR, 32'h0, "CTX_CLEAR reads zero");
+    reg_write(ADDR_ERR_STATUS, 32'hffff_ffff);
+    expect_reg(ADDR_ERR_STATUS, 32'h0, "ERR_STATUS after writing ones");
 
     // Unmapped addresses
     begin
@@ -2224,14 +2224,14 @@ module cse_tb;
         axi_write(unmapped[k], 32'hffff_ffff, 4'hf, status);
         `CHECK(status == RESP_SLVERR, ("write of unmapped %h responded %0d", unmapped[k], status))
       end
-      expect_reg(A_ROOT, 32'h0000_0081, "ROOT after writes to unmapped addresses");
+      expect_reg(ADDR_ROOT, 32'h0000_0081, "ROOT after writes to unmapped addresses");
     end
 
     // AW before W, W before AW, slow response takers
     for (int lead = -4; lead <= 4; lead++) begin
-      axi_write(A_ROOT, 32'(16'h0100 + lead + 4), 4'hf, status, lead, (lead + 4) % 3);
+      axi_write(ADDR_ROOT, 32'(16'h0100 + lead + 4), 4'hf, status, lead, (lead + 4) % 3);
       `CHECK(status == RESP_OKAY, ("write with AW lead %0d responded %0d", lead, status))
-      axi_read(A_ROOT, value, status, (lead + 4) % 4);
+      axi_read(ADDR_ROOT, value, status, (lead + 4) % 4);
       `CHECK(status == RESP_OKAY && value == 32'(16'h0100 + lead + 4), ("read after a write with AW lead %0d: %0d, %h", lead, status, value))
     end
 
@@ -2240,27 +2240,27 @@ module cse_tb;
       int write_status;
       logic [31:0] data;
       data = 32'(16'($urandom));
-      axi_write_read(A_ROOT, data, A_ROOT, write_status, status, value);
+      axi_write_read(ADDR_ROOT, data, ADDR_ROOT, write_status, status, value);
       `CHECK(write_status == RESP_OKAY && status == RESP_OKAY, ("read and write together responded %0d and %0d", status, write_status))
       `CHECK(value == data, ("read beside a write returned %h, expected the new %h", value, data))
     end
 
     // Registers against traffic
     root_shadow = 16'h0;
-    reg_write(A_ROOT, 32'h0);
+    reg_write(ADDR_ROOT, 32'h0);
     feed_len_mode = 1;
     feed_target = 24;
     feed_started = 0;
     feed_on = 1;
     for (int k = 0; k < 20; k++) begin
-      reg_read(A_CTX_BUSY, value);
+      reg_read(ADDR_CTX_BUSY, value);
       `CHECK(value[31:16] == 0, ("CTX_BUSY upper bits %h", value[31:16]))
-      reg_read(A_ERR_STATUS, value);
+      reg_read(ADDR_ERR_STATUS, value);
       `CHECK(value == 0, ("ERR_STATUS %h during traffic", value))
     end
     wait_all_done(4000, "traffic beside register reads");
     feed_on = 0;
-    expect_reg(A_CTX_BUSY, 32'h0, "CTX_BUSY at rest");
+    expect_reg(ADDR_CTX_BUSY, 32'h0, "CTX_BUSY at rest");
   endtask
 
   // Directed cases from the reference model
@@ -2294,46 +2294,46 @@ module cse_tb;
       `CHECK(header[63:56] == 8'hca && len >= 1 && len <= 16, ("case %0d header %h", n, header))
       if (header[63:56] != 8'hca || len < 1 || len > 16) return;
       c = n % CONTEXTS;
-      while (sb_busy[c]) @(negedge clk);
+      while (context_busy[c]) @(negedge clk);
       if (root_shadow[c] != root) begin
         logic [15:0] value;
         value = root_shadow;
         value[c] = root;
         set_root(value);
       end
-      sb_len[c] = len;
-      sb_root[c] = root;
-      for (int i = 0; i < n_children; i++) sb_op[c][i] = header[4*i +: 4];
+      context_length[c] = len;
+      context_root[c] = root;
+      for (int i = 0; i < n_children; i++) child_op[c][i] = header[4*i +: 4];
       for (int i = 0; i < n_children; i++) begin
         for (int b = 0; b < len; b++) begin
-          sb_x[c][i][b][0] = case_words[at];
-          sb_x[c][i][b][1] = case_words[at + 1];
+          contribution_word[c][i][b][0] = case_words[at];
+          contribution_word[c][i][b][1] = case_words[at + 1];
           at += 2;
         end
       end
       for (int b = 0; b < len; b++) begin
-        sb_plan[c][b][0] = case_words[at];
-        sb_plan[c][b][1] = case_words[at + 1];
+        planned_offset[c][b][0] = case_words[at];
+        planned_offset[c][b][1] = case_words[at + 1];
         at += 2;
       end
       for (int b = 0; b < len; b++) begin
-        sb_want_total[c][b][0] = case_words[at];
-        sb_want_total[c][b][1] = case_words[at + 1];
+        case_total[c][b][0] = case_words[at];
+        case_total[c][b][1] = case_words[at + 1];
         at += 2;
       end
       for (int i = 0; i < n_children; i++) begin
         for (int b = 0; b < len; b++) begin
-          sb_want_result[c][i][b][0] = case_words[at];
-          sb_want_result[c][i][b][1] = case_words[at + 1];
+          case_result[c][i][b][0] = case_words[at];
+          case_result[c][i][b][1] = case_words[at + 1];
           at += 2;
         end
       end
-      sb_use_plan[c] = 1;
-      sb_use_want[c] = 1;
+      use_planned_offset[c] = 1;
+      use_case_words[c] = 1;
       launch_scan(c, BEATS);
       if (root) begin
         for (int b = 0; b < len; b++) begin
-          `CHECK(sb_plan[c][b][0] == sb_off[c][b][0] && sb_plan[c][b][1] == sb_off[c][b][1], ("case %0d root offset words are not the identity", n))
+          `CHECK(planned_offset[c][b][0] == offset_value[c][b][0] && planned_offset[c][b][1] == offset_value[c][b][1], ("case %0d root offset words are not the identity", n))
         end
       end
     end
