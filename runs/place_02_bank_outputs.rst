@@ -56,4 +56,9 @@ moving the bank output buffers to the channel mouths read -118 ps (they piled up
 spread them up to 90 um), and regions holding each child's downsweep and egress cells above its
 offset bank read -105 ps to -117 ps. None of these was kept.
 
+The equivalence check of this run's placed netlist against the RTL ended without a verdict when
+its 1,340 s search budget ran out, naming points in ``u_axi_slave``. The netlist after global
+placement and stitching of the same run, and the netlist right after the bank output step, were
+each proven equal in about two minutes, and run 4's placed netlist in 19 s.
+
 Hold, the clock tree and detailed routing were not run.

@@ -47,5 +47,6 @@ north row, 80 um up the channel from the band. After global route the worst path
 copy of the downsweep (``u_scheduler.result_offset_east`` to child 7's combine and egress
 register, -31.6 ps), whose one register drives the combine units of four children.
 
-Overflow stayed at 0, the fullest gcells at 118% in the south strip, and the drop at 1.85% on VDD
+The placed netlist, with its chains stitched, was proven equal to the RTL in 19 s (scan enable held
+low, scan outputs left out). Overflow stayed at 0, the fullest gcells at 118% in the south strip, and the drop at 1.85% on VDD
 and 2.28% on VSS. Hold, the clock tree and detailed routing were not run.
