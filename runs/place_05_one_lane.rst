@@ -5,8 +5,9 @@ The netlist synthesized at ``LANES = 1`` (67,023 cells, 17,461 flops, 9,690 um2 
 cells) was taken through the same floorplan and placement scripts, on an outline sized from it
 by the outline script (core 238.086 x 309.69 um at 45.96%) with the pin order generated for that
 outline. Neither was committed, since the committed outline and pin order follow the two-lane
-netlist. The commands were those of ``make outline``, ``make pin-order`` and ``make place`` with
-the one-lane netlist named in place of the synthesized one.
+netlist. The outline and pin order scripts wrote their files to a scratch folder, and the stage
+scripts read them there through ``OUTLINE_FILE`` and ``PIN_ORDER_FILE``, with the one-lane netlist
+as ``NETLIST``.
 
 .. list-table::
    :header-rows: 1
