@@ -32,8 +32,17 @@ synth_run = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(LIB_SS)" SYNTH_MACRO_LI
   SYNTH_SDC=$(3) $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2)
 
 # Layout
-# $(call pnr_script,SCRIPT) runs one stage script of flow/ in a fresh session.
-pnr_script = $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1)
+# $(call pnr_script,SCRIPT) runs one stage script of flow/ in a fresh session. It stops at anything
+# dropped or guessed (a constraint that matches nothing, say) and fails unless the checks named for
+# its stage pass. Setup and hold wait for the clock tree, and the scan inputs float until the
+# chains are stitched, so the floorplan is not held to timed endpoints.
+PNR_CHECKS_floorplan := clocked power_grid
+PNR_CHECKS_place := placement power_grid clocked timed
+
+# SLVT cells are barred by name before timing repair reads their Liberty, so that one pattern
+# matches nothing until then and is let pass.
+pnr_script = PNR_STAGE=$(1) PNR_CHECKS="$(PNR_CHECKS_$(basename $(notdir $(1))))" \
+  $(PNR) -exit -no_splash -threads $(PNR_THREADS) --no-guess --allow 'STA-0101:*_SL' tools/pnr_stage.tcl
 
 # Reference for the equivalence check
 # $(call equiv_ref,OUT,SOURCES,REMOVED_PORTS) writes the RTL as a flat word-level reference.
