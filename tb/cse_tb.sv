@@ -1678,31 +1678,41 @@ module cse_tb;
     expect_reg(ADDR_CTX_BUSY, 32'h0, "after mixed traffic");
   endtask
 
-  task automatic test_credits();
-      logic [31:0] status;
+  task automatic test_credit_loop();
     power_up();
 
-    // Late answering child
+    // Children 0 and 5 use each credit three cycles after it is at the pins, two
+    // cycles later than a partner that registers the credit and the flit, as
+    // child 2 does.
     child_answer[0] = 3;
     child_answer[5] = 3;
+    child_answer[2] = 1;
     for (int c = 0; c < 4; c++) begin
       prepare_random_scan(c, BEATS, 3'($urandom_range(5)), 8'($urandom), 0);
-      launch_scan(c, BEATS, 8'h21);
+      launch_scan(c, BEATS, 8'h25);
     end
-    child_starved[0] = 0;
-    child_starved[5] = 0;
-    child_first_send[0] = -1;
-    child_first_send[5] = -1;
+    for (int i = 0; i < n_children; i++) begin
+      child_starved[i] = 0;
+      child_first_send[i] = -1;
+    end
     wait_queues_empty(400);
     `CHECK(child_last_send[0] - child_first_send[0] + 1 == 64, ("child 0 answering late took %0d cycles for 64 beats", child_last_send[0] - child_first_send[0] + 1))
     `CHECK(child_last_send[5] - child_first_send[5] + 1 == 64, ("child 5 answering late took %0d cycles for 64 beats", child_last_send[5] - child_first_send[5] + 1))
-    `CHECK(child_starved[0] == 0 && child_starved[5] == 0, ("late children waited %0d and %0d cycles for credits", child_starved[0], child_starved[5]))
+    `CHECK(child_last_send[2] - child_first_send[2] + 1 == 64, ("child 2 took %0d cycles for 64 beats", child_last_send[2] - child_first_send[2] + 1))
+    `CHECK(child_starved[0] == 0 && child_starved[5] == 0 && child_starved[2] == 0, ("children 0, 5 and 2 waited %0d, %0d and %0d cycles for credits", child_starved[0], child_starved[5], child_starved[2]))
     for (int c = 0; c < 4; c++) begin
-      for (int i = 0; i < n_children; i++) if (i != 0 && i != 5) push_beats(c, i, BEATS);
+      for (int i = 0; i < n_children; i++) if (i != 0 && i != 5 && i != 2) push_beats(c, i, BEATS);
     end
     wait_all_done(3000, "late answering children");
     child_answer[0] = 0;
     child_answer[5] = 0;
+    child_answer[2] = 0;
+    run_random_scans(16, 1, 3000, "traffic after the late answering children");
+  endtask
+
+  task automatic test_credits();
+      logic [31:0] status;
+    power_up();
 
     // Over-credited child
     prepare_random_scan(4, BEATS, OP_SUM, 8'h00, 0);
@@ -2369,6 +2379,7 @@ module cse_tb;
       "downsweep": test_downsweep();
       "mixed": test_mixed();
       "credits": test_credits();
+      "credit_loop": test_credit_loop();
       "errors": test_errors();
       "resets": test_resets();
       "reset_access": test_reset_access();
