@@ -198,7 +198,7 @@ module cse_tb;
   int axi_cycle;
 
   task automatic finish_bench();
-      $display("BENCH %s: %0d checks, %0d failures, %0d cycles", test_name, checks, failures, cycle);
+    $display("BENCH %s: %0d checks, %0d failures, %0d cycles", test_name, checks, failures, cycle);
     if (failures == 0 && checks > 0) begin
       $display("BENCH PASS");
     end else begin
@@ -209,7 +209,7 @@ module cse_tb;
 
   // Ops and values
   function automatic logic [63:0] combine(input logic [2:0] op, input logic [63:0] a, input logic [63:0] b);
-      case (op)
+    case (op)
       OP_SUM: combine = a + b;
       OP_MIN: combine = ($signed(a) < $signed(b)) ? a : b;
       OP_MAX: combine = ($signed(a) > $signed(b)) ? a : b;
@@ -220,7 +220,7 @@ module cse_tb;
   endfunction
 
   function automatic logic [63:0] rand64();
-      case ($urandom_range(11))
+    case ($urandom_range(11))
       0: rand64 = 64'h0;
       1: rand64 = '1;
       2: rand64 = 64'h8000_0000_0000_0000;
@@ -233,7 +233,7 @@ module cse_tb;
   endfunction
 
   function automatic logic [127:0] rand128();
-      rand128 = {$urandom, $urandom, $urandom, $urandom};
+    rand128 = {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
   // Reference of the scan on each context
@@ -384,7 +384,7 @@ module cse_tb;
   endtask
 
   task automatic reset_bench_state();
-      for (int c = 0; c < n_contexts; c++) begin
+    for (int c = 0; c < n_contexts; c++) begin
       context_busy[c] = 0;
       context_root[c] = 0;
       context_stopped[c] = 0;
@@ -521,7 +521,7 @@ module cse_tb;
 
   // Scan setup
   function automatic logic [63:0] expected_result(input int c, input int i, input int b, input int e);
-      logic [63:0] acc;
+    logic [63:0] acc;
     int upto;
     acc = offset_value[c][b][e];
     upto = child_op[c][i][3] ? i : i + 1;
@@ -530,7 +530,7 @@ module cse_tb;
   endfunction
 
   task automatic prepare_random_scan(input int c, input int len, input logic [2:0] op, input logic [7:0] exclusive, input bit root);
-      context_length[c] = len;
+    context_length[c] = len;
     context_root[c] = root;
     use_planned_offset[c] = 0;
     use_case_words[c] = 0;
@@ -546,7 +546,7 @@ module cse_tb;
   // Pushes the first beats of every child's contribution; the rest follow
   // with push_beats.
   task automatic launch_scan(input int c, input int first_beats, input logic [7:0] child_mask = 8'hff);
-      logic [63:0] acc;
+    logic [63:0] acc;
     `CHECK(!context_busy[c], ("scan launched on busy context %0d", c))
     context_busy[c] = 1;
     context_stopped[c] = 0;
@@ -575,7 +575,7 @@ module cse_tb;
   endtask
 
   task automatic push_beats(input int c, input int i, input int count);
-      flit_t f;
+    flit_t f;
     if (child_queue[i][c].size() == 0) begin
       stamp_counter++;
       child_stamp[i][c] = stamp_counter;
@@ -593,7 +593,7 @@ module cse_tb;
   endtask
 
   task automatic push_raw(input int i, input int c, input int beat, input bit last, input logic [3:0] op);
-      flit_t f;
+    flit_t f;
     if (child_queue[i][c].size() == 0) begin
       stamp_counter++;
       child_stamp[i][c] = stamp_counter;
@@ -608,7 +608,7 @@ module cse_tb;
   endtask
 
   task automatic push_offset(input int c, input int b, input int due, input bit tracked);
-      timed_flit_t t;
+    timed_flit_t t;
     logic [63:0] v0;
     logic [63:0] v1;
     if (tracked && use_planned_offset[c]) begin
@@ -634,7 +634,7 @@ module cse_tb;
   endtask
 
   function automatic bit child_queues_empty();
-      for (int i = 0; i < n_children; i++) begin
+    for (int i = 0; i < n_children; i++) begin
       for (int c = 0; c < n_contexts; c++) begin
         if (child_queue[i][c].size() != 0) return 0;
       end
@@ -643,7 +643,7 @@ module cse_tb;
   endfunction
 
   function automatic int busy_count();
-      int n;
+    int n;
     n = 0;
     for (int c = 0; c < n_contexts; c++) n += context_busy[c];
     return n;
@@ -651,13 +651,13 @@ module cse_tb;
 
   // Checks of the engine's outputs
   task automatic scan_finished(input int c);
-      context_busy[c] = 0;
+    context_busy[c] = 0;
     in_upsweep[c] = 0;
     scans_done++;
   endtask
 
   task automatic check_result(input int i, input flit_t f);
-      int c;
+    int c;
     int b;
     c = f.ctx;
     if (!context_busy[c] || context_stopped[c]) begin
@@ -698,7 +698,7 @@ module cse_tb;
   endtask
 
   task automatic check_total(input flit_t f);
-      int c;
+    int c;
     int b;
     c = f.ctx;
     if (!context_busy[c] || context_root[c]) begin
@@ -741,14 +741,14 @@ module cse_tb;
   // outstanding was contended. Its result beats must then be at the chN_tx
   // pins by edge m+5.
   function automatic bit upsweep_quiet(input int from, input int upto);
-      for (int t = from; t <= upto; t++) begin
+    for (int t = from; t <= upto; t++) begin
       if (upsweep_history[t % HISTORY]) return 0;
     end
     return 1;
   endfunction
 
   task automatic downsweep_arrival(input int c, input int b);
-      downsweep_t d;
+    downsweep_t d;
     int owed;
     d.ctx = c;
     d.beat = b;
@@ -772,7 +772,7 @@ module cse_tb;
   endtask
 
   task automatic downsweep_done(input int c, input int b);
-      foreach (downsweep_beats[k]) begin
+    foreach (downsweep_beats[k]) begin
       if (!downsweep_beats[k].done && downsweep_beats[k].ctx == c && downsweep_beats[k].beat == b) begin
         downsweep_beats[k].done = 1;
         downsweep_beats[k].done_at = cycle;
@@ -782,7 +782,7 @@ module cse_tb;
   endtask
 
   task automatic downsweep_monitor();
-      int k;
+    int k;
     k = 0;
     while (k < downsweep_beats.size()) begin
       downsweep_t d;
@@ -807,7 +807,7 @@ module cse_tb;
   endtask
 
   task automatic downsweep_forget(input int c);
-      int k;
+    int k;
     k = 0;
     while (k < downsweep_beats.size()) begin
       if (downsweep_beats[k].ctx == c) downsweep_beats.delete(k);
@@ -817,7 +817,7 @@ module cse_tb;
 
   // Clocks
   task automatic clock_loop();
-      forever begin
+    forever begin
       #(period_ns / 2.0);
       clk = 1'b1;
       axi_aclk = ~axi_aclk;
@@ -828,7 +828,7 @@ module cse_tb;
 
   // Drivers, between clock edges
   function automatic int pick_context(input int i);
-      int best;
+    int best;
     int n;
     int choice;
     best = -1;
@@ -852,7 +852,7 @@ module cse_tb;
   endfunction
 
   task automatic drive_idle_link(input int l);
-      ch_rx_valid[l] = 0;
+    ch_rx_valid[l] = 0;
     ch_rx_tag[l] = TAG_NONE;
     ch_rx_data[l] = rand128();
     ch_rx_ctx[l] = 4'($urandom);
@@ -862,7 +862,7 @@ module cse_tb;
   endtask
 
   task automatic drive_flit(input int l, input flit_t f);
-      ch_rx_valid[l] = 1;
+    ch_rx_valid[l] = 1;
     ch_rx_tag[l] = f.tag;
     ch_rx_data[l] = f.data;
     ch_rx_ctx[l] = f.ctx;
@@ -876,14 +876,14 @@ module cse_tb;
   endtask
 
   task automatic mature_credits(input int l);
-      while (child_credit_pending[l].size() != 0 && child_credit_pending[l][0] <= cycle) begin
+    while (child_credit_pending[l].size() != 0 && child_credit_pending[l][0] <= cycle) begin
       credit_pop(l);
       child_credits[l]++;
     end
   endtask
 
   task automatic drive_links();
-      for (int l = 0; l < n_links; l++) begin
+    for (int l = 0; l < n_links; l++) begin
       if (partner_rst[l] && partner_release_at[l] >= 0 && cycle >= partner_release_at[l]) begin
         partner_rst[l] = 0;
         partner_release_at[l] = -1;
@@ -932,7 +932,7 @@ module cse_tb;
   endtask
 
   task automatic drive_bus();
-      if (cycle < 4) begin
+    if (cycle < 4) begin
       bus_in_valid = 0;
       return;
     end
@@ -967,7 +967,7 @@ module cse_tb;
 
   // Samplers, on the rising edge
   task automatic sample_contributions();
-      for (int i = 0; i < n_children; i++) begin
+    for (int i = 0; i < n_children; i++) begin
       int c;
       if (!ch_rx_valid[i] || partner_rst[i]) continue;
       c = ch_rx_ctx[i];
@@ -979,14 +979,14 @@ module cse_tb;
   endtask
 
   task automatic sample_offsets();
-      int c;
+    int c;
     if (!ch_rx_valid[PARENT] || partner_rst[PARENT]) return;
     c = ch_rx_ctx[PARENT];
     if (ch_rx_tag[PARENT] == TAG_SCAN && context_busy[c] && !context_stopped[c] && !context_root[c]) downsweep_arrival(c, ch_rx_beat[PARENT]);
   endtask
 
   task automatic sample_engine_flits();
-      flit_t f;
+    flit_t f;
     for (int l = 0; l < n_links; l++) begin
       if (partner_rst[l]) continue;
       if (!ch_tx_valid[l]) continue;
@@ -1012,7 +1012,7 @@ module cse_tb;
   endtask
 
   task automatic sample_engine_credits();
-      int slots;
+    int slots;
     for (int l = 0; l < n_links; l++) begin
       slots = (l == PARENT) ? PARENT_RX_SLOTS : CHILD_RX_SLOTS;
       if (grant_window && cycle > core_rise && cycle <= core_rise + 26) begin
@@ -1043,7 +1043,7 @@ module cse_tb;
   endtask
 
   task automatic sample_reset_outputs();
-      if (core_low && cycle >= core_fall + 5 || !core_low && cycle <= core_rise + 2 && cycle >= core_fall + 5) begin
+    if (core_low && cycle >= core_fall + 5 || !core_low && cycle <= core_rise + 2 && cycle >= core_fall + 5) begin
       for (int l = 0; l < n_links; l++) begin
         `CHECK(!ch_tx_valid[l], ("link %0d transmits during the core reset", l))
         `CHECK(!ch_rx_credit[l], ("link %0d returns a credit during the core reset", l))
@@ -1057,7 +1057,7 @@ module cse_tb;
   endtask
 
   task automatic sample_bus();
-      for (int k = 3; k > 0; k--) begin
+    for (int k = 3; k > 0; k--) begin
       bus_hist_data[k] = bus_hist_data[k-1];
       bus_hist_valid[k] = bus_hist_valid[k-1];
     end
@@ -1351,31 +1351,31 @@ module cse_tb;
   endtask
 
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hf);
-      int status;
+    int status;
     axi_write(addr, data, strb, status);
     `CHECK(status == RESP_OKAY, ("write %h to %h responded %0d", data, addr, status))
   endtask
 
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
-      int status;
+    int status;
     axi_read(addr, data, status);
     `CHECK(status == RESP_OKAY, ("read of %h responded %0d", addr, status))
   endtask
 
   task automatic expect_reg(input logic [11:0] addr, input logic [31:0] want, input string what);
-      logic [31:0] seen;
+    logic [31:0] seen;
     reg_read(addr, seen);
     `CHECK(seen === want, ("%s: register %h reads %h, expected %h", what, addr, seen, want))
   endtask
 
   task automatic set_root(input logic [15:0] value);
-      root_shadow = value;
+    root_shadow = value;
     reg_write(ADDR_ROOT, {16'h0, value});
   endtask
 
   // Feeder of random scans
   task automatic feeder_step();
-      int c;
+    int c;
     int len;
     if (!feed_on || feed_started >= feed_target || busy_count() >= feed_max_busy) return;
     c = -1;
@@ -1400,11 +1400,11 @@ module cse_tb;
   endtask
 
   task automatic wait_cycles(input int n);
-      repeat (n) @(negedge clk);
+    repeat (n) @(negedge clk);
   endtask
 
   task automatic wait_all_done(input int limit, input string what);
-      int waited;
+    int waited;
     waited = 0;
     while ((busy_count() != 0 || !child_queues_empty() || parent_queue.size() != 0 || feed_on && feed_started < feed_target) && waited < limit) begin
       @(negedge clk);
@@ -1420,7 +1420,7 @@ module cse_tb;
   endtask
 
   task automatic wait_totals(input int c, input int limit);
-      int waited;
+    int waited;
     waited = 0;
     while (totals_seen[c] < context_length[c] && waited < limit) begin
       @(negedge clk);
@@ -1430,7 +1430,7 @@ module cse_tb;
   endtask
 
   task automatic wait_queues_empty(input int limit);
-      int waited;
+    int waited;
     waited = 0;
     while ((!child_queues_empty() || parent_queue.size() != 0) && waited < limit) begin
       @(negedge clk);
@@ -1441,7 +1441,7 @@ module cse_tb;
 
   // Resets
   task automatic core_reset(input int length, input int spread);
-      @(negedge clk);
+    @(negedge clk);
     rst_n = 0;
     core_low = 1;
     core_fall = cycle;
@@ -1466,7 +1466,7 @@ module cse_tb;
   endtask
 
   task automatic axi_reset(input int length);
-      @(negedge clk);
+    @(negedge clk);
     axi_aresetn = 0;
     axi_low = 1;
     axi_fall = cycle;
@@ -1477,7 +1477,7 @@ module cse_tb;
   endtask
 
   task automatic power_up(input int spread = 0);
-      fork
+    fork
       axi_reset(16);
       core_reset(16, spread);
     join
@@ -1485,20 +1485,20 @@ module cse_tb;
   endtask
 
   task automatic both_resets(input int length);
-      fork
+    fork
       axi_reset(length);
       core_reset(length, 7);
     join
   endtask
 
   task automatic expect_clean_registers(input string what);
-      expect_reg(ADDR_ERR_STATUS, 32'h0, what);
+    expect_reg(ADDR_ERR_STATUS, 32'h0, what);
     expect_reg(ADDR_ERR_FIRST, 32'h0, what);
     expect_reg(ADDR_CTX_STOPPED, 32'h0, what);
   endtask
 
   task automatic expect_reset_registers(input string what);
-      expect_reg(ADDR_ID, ID_VALUE, what);
+    expect_reg(ADDR_ID, ID_VALUE, what);
     expect_reg(ADDR_ROOT, 32'h0, what);
     expect_reg(ADDR_CTX_CLEAR, 32'h0, what);
     expect_clean_registers(what);
@@ -1506,7 +1506,7 @@ module cse_tb;
   endtask
 
   task automatic quiet_links();
-      for (int l = 0; l < n_links; l++) begin
+    for (int l = 0; l < n_links; l++) begin
       child_answer[l] = 0;
       child_rate[l] = 100;
       child_pause[l] = 0;
@@ -1517,7 +1517,7 @@ module cse_tb;
   endtask
 
   task automatic random_links();
-      for (int l = 0; l < n_links; l++) begin
+    for (int l = 0; l < n_links; l++) begin
       child_answer[l] = $urandom_range(2);
       child_rate[l] = $urandom_range(100, 60);
       partner_loop[l] = $urandom_range(3, 1);
@@ -1526,7 +1526,7 @@ module cse_tb;
   endtask
 
   task automatic run_random_scans(input int count, input int len_mode, input int limit, input string what);
-      feed_len_mode = len_mode;
+    feed_len_mode = len_mode;
     feed_target = count;
     feed_started = 0;
     feed_on = 1;
@@ -1535,13 +1535,13 @@ module cse_tb;
   endtask
 
   task automatic start_scan(input int c, input int len, input logic [2:0] op, input logic [7:0] exclusive, input int first_beats = BEATS);
-      prepare_random_scan(c, len, op, exclusive, root_shadow[c]);
+    prepare_random_scan(c, len, op, exclusive, root_shadow[c]);
     launch_scan(c, first_beats);
   endtask
 
   // Errors and their registers
   task automatic expect_error(input logic [8:0] required, input logic [8:0] allowed, input int kind, input int source, input int ctx, input logic [15:0] stopped, input string what);
-      logic [31:0] status;
+    logic [31:0] status;
     logic [31:0] first;
     logic [31:0] want_first;
     reg_read(ADDR_ERR_STATUS, status);
@@ -1553,7 +1553,7 @@ module cse_tb;
   endtask
 
   task automatic clear_errors(input logic [15:0] contexts, input string what);
-      reg_write(ADDR_ERR_STATUS, 32'h1ff);
+    reg_write(ADDR_ERR_STATUS, 32'h1ff);
     if (contexts != 0) reg_write(ADDR_CTX_CLEAR, {16'h0, contexts});
     wait_cycles(4);
     expect_clean_registers(what);
@@ -1565,11 +1565,11 @@ module cse_tb;
   endtask
 
   task automatic inject_credits(input int l, input int count);
-      for (int k = 0; k < count; k++) grant_push(l, cycle + 2 + k);
+    for (int k = 0; k < count; k++) grant_push(l, cycle + 2 + k);
   endtask
 
   task automatic check_one_scan(input int c, input int len, input string what);
-      bit saved;
+    bit saved;
     saved = parent_auto;
     parent_auto = 1;
     start_scan(c, len, 3'($urandom_range(5)), 8'($urandom));
@@ -1590,7 +1590,7 @@ module cse_tb;
 
   // Runs
   task automatic test_workload();
-      partner_slots[PARENT] = 15;
+    partner_slots[PARENT] = 15;
     power_up();
     run_random_scans(180, 0, 20000, "workload");
     begin
@@ -1611,7 +1611,7 @@ module cse_tb;
   endtask
 
   task automatic send_offsets(input int c, input int gap_min, input int gap_max);
-      int due;
+    int due;
     due = cycle + 2;
     for (int b = 0; b < context_length[c]; b++) begin
       push_offset(c, b, due, 1);
@@ -1620,7 +1620,7 @@ module cse_tb;
   endtask
 
   task automatic test_downsweep();
-      partner_slots[PARENT] = 15;
+    partner_slots[PARENT] = 15;
     power_up();
     for (int round = 0; round < 3; round++) begin
       parent_auto = 0;
@@ -1652,8 +1652,10 @@ module cse_tb;
     expect_clean_registers("after the downsweep run");
   endtask
 
+  // The parent has four slots and returns each credit 7 cycles after the total
+  // was at its pins.
   task automatic test_mixed();
-      logic [31:0] busy;
+    logic [31:0] busy;
     partner_slots[PARENT] = 4;
     partner_loop[PARENT] = 7;
     power_up();
@@ -1711,7 +1713,7 @@ module cse_tb;
   endtask
 
   task automatic test_credits();
-      logic [31:0] status;
+    logic [31:0] status;
     power_up();
 
     // Over-credited child
@@ -1758,7 +1760,7 @@ module cse_tb;
   endtask
 
   task automatic test_errors();
-      logic [31:0] value;
+    logic [31:0] value;
     power_up();
     parent_auto = 0;
 
@@ -1826,7 +1828,7 @@ module cse_tb;
     expect_error(9'h020, 9'h000, ERR_NOT_GATHERING, 5, 12, 16'h1000, "second contribution from one child");
     clear_errors(16'h1000, "after the second contribution");
 
-    // Not gathering on a context that waits for offsets; the clear waits for the owed offsets
+    // Not gathering on a context that waits for offsets, whose clear waits for them
     start_scan(13, BEATS, OP_MIN, 8'h55);
     wait_totals(13, 2000);
     push_raw(6, 13, 0, 1, {1'b0, OP_MIN});
@@ -1975,7 +1977,7 @@ module cse_tb;
   endtask
 
   task automatic test_resets();
-      logic [31:0] value;
+    logic [31:0] value;
     int status;
     power_up(7);
     random_links();
@@ -2074,7 +2076,7 @@ module cse_tb;
   endtask
 
   task automatic test_reset_access();
-      logic [31:0] value;
+    logic [31:0] value;
     int status;
     power_up();
 
@@ -2159,7 +2161,7 @@ module cse_tb;
   endtask
 
   task automatic test_bus();
-      power_up();
+    power_up();
     bus_mode = 2;
     wait_cycles(1100);
     bus_mode = 0;
@@ -2188,7 +2190,7 @@ module cse_tb;
   endtask
 
   task automatic test_axi();
-      logic [31:0] value;
+    logic [31:0] value;
     int status;
     power_up();
     expect_reset_registers("after power-up");
@@ -2277,7 +2279,7 @@ module cse_tb;
   logic [63:0] case_words [0:262143];
 
   task automatic test_cases();
-      int handle;
+    int handle;
     int count;
     int at;
     handle = $fopen("tests/cases/scan_cases.mem", "r");
