@@ -9,5 +9,7 @@ place_03,placement,2,,12978,-52.9,-894,,,,place_03_bump_grid.rst
 place_03,global route,2,,12978,-34.4,-436,,0,,place_03_bump_grid.rst
 place_04,placement,2,,12978,-51.4,-515,,,,place_04_bank_readers.rst
 place_04,global route,2,,12978,-31.6,-309,,0,,place_04_bank_readers.rst
-place_05,placement,-167.0,-49808,,,,12018,one-lane netlist on its own outline
-place_05,global route,-140.9,-41332,,0,,12018,one-lane netlist on its own outline
+place_05,placement,1,67023,12018,-167.0,-49808,,,,place_05_one_lane.rst
+place_05,global route,1,67023,12018,-140.9,-41332,,0,,place_05_one_lane.rst
+place_06,placement,2,74604,12974,-67.7,-661,,,,place_06_resynthesis.rst
+place_06,global route,2,74604,12974,-33.6,-569,,0,,place_06_resynthesis.rst
