@@ -43,7 +43,7 @@ top-level logic to a partial bank's enable, now between other children:
    -28.1   g_child[3].u_offset_bank.u_macro     g_child[3].u_egress.tx_data[30]
 
 Its slack moves by some 15 ps from one netlist to the next because it crosses the die, so
-registering each bank's enable, write enable and address stays the fix. Four endpoints fail
+registering each bank's enable, write enable and address stays the fix. Three bank pins fail
 by more than the -49 ps aim, all on this path. Overflow stayed at 0, the placed netlist was
 proven equal to the RTL in 23 s, and the floorplan check passed. Hold, the clock tree and
 detailed routing were not run.
