@@ -533,3 +533,10 @@ Scan
      - chain outputs while ``scan_en`` is high, low while it is low
 
 In scan shift both clocks run at 100 MHz, in phase, and ``scan_en`` is high.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Every scan register
+inverts the bit that it shifts, and a chain that holds both clock domains
+crosses from ``clk`` to ``axi_clk`` once, behind a lockup latch. The chain
+lengths and their order are written by the layout flow with the netlist.
+
+After scan shift, ``bus_out_valid`` is undefined until ``bus_in_valid`` has
+been low for two cycles.
