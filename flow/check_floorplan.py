@@ -324,8 +324,14 @@ def main():
                 broken.append(f"{chain}:{name}")
                 intact = False
             net = pins_of.get((name, "Q" if cell.startswith("DLL") else "QN"))
-        if intact and pins_of.get(("PIN", f"scan_out[{chain}]")) not in reach(net):
-            broken.append(f"{chain}:scan_out")
+        if intact:
+            # The tail reaches scan_out through an AND2 whose other input is scan_en.
+            gates = [inst for tail in reach(net) for inst, pin in placed.nets.get(tail, [])
+                     if pin == "A" and masters.get(inst, "").startswith("AND2")
+                     and source_port(pins_of.get((inst, "B"))) == "scan_en"]
+            gated = set().union(*(reach(pins_of.get((gate, "Y"))) for gate in gates))
+            if pins_of.get(("PIN", f"scan_out[{chain}]")) not in gated:
+                broken.append(f"{chain}:scan_out")
         clocks = []
         for _, name, cell, clock in members:
             if cell.startswith(flop_to) and (not clocks or clocks[-1] != clock):

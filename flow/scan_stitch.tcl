@@ -53,7 +53,8 @@ proc source_port {iterm} {
 # Flops and their clock domains
 set flops {}
 set lockup_master [$db findMaster $scan_lockup_master]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set enable_net [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
   if {![string match "${scan_flop_to}x*" [[$inst getMaster] getName]]} {
     continue
@@ -171,11 +172,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_inst $inst
   }
 
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  $buffer setLocation {*}[$previous_inst getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $previous_net
-  [$buffer findITerm Y] connect $out_net
+  # The chain tail is gated by scan_en, so scan_out stays low in functional mode and is never
+  # unknown after reset.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  $gate setLocation {*}[$previous_inst getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $out_net
 }
 close $chain_file
 puts "scan chains: $scan_chains chains over $count flops, [expr {$count / $scan_chains}] to [expr {($count + $scan_chains - 1) / $scan_chains}] each, $lockups lockup latches"
