@@ -39,6 +39,9 @@ clock tree and port buffers). Its plain timing report, with ideal clocks, wires 
 repair, reads -140 ps at two lanes, on a scheduler register (``result_op``) that drives 105 loads
 through one inverter into every child's downsweep combine. Placement buffers such nets.
 
+A build at high effort came out the same. Synthesis also built it at medium effort, rated its own
+high-effort result 2.3% worse, and kept the medium one (FLOW-047), so we stay at medium effort.
+
 We keep ``LANES = 2``. Its 74,604 cells lie under the planned size of 100,000 in the locked
 limits, two lanes are the requirements' plan, and the 16-cycle crossing needs them. The design
 description estimated about 65,000 cells with two lanes and 50,000 with one. The count comes out
