@@ -1119,12 +1119,16 @@ module cse_tb;
     axi_rready_q = 0;
   end
 
+  // A domain's internal reset asserts up to three of its edges after the pin
+  // falls and clears the outputs on the next, so the register port is checked
+  // from five axi_aclk edges (10 clk cycles) after its pin falls, and its ready
+  // outputs from 4 clk cycles after the core reset asserts.
   always @(posedge axi_aclk) begin
     axi_cycle++;
-    if (axi_low && cycle >= axi_fall + 6 || !axi_low && cycle <= axi_rise + 2 && cycle >= axi_fall + 6) begin
-      `CHECK(!axi_awready && !axi_wready && !axi_arready && !axi_bvalid && !axi_rvalid, ("register port outputs active during its reset"))
+    if (axi_low && cycle >= axi_fall + 10 || !axi_low && cycle <= axi_rise + 2 && cycle >= axi_fall + 10) begin
+      `CHECK(!axi_awready && !axi_wready && !axi_arready && !axi_bvalid && !axi_rvalid, ("register port outputs active during its reset (awready %b wready %b arready %b bvalid %b rvalid %b, reset fell in cycle %0d)", axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_fall))
     end
-    if (core_low && cycle >= core_fall + 6 || !core_low && cycle <= core_rise + 2 && cycle >= core_fall + 6) begin
+    if (core_low && cycle >= core_fall + 9 || !core_low && cycle <= core_rise + 2 && cycle >= core_fall + 9) begin
       `CHECK(!axi_awready && !axi_wready && !axi_arready, ("register port ready during the core reset"))
     end
     if (!axi_low && cycle > axi_rise + 2) begin
