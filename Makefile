@@ -141,4 +141,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LANES1_DIR) $(EQUIV_DIR) build/ci $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(LANES1_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) build/ci $(STAMPS)
