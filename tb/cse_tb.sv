@@ -1976,6 +1976,34 @@ module cse_tb;
     reg_write(ADDR_CTX_CLEAR, 32'h0400);
     wait_all_done(2000, "ROOT cleared during a scan");
     expect_clean_registers("after ROOT writes during scans");
+
+    // Parent overflow: with no child credits the offsets stay in the parent
+    // buffer, and one credit too many sends a ninth. The beats after the
+    // dropped one are out of order, which may also raise EARLY_OFFSET, and the
+    // context owes an offset that never comes, so a core reset recovers.
+    parent_auto = 0;
+    start_scan(12, BEATS, OP_AND, 8'h3c);
+    wait_totals(12, 2000);
+    for (int i = 0; i < n_children; i++) partner_hold_credits[i] = 1;
+    set_root(16'h0800);
+    start_scan(11, BEATS, OP_XOR, 8'h00);
+    wait_cycles(80);
+    context_stopped[12] = 1;
+    for (int b = 0; b < BEATS; b++) push_offset(12, b, cycle + 1, 0);
+    wait_cycles(30);
+    `CHECK(child_credits[PARENT] == 0 && parent_queue.size() == 8, ("parent holds %0d credits and %0d offsets before the overflow", child_credits[PARENT], parent_queue.size()))
+    child_credits[PARENT]++;
+    child_extra_allow[PARENT] = 1;
+    wait_cycles(20);
+    expect_error(9'h080, 9'h040, ERR_OVERFLOW, SOURCE_PARENT, 12, 16'h1000, "offset into a full parent buffer");
+    for (int i = 0; i < n_children; i++) partner_hold_credits[i] = 0;
+    wait_cycles(100);
+    `CHECK(results_seen[11][0] == BEATS, ("root scan beside the parent overflow gave %0d results", results_seen[11][0]))
+    `CHECK(child_credits[PARENT] + child_credit_pending[PARENT].size() == PARENT_RX_SLOTS, ("parent holds %0d credits after the overflow", child_credits[PARENT] + child_credit_pending[PARENT].size()))
+    child_extra_allow[PARENT] = 0;
+    core_reset(8, 7);
+    wait_cycles(30);
+    parent_auto = 1;
     run_random_scans(16, 1, 3000, "traffic after the error cases");
     expect_clean_registers("at the end of the error cases");
   endtask
