@@ -248,9 +248,10 @@ of that context has left on ``par_tx``.
 
 A context whose ``ROOT`` bit is set sends no totals and takes the identity as
 its offset. Its results start as soon as its scan has crossed the prefix
-network. The ``ROOT`` bit and each child's op code are taken when the first
-beat of a scan arrives on that context (the context leaves the free state), so a
-later write to ``ROOT`` applies to the next scan on that context.
+network. The ``ROOT`` bit is taken when the first beat of a scan arrives on the context
+(the context leaves the free state), and each child's op code with that child's
+own first beat, so a later write to ``ROOT`` applies to the next scan on that
+context.
 
 A scan whose context is stopped sends no further results, and its children
 abandon it. Software stops every child of the scan from sending on the
@@ -379,7 +380,68 @@ Registers
 ---------
 
 The register port is AXI4-Lite with 12-bit addresses and 32-bit data, on
-``axi_aclk``. Byte address bits 1:0 are ignored. An access to an address that
+``axi_aclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``axi_awvalid``
+     - in
+     - 1
+   * - ``axi_awready``
+     - out
+     - 1
+   * - ``axi_awaddr``
+     - in
+     - 12
+   * - ``axi_wvalid``
+     - in
+     - 1
+   * - ``axi_wready``
+     - out
+     - 1
+   * - ``axi_wdata``
+     - in
+     - 32
+   * - ``axi_wstrb``
+     - in
+     - 4
+   * - ``axi_bvalid``
+     - out
+     - 1
+   * - ``axi_bready``
+     - in
+     - 1
+   * - ``axi_bresp``
+     - out
+     - 2
+   * - ``axi_arvalid``
+     - in
+     - 1
+   * - ``axi_arready``
+     - out
+     - 1
+   * - ``axi_araddr``
+     - in
+     - 12
+   * - ``axi_rvalid``
+     - out
+     - 1
+   * - ``axi_rready``
+     - in
+     - 1
+   * - ``axi_rdata``
+     - out
+     - 32
+   * - ``axi_rresp``
+     - out
+     - 2
+
+There are no AWPROT or ARPROT ports, and responses are OKAY (00) or SLVERR
+(10) only. Byte address bits 1:0 are ignored. An access to an address that
 is not listed responds SLVERR, reads 0 and writes nothing. Writes to read-only
 registers are ignored and respond OKAY. ``axi_wstrb`` selects the bytes that a
 write changes or acts on.
@@ -449,6 +511,17 @@ Requests that meet
      - every bit is set; ``ERR_FIRST`` captures one of them, which one is free
    * - a write to ``ROOT`` during a scan on that context
      - the scan keeps the value taken at its first beat
+   * - a write to ``ROOT`` in the cycle in which a context's first beat
+       arrives
+     - the order is free: the scan takes the old or the new value
+   * - a ``CTX_CLEAR`` write in the cycle in which an error names that
+       context
+     - the order is free: the context ends stopped, or freed with the error
+       still recorded in ``ERR_STATUS``
+   * - first beats from several children on a free context in one cycle
+     - the lowest-numbered child's beat sets the op that the others are
+       checked against; the length is set by the lowest-numbered child that
+       ends its contribution in that cycle
    * - a ``CTX_CLEAR`` write during a healthy scan
      - no effect
    * - a ``CTX_CLEAR`` write to a stopped context whose scan is in the
