@@ -257,6 +257,7 @@ module cse_tb;
   int results_seen [CONTEXTS][CHILDREN];
   int result_cycle [CONTEXTS][BEATS];
   int first_total_cycle [CONTEXTS];
+  int complete_cycle [CONTEXTS];
   int beats_queued [CONTEXTS][CHILDREN];
   int scans_started;
   int scans_done;
@@ -395,6 +396,7 @@ module cse_tb;
       children_done[c] = 0;
       totals_seen[c] = 0;
       first_total_cycle[c] = -1;
+      complete_cycle[c] = -1;
       for (int b = 0; b < n_beats; b++) begin
         offset_known[c][b] = 0;
         result_cycle[c][b] = -1;
@@ -554,6 +556,7 @@ module cse_tb;
     children_done[c] = 0;
     totals_seen[c] = 0;
     first_total_cycle[c] = -1;
+    complete_cycle[c] = -1;
     for (int b = 0; b < n_beats; b++) begin
       result_cycle[c][b] = -1;
       for (int e = 0; e < n_elements; e++) begin
@@ -721,6 +724,11 @@ module cse_tb;
     if (b == 0) begin
       first_total_cycle[c] = cycle;
       first_total_times.push_back(cycle);
+      for (int d = 0; d < n_contexts; d++) begin
+        if (d != c && context_busy[d] && !context_root[d] && !context_stopped[d] && totals_seen[d] == 0 && complete_cycle[d] >= 0 && complete_cycle[d] + 16 < complete_cycle[c]) begin
+          `CHECK(0, ("context %0d, complete in cycle %0d, entered the network before context %0d, complete in cycle %0d", c, complete_cycle[c], d, complete_cycle[d]))
+        end
+      end
     end
     if (b == context_length[c] - 1) begin
       if (cycle - first_total_cycle[c] + 1 > scan_cycles_max) scan_cycles_max = cycle - first_total_cycle[c] + 1;
@@ -973,7 +981,10 @@ module cse_tb;
       c = ch_rx_ctx[i];
       if (ch_rx_tag[i] == TAG_SCAN && context_busy[c] && ch_rx_last[i]) begin
         children_done[c]++;
-        if (children_done[c] == CHILDREN && !context_stopped[c]) in_upsweep[c] = 1;
+        if (children_done[c] == CHILDREN && !context_stopped[c]) begin
+          in_upsweep[c] = 1;
+          complete_cycle[c] = cycle;
+        end
       end
     end
   endtask
@@ -1976,6 +1987,20 @@ module cse_tb;
     reg_write(ADDR_CTX_CLEAR, 32'h0400);
     wait_all_done(2000, "ROOT cleared during a scan");
     expect_clean_registers("after ROOT writes during scans");
+
+    // Every child stops every context once, eight contexts a round
+    for (int round = 0; round < CONTEXTS; round++) begin
+      logic [15:0] mask;
+      mask = '0;
+      for (int i = 0; i < n_children; i++) begin
+        push_raw(i, (i + round) % CONTEXTS, 0, 1, 4'(6 + (i % 2)));
+        mask[(i + round) % CONTEXTS] = 1'b1;
+      end
+      wait_cycles(24);
+      expect_reg(ADDR_ERR_STATUS, 32'h001, $sformatf("illegal ops of round %0d", round));
+      expect_reg(ADDR_CTX_STOPPED, {16'h0, mask}, $sformatf("illegal ops of round %0d", round));
+      clear_errors(mask, $sformatf("after the illegal ops of round %0d", round));
+    end
 
     // Parent overflow: with no child credits the offsets stay in the parent
     // buffer, and one credit too many sends a ninth. The beats after the
