@@ -137,8 +137,10 @@ module cse_ingress
   logic                   started;
   logic                   send;
 
+  // A slot popped in this cycle is returned at once when nothing else is owed,
+  // so an uncontended credit reaches the pin two cycles after its flit.
   assign started = delay_count == DELAY_WIDTH'(CREDIT_START_DELAY);
-  assign send = started && owed != '0;
+  assign send = started && (owed != '0 || pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
