@@ -83,3 +83,29 @@ layout-picture: $(PLACE_DEF)
 	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$(LAYOUT_DIR)/layout_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	convert $(LAYOUT_DIR)/layout_full.png -resize 640x -colors 32 $(LAYOUT_DIR)/layout.png
+
+# Clock trees and repair behind them; from here on hold is repaired at the fast corner too
+# The timer refuses a second library of one name, so the fast corner reads a copy of the
+# bank's typical view under a name of its own.
+FAST_MACRO_LIB := $(LAYOUT_DIR)/fakeram_256x128_fast.lib
+LAYOUT_FAST_ENV = FAST_LIB_FILES="$(LIB_FF) $(FAST_MACRO_LIB)"
+
+$(FAST_MACRO_LIB): $(LIB_MACRO)
+	@mkdir -p $(LAYOUT_DIR)
+	sed '1s/^library(fakeram_256x128)/library(fakeram_256x128_fast)/' $< > $@
+	grep -q '^library(fakeram_256x128_fast)' $@
+CTS_DEF := $(LAYOUT_DIR)/4_cts.def
+CTS_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/cts.tcl flow/timing_summary.tcl flow/fence_buffers.tcl flow/supply_check.tcl \
+  flow/area.tcl
+
+.PHONY: cts
+
+$(STAMPS)/cts.stamp: FORCE | $(PLACE_DEF)
+	@$(STAMP) $@ $(PLACE_DEF) $(CTS_SCRIPTS) --value '$(LAYOUT_ENV) $(LAYOUT_FAST_ENV)' --value '$(call pnr_script,)'
+
+$(CTS_DEF): $(STAMPS)/cts.stamp | $(PLACE_DEF) $(FAST_MACRO_LIB)
+	rm -f $@
+	$(LAYOUT_ENV) $(LAYOUT_FAST_ENV) $(call pnr_script,flow/cts.tcl) > $(LAYOUT_DIR)/cts.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/cts.log; exit 1; }
+	@grep -E '^(clock tree|tree|repair|cts|supply):' $(LAYOUT_DIR)/cts.log | grep -v ' from its nearest register'
+
+cts: $(CTS_DEF)

@@ -11,8 +11,19 @@ if {[info exists ::env(OUTLINE_FILE)]} {
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# From the clock tree on, hold is also repaired at the fast corner.
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 if {[info exists ::env(IN_ODB)]} {

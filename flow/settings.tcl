@@ -49,3 +49,17 @@ set grid_top_width 1.6
 set place_density 0.62
 set place_threads 8
 set place_seed 1
+
+# Clock tree
+set clock_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_sink_slew 60
+set clock_skew 40
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_bank_buffer BUFx4_ASAP7_75t_L
+set bank_clock_levels 4
+
+# Timing repair, in ps
+set setup_margin 10
+set hold_margin 10
