@@ -38,11 +38,26 @@ synth_run = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(LIB_SS)" SYNTH_MACRO_LI
 # chains are stitched, so the floorplan is not held to timed endpoints.
 PNR_CHECKS_floorplan := clocked power_grid
 PNR_CHECKS_place := placement power_grid clocked timed
+PNR_CHECKS_cts := placement power_grid clocked
+PNR_CHECKS_groute := placement power_grid clocked
+PNR_CHECKS_route := placement power_grid clocked routed route_violations
+PNR_CHECKS_final := placement power_grid clocked routed route_violations
+
+# From the clock tree on, a session holds the slow and the fast corner, and the end checks call
+# the timer without naming one (STA-1556). The 27 unread inputs that the sign-off configuration
+# lists then count as unconstrained (STA-9764), because their input delays name a reference pin
+# of the tree. The count is part of the pattern, so that any other such endpoint still stops.
+PNR_ALLOW_AFTER_TREE := 'STA-1556' 'STA-9764:*27 unconstrained endpoint*'
+PNR_ALLOW_cts := $(PNR_ALLOW_AFTER_TREE)
+PNR_ALLOW_groute := $(PNR_ALLOW_AFTER_TREE)
+PNR_ALLOW_route := $(PNR_ALLOW_AFTER_TREE)
+PNR_ALLOW_final := $(PNR_ALLOW_AFTER_TREE)
 
 # SLVT cells are barred by name before timing repair reads their Liberty, so that one pattern
 # matches nothing until then and is let pass.
 pnr_script = PNR_STAGE=$(1) PNR_CHECKS="$(PNR_CHECKS_$(basename $(notdir $(1))))" \
-  $(PNR) -exit -no_splash -threads $(PNR_THREADS) --no-guess --allow 'STA-0101:*_SL' tools/pnr_stage.tcl
+  $(PNR) -exit -no_splash -threads $(PNR_THREADS) --no-guess --allow 'STA-0101:*_SL' \
+  $(foreach code,$(PNR_ALLOW_$(basename $(notdir $(1)))),--allow $(code)) tools/pnr_stage.tcl
 
 # Reference for the equivalence check
 # $(call equiv_ref,OUT,SOURCES,REMOVED_PORTS) writes the RTL as a flat word-level reference.
