@@ -82,13 +82,21 @@ taken effect. The engine, its contexts and its registers keep running and keep
 their values. While the register port is in reset, all of its ready and valid
 outputs are low.
 
-After a core reset ends, the engine waits ``CREDIT_START_DELAY`` = 8 cycles
+After a core reset ends, the engine waits ``CREDIT_START_DELAY`` = 12 cycles
 after its internal reset releases, and then returns its whole receive buffer on
 each link as one credit pulse a cycle: 6 pulses on each ``chN_rx_credit`` and
 8 on ``par_rx_credit``. The first of these pulses appears at the pins between
-10 and 13 ``clk`` cycles after ``rst_n`` rises at the pin. The engine's
-transmit credit counters start at zero. A link partner must be reset with the
-core and must leave reset within 8 cycles of the engine.
+14 and 17 ``clk`` cycles after ``rst_n`` rises at the pin, counting the cycle
+that begins at the first rising edge after the pin rises as cycle 0. The
+engine's transmit credit counters start at zero.
+
+A link partner must be reset with the core, stay in reset for at least the
+core reset's minimum length, and leave reset within 8 cycles before or after
+``rst_n`` rises at the engine's pin. Its receiver must wait 12 cycles after its
+own reset ends before it returns its buffer. The engine's internal reset
+releases up to 3 cycles after its pin, so with a wait of only 8 cycles a
+partner that left reset 5 or more cycles earlier would return credits that the
+engine, still in reset, ignores.
 
 Links
 -----
@@ -174,7 +182,9 @@ Credits
 The receiver owns a buffer and returns one credit pulse (``rx_credit`` high for
 one cycle) for each slot that it frees. A sender may send one flit for each
 credit that it holds. The engine's child receive buffers hold 6 flits and its
-parent receive buffer holds 8. A credit is only returned for a flit that took a
+parent receive buffer holds 8. When no network read holds the buffer, the
+credit for a flit is on ``X_rx_credit`` 2 cycles after the flit was at the
+``X_rx`` pins. A credit is only returned for a flit that took a
 slot: a flit that arrives while the buffer is full is dropped with no credit and
 is an overflow error. A flit that breaks a rule below still took a slot, so its
 credit is returned after it is dropped.
@@ -272,11 +282,19 @@ When no other access contends for the offset banks and every child has a
 transmit credit, a result beat is at the ``chN_tx`` pins 4 cycles after its
 offset beat was at the ``par_rx`` pins. The specification's bound is 5 cycles.
 
+Seen from the pins, an offset beat is uncontended when no scan is between its
+last contribution beat at the ``chN_rx`` pins and its last total at ``par_tx``
+(for a root scan, its last result) from 2 cycles before the offset beat to 5
+cycles after it, every child holds a credit, and no contended offset beat is
+still ahead of it.
+
 Order of traffic
 ~~~~~~~~~~~~~~~~
 
 Ready contexts enter the prefix network oldest first, in the order in which
-their last contribution beat was stored. A context that is not root enters only
+their last contribution beat was stored. This order can differ from the order
+at the pins when receive buffers hold different backlogs, and contexts that
+become ready in the same cycle enter lowest-numbered first. A context that is not root enters only
 when the totals queue has room for all of its beats, counting the totals of
 earlier scans that are still in the network. Results of different
 contexts may interleave on the child links in any order that keeps each
@@ -370,6 +388,11 @@ including totals that were still in the totals queue when the context stopped.
 from being combined with a new scan on the same context, and keeps the parent
 from seeing a second contribution. A ``CTX_CLEAR`` bit for a context that is
 not stopped has no effect.
+
+An offset beat dropped as ``EARLY_OFFSET`` or ``OVERFLOW`` does not count as
+arrived. Offset beats of a stopped context are still checked for order, so the
+beats after a dropped one are ``EARLY_OFFSET`` errors, and only a core reset
+recovers a context whose parent lost an offset.
 
 A flit that breaks several rules sets only the bit of the first that applies,
 in this order: ``ILLEGAL_OP``, ``NOT_GATHERING``, ``OP_MISMATCH``, ``ORDER``,
@@ -575,9 +598,9 @@ Pass-through bus
      - 1
      - its valid
 
-``bus_out_data`` and ``bus_out_valid`` are ``bus_in_data`` and
-``bus_in_valid`` delayed by exactly 2 ``clk`` cycles, bit for bit.
-``bus_out_data`` holds its last valid value while ``bus_out_valid`` is low. The
+``bus_out_valid`` is ``bus_in_valid`` delayed by exactly 2 ``clk`` cycles.
+While ``bus_out_valid`` is high, ``bus_out_data`` is the ``bus_in_data`` of
+two cycles earlier, bit for bit, and while it is low, it holds its last value. The
 bus ignores both resets and keeps passing through during a core reset. Its two
 valid stages are not reset, so the crossbar must hold ``bus_in_valid`` low for
 two cycles after power-up.

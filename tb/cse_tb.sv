@@ -1030,7 +1030,7 @@ module cse_tb;
         int k;
         k = cycle - core_rise - 1;
         if (ch_rx_credit[l]) begin
-          `CHECK(k >= 10, ("link %0d credit %0d cycles after the core reset rose", l, k))
+          `CHECK(k >= 14, ("link %0d credit %0d cycles after the core reset rose", l, k))
           if (grant_count[l] > 0) begin
             `CHECK(grant_last[l] == k - 1, ("link %0d reset credits not in consecutive cycles (%0d after %0d)", l, k, grant_last[l]))
           end else begin
@@ -1040,7 +1040,7 @@ module cse_tb;
           grant_last[l] = k;
         end
         if (cycle == core_rise + 26) begin
-          `CHECK(grant_first[l] >= 10 && grant_first[l] <= 13, ("link %0d first credit after reset in cycle %0d, expected 10 to 13", l, grant_first[l]))
+          `CHECK(grant_first[l] >= 14 && grant_first[l] <= 17, ("link %0d first credit after reset in cycle %0d, expected 14 to 17", l, grant_first[l]))
           `CHECK(grant_count[l] == slots, ("link %0d returned %0d credits after reset, expected %0d", l, grant_count[l], slots))
         end
       end
@@ -1466,14 +1466,22 @@ module cse_tb;
     end
     reset_bench_state();
     root_shadow = '0;
+    // Partners leave reset up to spread cycles before or after the engine's pin,
+    // and each one stays in reset for at least the minimum length itself.
+    for (int l = 0; l < n_links; l++) begin
+      int early;
+      int offset;
+      early = (spread < length - 8) ? spread : length - 8;
+      offset = (spread > 0) ? $urandom_range(early + spread) - early : 0;
+      partner_release_at[l] = cycle + length + offset;
+    end
     repeat (length) @(negedge clk);
     rst_n = 1;
     core_low = 0;
     core_rise = cycle;
-    traffic_ok_cycle = cycle + 28;
+    traffic_ok_cycle = cycle + 32;
     grant_window = 1;
     for (int l = 0; l < n_links; l++) begin
-      partner_release_at[l] = cycle + ((spread > 0) ? $urandom_range(spread) : 0);
       grant_first[l] = -1;
       grant_count[l] = 0;
       grant_last[l] = -1;
