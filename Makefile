@@ -117,12 +117,12 @@ eqcheck: eqcheck-place
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF) --out build/ci/early
 
-# The design's files and the testbench
+# The design's files, the testbench, its coverage and its mutants
 so-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/ci/so_bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/so_bench
 
 # Continuous integration, in order, with the time of each step
-CI_STEPS := installed so-bench synth place eqcheck early check-floorplan
+CI_STEPS := installed so-bench model-test synth place eqcheck early check-floorplan
 
 # A flow step that fails stops the flow steps after it, which are then counted as failed.
 ci:
