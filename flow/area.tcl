@@ -11,7 +11,7 @@ proc layout_area {} {
       set macros [expr {$macros + $area}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       set taps [expr {$taps + $area}]
-    } else {
+    } elseif {[$master getType] ne "CORE_SPACER"} {
       set cells [expr {$cells + $area}]
     }
   }

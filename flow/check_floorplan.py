@@ -171,7 +171,8 @@ def main():
     north_y = die_height - gap - macro_height
     for (kind, child), (name, x, y, orient, status) in sorted(banks.items()):
         want_y = north_y if kind == "partial" else gap
-        check.expect("macros", abs(y - want_y) < 0.01, f"{name} at y {y:.3f}, row at {want_y:.3f}")
+        # Banks sit up to half an M4 pitch off the row, with their pins on the tracks.
+        check.expect("macros", abs(y - want_y) <= 0.024 + 1e-6, f"{name} at y {y:.3f}, row at {want_y:.3f}")
         west = child < 4
         check.expect("macros", (x + macro_width <= middle) if west else (x >= middle),
                      f"{name} on the {'west' if west else 'east'} side")

@@ -109,3 +109,55 @@ $(CTS_DEF): $(STAMPS)/cts.stamp | $(PLACE_DEF) $(FAST_MACRO_LIB)
 	@grep -E '^(clock tree|tree|repair|cts|supply):' $(LAYOUT_DIR)/cts.log | grep -v ' from its nearest register'
 
 cts: $(CTS_DEF)
+
+# Global route with repair, then detailed route once setup is near enough
+ROUTE_DEF := $(LAYOUT_DIR)/5_2_route.def
+ROUTE_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/route.tcl flow/timing_summary.tcl flow/fence_buffers.tcl \
+  flow/supply_check.tcl flow/area.tcl
+
+.PHONY: route final gds routed-picture
+
+$(STAMPS)/route.stamp: FORCE | $(CTS_DEF)
+	@$(STAMP) $@ $(CTS_DEF) $(ROUTE_SCRIPTS) --value '$(LAYOUT_ENV) $(LAYOUT_FAST_ENV)' --value '$(call pnr_script,)'
+
+$(ROUTE_DEF): $(STAMPS)/route.stamp | $(CTS_DEF) $(FAST_MACRO_LIB)
+	rm -f $@
+	$(LAYOUT_ENV) $(LAYOUT_FAST_ENV) $(call pnr_script,flow/route.tcl) > $(LAYOUT_DIR)/route.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/route.log; exit 1; }
+	@grep -E '^(groute_first|groute|global route|repair|supply):|GRT-9038|GRT-9011' $(LAYOUT_DIR)/route.log | tail -n 12
+
+route: $(ROUTE_DEF)
+
+# Fill, extracted timing and the final database for sign-off
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/final.tcl flow/timing_summary.tcl flow/supply_check.tcl \
+  flow/area.tcl
+
+$(STAMPS)/final.stamp: FORCE | $(ROUTE_DEF)
+	@$(STAMP) $@ $(ROUTE_DEF) $(FINAL_SCRIPTS) --value '$(LAYOUT_ENV) $(LAYOUT_FAST_ENV)' --value '$(call pnr_script,)'
+
+$(FINAL_DEF): $(STAMPS)/final.stamp | $(ROUTE_DEF) $(FAST_MACRO_LIB)
+	rm -f $@
+	$(LAYOUT_ENV) $(LAYOUT_FAST_ENV) $(call pnr_script,flow/final.tcl) > $(LAYOUT_DIR)/final.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/final.log; exit 1; }
+	@grep -E '^(final|supply):' $(LAYOUT_DIR)/final.log
+
+final: $(FINAL_DEF)
+
+# GDS of the final database with the kit's cell layouts, streamed by KLayout
+# The platform has no layout of the bank, so its cell stays empty and sign-off takes it as a black box.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+	rm -f $@
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
+	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --top cse_top --empty 'fakeram_*' -o $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	@grep '^gds:' $(LAYOUT_DIR)/gds.log
+
+gds: $(FINAL_GDS)
+
+# Picture of the routed layout
+routed-picture: $(FINAL_DEF)
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(LAYOUT_DIR)/routed_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
+	convert $(LAYOUT_DIR)/routed_full.png -resize 640x -colors 32 $(LAYOUT_DIR)/routed.png

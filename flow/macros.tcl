@@ -47,24 +47,29 @@ set south_y $macro_edge_gap
 set pair_width [expr {2 * $macro_width + $macro_channel}]
 
 # West side, child 0 at the west end; east side, child 4 at the east end
+# The two pairs of a side stand macro_pair_gap apart, because backs that nearly touch break the M4
+# spacing between the banks' obstructions.
 set slots {}
 foreach child {0 1 2 3} {
   set pair [expr {$child / 2}]
-  set x [expr {$core_left + $pair * $pair_width + ($child % 2) * ($macro_width + $macro_channel)}]
+  set x [expr {$core_left + $pair * ($pair_width + $macro_pair_gap) + ($child % 2) * ($macro_width + $macro_channel)}]
   lappend slots $child $x [expr {$child % 2 ? "R0" : "MY"}]
 }
 foreach child {7 6 5 4} position {0 1 2 3} {
   set pair [expr {$position / 2}]
-  set x [expr {$core_right - 2 * $pair_width + $pair * $pair_width + ($position % 2) * ($macro_width + $macro_channel)}]
+  set x [expr {$core_right - (2 - $pair) * $pair_width - (1 - $pair) * $macro_pair_gap \
+    + ($position % 2) * ($macro_width + $macro_channel)}]
   lappend slots $child $x [expr {$position % 2 ? "R0" : "MY"}]
 }
 
-# Each bank's left edge goes onto the site grid
+# Each bank's left edge goes onto the site grid. place_macro then moves the bank up to half an M4
+# pitch in y, so that its pins lie on M4 tracks, because the router finds no access to pins
+# between tracks.
 foreach {child x orient} $slots {
   set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
   foreach {kind y} [list partial $north_y offset $south_y] {
     set inst [dict get $banks [list $kind $child]]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
   }
 }

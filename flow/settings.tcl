@@ -11,6 +11,7 @@ set row_height 0.27
 set macro_master fakeram_256x128
 set macro_edge_gap 8.0
 set macro_channel 10.0
+set macro_pair_gap 0.108
 set macro_halo 1.08
 set row_min_width 14.0
 
@@ -63,3 +64,8 @@ set bank_clock_levels 4
 # Timing repair, in ps
 set setup_margin 10
 set hold_margin 10
+
+# Routing
+set route_gate_slack -30
+set route_time_limit 3600
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
