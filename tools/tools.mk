@@ -50,8 +50,11 @@ PNR_CHECKS_final := placement power_grid clocked routed route_violations
 PNR_ALLOW_AFTER_TREE := 'STA-1556' 'STA-9764:*27 unconstrained endpoint*'
 PNR_ALLOW_cts := $(PNR_ALLOW_AFTER_TREE)
 PNR_ALLOW_groute := $(PNR_ALLOW_AFTER_TREE)
-PNR_ALLOW_route := $(PNR_ALLOW_AFTER_TREE)
-PNR_ALLOW_final := $(PNR_ALLOW_AFTER_TREE)
+# The technology LEF gives M5 and Pad density rules that no step of the router holds (DRT-9890),
+# both in routing and in the end check of the routes. The kit's KLayout deck has no density
+# check for them either.
+PNR_ALLOW_route := $(PNR_ALLOW_AFTER_TREE) 'DRT-9890'
+PNR_ALLOW_final := $(PNR_ALLOW_AFTER_TREE) 'DRT-9890'
 
 # SLVT cells are barred by name before timing repair reads their Liberty, so that one pattern
 # matches nothing until then and is let pass.
