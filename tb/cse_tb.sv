@@ -287,6 +287,7 @@ module cse_tb;
   int partner_grant_due [LINKS][$];
   bit partner_rst [LINKS];
   int partner_release_at [LINKS];
+  int partner_offset_fixed = 99;
   int engine_credit [LINKS];
   int granted_total [LINKS];
   int granted_d1 [LINKS];
@@ -1473,6 +1474,7 @@ module cse_tb;
       int offset;
       early = (spread < length - 8) ? spread : length - 8;
       offset = (spread > 0) ? $urandom_range(early + spread) - early : 0;
+      if (partner_offset_fixed != 99) offset = (partner_offset_fixed < -early) ? -early : partner_offset_fixed;
       partner_release_at[l] = cycle + length + offset;
     end
     repeat (length) @(negedge clk);
@@ -2050,7 +2052,7 @@ module cse_tb;
       int length;
       int spread;
       length = (round % 2 == 0) ? 8 : $urandom_range(40, 9);
-      spread = (round == 1) ? 0 : 7;
+      spread = (round == 1) ? 0 : 8;
       set_root(16'($urandom));
       push_offset(round + 2, 0, cycle + 1, 0);
       feed_skip = 16'(1 << (round + 2));
@@ -2071,6 +2073,15 @@ module cse_tb;
       wait_cycles(30);
       expect_reset_registers($sformatf("after core reset %0d", round));
       run_random_scans(24, 1, 4000, "traffic after a core reset");
+    end
+
+    // Partners at both ends of the reset window: all 8 cycles before, then all 8 after
+    for (int round = 0; round < 2; round++) begin
+      partner_offset_fixed = (round == 0) ? -8 : 8;
+      core_reset(16, 8);
+      partner_offset_fixed = 99;
+      wait_cycles(40);
+      run_random_scans(24, 1, 4000, "traffic after partners released at the window's end");
     end
 
     // AXI reset alone in mid-traffic keeps the engine and its registers
