@@ -176,6 +176,20 @@ to R17 minor.
        exceeds the specification's planned size of 100,000 cells.
      - run synthesis_lanes (74,604 cells with two lanes, under 100,000),
        test=workload (``scan_cycles``)
+   * - S3
+     - The engine's internal reset releases up to 3 cycles after its pin. A
+       partner that left reset 5 to 8 cycles earlier and waited only 8 cycles
+       would return its credits while the engine is still in reset, and they
+       would be lost until the next reset.
+     - serious
+     - Every receiver waits 12 cycles after its reset ends before returning
+       its buffer, partners stay in reset for the core reset's minimum length,
+       and they leave reset within 8 cycles before or after the engine's pin.
+     - test=resets (partners released at random up to 8 cycles before or
+       after, then all 8 before and all 8 after). With the old wait of 8 the
+       run still passed, because the bench releases the pin at a falling edge,
+       so the synchronizer always takes 2 edges, and the engine registers the
+       credit input. The 3-edge case is not exercised by the bench.
 
 One report was not a fault. The shift-mode port budgets (30% of 10 ns) seemed
 to conflict with the functional ones, but each limit names its modes, so only
