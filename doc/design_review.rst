@@ -38,10 +38,10 @@ to R17 minor.
        release a cycle apart and lose the first credit.
      - serious
      - A core reset is a reset of all nine links, partners leave reset within
-       8 cycles of each other, and a receiver waits 8 cycles after its reset
-       before it returns its buffer.
-     - test=resets (core reset in mid-traffic, partners released up to 7
-       cycles after the engine)
+       8 cycles of each other, and a receiver waits after its reset before it
+       returns its buffer (12 cycles since S3).
+     - test=resets (core reset in mid-traffic, partners released up to 8
+       cycles before or after the engine)
    * - R3
      - A parent of this design grants few credits over a loop of about seven
        cycles, and the network cannot stall once a read has issued, so a

@@ -85,9 +85,10 @@ the chip must apply these rules to the partners.
 
 - Every link partner (the eight children and the parent) is reset with the
   engine's core.
-- A partner leaves reset within 8 cycles of the engine, and its transmit
-  credit counters start at zero.
-- A partner, like the engine, waits 8 cycles after its reset ends before it
+- A partner stays in reset for at least the core reset's minimum length, and
+  leaves reset within 8 cycles before or after ``rst_n`` rises at the engine's
+  pin. Its transmit credit counters start at zero.
+- A partner, like the engine, waits 12 cycles after its reset ends before it
   returns its receive buffer as credits, so that no credit reaches a sender
   that is still in reset.
 - The crossbar holds ``bus_in_valid`` low for two cycles after power-up,

@@ -513,10 +513,12 @@ The minimum lengths are those of the interface. They are derived as follows.
        cycle in which the core side of the handshake sees the reset
      - 4 ``axi_clk`` cycles (8 ``clk`` cycles)
 
-After the core reset the engine waits ``CREDIT_START_DELAY`` (8 cycles) and
-then returns its whole receive buffer on each link, one credit a cycle. The
-wait lets a partner that left reset a few cycles after us clear its counter
-before our first credit arrives. The partners' side of this rule is in
+After the core reset the engine waits ``CREDIT_START_DELAY`` (12 cycles) and
+then returns its whole receive buffer on each link, one credit a cycle. A
+partner may leave reset up to 8 cycles after our pin and takes up to 3 more
+cycles in its own synchronizer, so the wait covers 11 cycles with one to
+spare. The same wait on the partner's side covers our own synchronizer when the
+partner leaves reset up to 8 cycles before us. The partners' side of this rule is in
 *Mahogany-CSE integration notes*.
 
 Scan and clock gating
