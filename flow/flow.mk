@@ -157,7 +157,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 gds: $(FINAL_GDS)
 
 # Picture of the routed layout
-routed-picture: $(FINAL_DEF)
-	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(LAYOUT_DIR)/routed_full.png \
+routed-picture: $(ROUTE_DEF)
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(ROUTE_DEF) IMAGE_FILE=$(LAYOUT_DIR)/routed_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
-	convert $(LAYOUT_DIR)/routed_full.png -resize 640x -colors 32 $(LAYOUT_DIR)/routed.png
+	convert $(LAYOUT_DIR)/routed_full.png -resize 600x -colors 24 $(LAYOUT_DIR)/routed.png
