@@ -34,7 +34,7 @@ $(LAYOUT_DIR)/pin_order.txt: rtl/cse_top.sv flow/outline.tcl flow/settings.tcl f
 	@cmp -s $@ flow/pin_order.txt || { echo "flow/pin_order.txt is stale: run make pin-order" >&2; exit 1; }
 
 # Floorplan
-$(STAMPS)/floorplan.stamp: FORCE
+$(STAMPS)/floorplan.stamp: FORCE | $(SYNTH_NETLIST) $(LAYOUT_DIR)/pin_order.txt
 	@$(STAMP) $@ $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) --value '$(LAYOUT_ENV)' --value '$(call pnr_script,)'
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.stamp | $(SYNTH_NETLIST) $(LAYOUT_DIR)/pin_order.txt
