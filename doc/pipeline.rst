@@ -27,11 +27,12 @@ Contributions
        buffer at the end of the cycle (dropped if the buffer is full)
    * - P1
      - ``cse_ingress``, ``cse_context_table``
-     - the buffer head is checked against the context table, written into
-       the child's partial bank at ``{ctx, beat}`` if accepted, and popped
+     - the buffer head is checked against the context table and popped; if
+       it is accepted, the scheduler registers its bank write
    * - P2
-     - ``cse_ingress``, ``cse_context_table``
-     - the credit for the popped slot is at the ``chN_rx_credit`` pin; the
+     - ``cse_ingress``, ``cse_context_table``, ``cse_scheduler``
+     - the beat is written into the child's partial bank at ``{ctx, beat}``;
+       the credit for the popped slot is at the ``chN_rx_credit`` pin; the
        context turns ready if every child had delivered its last beat by P1
    * - P3
      - ``cse_scheduler``
@@ -40,6 +41,12 @@ Contributions
 A head is examined only in a cycle in which the network does not read the
 partial banks. A flit that breaks a rule is popped and dropped in P1 and its
 credit is returned as usual.
+
+The bank write is one cycle behind the check, so that every bank pin is
+driven straight from a register. If a stream read starts in P2, the read
+takes the port and the write is held until the stream lets it go (see Bank
+ports). The credit is not held back for it, because the beat has already
+left the receive buffer.
 
 Upsweep
 -------
@@ -125,7 +132,8 @@ Every bank has one port and the scheduler owns it.
      - Rule
    * - partial bank
      - the network read (U1, phase 0 only with one lane) takes the port; the
-       receive buffer head is examined and written only in a cycle without it
+       receive buffer head is examined only in a cycle without it, and
+       written in the next cycle that has no network read
    * - offset bank
      - the network write lands exactly 4 cycles after its read (U5), and a
        downsweep read issues at D1 only into a D2 cycle without a network
@@ -133,6 +141,20 @@ Every bank has one port and the scheduler owns it.
 
 All eight banks of one kind see the same read address. A network write never
 waits, so the upsweep never stalls once a stream has started.
+
+The partial bank ports (``ce``, ``we``, ``addr`` and ``wdata``) come straight
+from registers. The scheduler loads ``ce``, ``we`` and ``addr`` one cycle
+ahead from the next value of its stream register, so it knows in U0 whether
+U1 reads. The write data register beside each bank takes every popped head.
+A write that was accepted in the cycle of a pick (U0) meets the first read of
+that stream and is held, with its address, until the stream ends. While a
+write is held, no head is popped, so the held data stays in place, and the
+next pick waits one cycle. The held write then lands in that cycle, before
+any stream can read its beat. This costs one idle cycle between two streams
+in that case only.
+
+With one lane a head accepted in phase 1 of a stream meets the next phase 0
+read, and its write lands in the following phase 1.
 
 Context table
 -------------
@@ -224,8 +246,9 @@ Stalls
      - a cycle without a network read of the partial banks
    * - scheduler pick (U0)
      - no stream in progress, or the last beat of the current stream in U1,
-       and, for a non-root context, room in the totals queue for all its
-       beats (queue entries plus totals still in the network)
+       no held partial bank write, and, for a non-root context, room in the
+       totals queue for all its beats (queue entries plus totals still in
+       the network)
    * - oldest ready context
      - nothing passes it: a younger ready context waits while the oldest
        waits for room

@@ -143,7 +143,11 @@ module cse_scheduler
 
   assign needed = (RESERVE_WIDTH + 1)'(reserved) + (RESERVE_WIDTH + 1)'(length[candidate_ctx]) + 1'b1;
   assign room = root[candidate_ctx] || needed <= (RESERVE_WIDTH + 1)'(TOTALS_QUEUE_SLOTS);
-  assign pick_valid = candidate && room && (!stream_active || stream_final);
+  // A bank write that lost its port to the current stream holds the pick
+  // back one cycle, so it lands before the next stream can read its beat.
+  logic                  write_held;
+
+  assign pick_valid = candidate && room && (!stream_active || stream_final) && !write_held;
   assign pick_ctx = candidate_ctx;
 
   // Totals queue reservation, released as each total leaves
@@ -168,34 +172,84 @@ module cse_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [CTX_WIDTH-1:0]  stream_ctx_next;
+  logic [BEAT_WIDTH-1:0] stream_beat_next;
+  logic                  stream_phase_next;
+  logic                  stream_active_next;
+
+  always_comb begin
+    stream_ctx_next = stream_ctx;
+    stream_beat_next = stream_beat;
+    stream_phase_next = stream_phase;
     if (pick_valid) begin
-      stream_ctx <= candidate_ctx;
-      stream_beat <= '0;
-      stream_phase <= 1'b0;
+      stream_ctx_next = candidate_ctx;
+      stream_beat_next = '0;
+      stream_phase_next = 1'b0;
+    end else if (stream_active) begin
+      if (LANES == 1 && !stream_phase) begin
+        stream_phase_next = 1'b1;
+      end else begin
+        stream_phase_next = 1'b0;
+        stream_beat_next = stream_beat + 1'b1;
+      end
+    end
+  end
+
+  assign stream_active_next = pick_valid || (stream_active && !stream_final);
+
+  always_ff @(posedge clk) begin
+    stream_ctx <= stream_ctx_next;
+    stream_beat <= stream_beat_next;
+    stream_phase <= stream_phase_next;
+    if (pick_valid) begin
       stream_length <= length[candidate_ctx];
       stream_op <= op[candidate_ctx];
       stream_exclusive <= exclusive[candidate_ctx];
       stream_root <= root[candidate_ctx];
-    end else if (stream_active) begin
-      if (LANES == 1 && !stream_phase) begin
-        stream_phase <= 1'b1;
-      end else begin
-        stream_phase <= 1'b0;
-        stream_beat <= stream_beat + 1'b1;
-      end
     end
   end
 
   // Partial bank ports
   // The network read owns the port, and the context table only checks buffer
-  // heads in a cycle without it, so a write never meets a read.
+  // heads in a cycle without it. Every bank pin is driven from a register
+  // that is loaded one cycle ahead. An accepted head is written in the next
+  // cycle, unless a stream read starts then, in which case the write is held
+  // until the read lets the port go.
+  logic                  read_next;
+  logic [CHILDREN-1:0]   held;
+
   assign partial_read = stream_active && !stream_phase;
+  assign read_next = stream_active_next && !stream_phase_next;
+  assign write_held = |held;
 
   for (genvar i = 0; i < CHILDREN; i++) begin : g_partial_port
-    assign partial_ce[i] = partial_read || partial_write[i];
-    assign partial_we[i] = !partial_read && partial_write[i];
-    assign partial_addr[i] = partial_read ? {stream_ctx, stream_beat} : partial_write_addr[i];
+    logic                       write_any;
+    logic [BANK_ADDR_WIDTH-1:0] write_addr;
+    logic [BANK_ADDR_WIDTH-1:0] held_addr;
+
+    // No head is popped while a write is held, so the address of the last
+    // pop is the held one.
+    assign write_any = partial_write[i] || held[i];
+    assign write_addr = partial_read ? held_addr : partial_write_addr[i];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held[i] <= 1'b0;
+        partial_ce[i] <= 1'b0;
+        partial_we[i] <= 1'b0;
+      end else begin
+        held[i] <= read_next && write_any;
+        partial_ce[i] <= read_next || write_any;
+        partial_we[i] <= !read_next && write_any;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!partial_read) begin
+        held_addr <= partial_write_addr[i];
+      end
+      partial_addr[i] <= read_next ? {stream_ctx_next, stream_beat_next} : write_addr;
+    end
   end
 
   // Network input stage, U2

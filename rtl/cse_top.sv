@@ -366,6 +366,8 @@ module cse_top
 
   for (genvar i = 0; i < CHILDREN; i++) begin : g_child
     logic [FLIT_WIDTH-1:0] result;
+    logic                  write_clk;
+    logic [FLIT_WIDTH-1:0] partial_wdata;
 
     cse_ingress u_ingress (
       .clk(clk),
@@ -391,12 +393,24 @@ module cse_top
 
     assign head_addr[i] = {head_ctx[i], head_beat[i]};
 
+    // Bank write data, taken from every popped head
+    cse_clock_gate u_write_gate (
+      .clk(clk),
+      .enable(head_valid[i] && !partial_read),
+      .test_enable(scan_en),
+      .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      partial_wdata <= head_data[i];
+    end
+
     cse_sram_256x128 u_partial_bank (
       .clk(clk),
       .ce(partial_ce[i]),
       .we(partial_we[i]),
       .addr(partial_addr[i]),
-      .wdata(head_data[i]),
+      .wdata(partial_wdata),
       .rdata(partial_rdata[i])
     );
 
