@@ -106,9 +106,9 @@ Downsweep
        holds a credit; it is popped, every child counter gives up one credit
    * - D2
      - ``{ctx, beat}`` is the read address of all eight offset banks; the
-       offset is copied into a west and an east register
+       offset and op are copied into one register for each child
    * - D3
-     - each child's downsweep combines its bank read data with its side's
+     - each child's downsweep combines its bank read data with its own
        offset copy, both elements at once; registered in the egress register
    * - D4
      - the egress register drives ``chN_tx``

@@ -70,10 +70,9 @@ module cse_scheduler
   output logic [CTX_WIDTH-1:0]                   result_ctx,
   output logic [BEAT_WIDTH-1:0]                  result_beat,
   output logic                                   result_last,
-  output logic [2:0]                             result_op,
   output logic [CHILDREN-1:0]                    result_exclusive,
-  output logic [FLIT_WIDTH-1:0]                  result_offset_west,
-  output logic [FLIT_WIDTH-1:0]                  result_offset_east
+  output logic [CHILDREN-1:0][2:0]               result_op,
+  output logic [CHILDREN-1:0][FLIT_WIDTH-1:0]    result_offset
 );
 
   localparam int RESERVE_WIDTH = $clog2(TOTALS_QUEUE_SLOTS + 1);
@@ -382,7 +381,7 @@ module cse_scheduler
   assign offset_we = offset_write;
   assign offset_addr = offset_write ? offset_write_addr : {read_ctx, read_beat};
 
-  // D3: side copies for the combine
+  // D3: copies for the combine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
@@ -396,7 +395,6 @@ module cse_scheduler
       result_ctx <= read_ctx;
       result_beat <= read_beat;
       result_last <= read_last;
-      result_op <= read_op;
       result_exclusive <= read_exclusive;
     end
   end
@@ -408,9 +406,12 @@ module cse_scheduler
     .gated_clk(copy_clk)
   );
 
+  // One op and offset copy per child, placed beside its combine units
   always_ff @(posedge copy_clk) begin
-    result_offset_west <= read_offset;
-    result_offset_east <= read_offset;
+    for (int i = 0; i < CHILDREN; i++) begin
+      result_op[i] <= read_op;
+      result_offset[i] <= read_offset;
+    end
   end
 
 endmodule

@@ -344,10 +344,9 @@ module cse_top
   logic [CTX_WIDTH-1:0]                      result_ctx;
   logic [BEAT_WIDTH-1:0]                     result_beat;
   logic                                      result_last;
-  logic [2:0]                                result_op;
+  logic [CHILDREN-1:0][2:0]                  result_op;
   logic [CHILDREN-1:0]                       result_exclusive;
-  logic [FLIT_WIDTH-1:0]                     result_offset_west;
-  logic [FLIT_WIDTH-1:0]                     result_offset_east;
+  logic [CHILDREN-1:0][FLIT_WIDTH-1:0]       result_offset;
   logic [CHILDREN-1:0]                       child_has_credit;
   logic [CHILDREN-1:0]                       child_credit_error;
   logic                                      child_credit_take;
@@ -424,8 +423,8 @@ module cse_top
     );
 
     cse_downsweep u_downsweep (
-      .op(result_op),
-      .offset(i < CHILDREN / 2 ? result_offset_west : result_offset_east),
+      .op(result_op[i]),
+      .offset(result_offset[i]),
       .prefix(offset_rdata[i]),
       .result(result)
     );
@@ -439,7 +438,7 @@ module cse_top
       .ctx(result_ctx),
       .beat(result_beat),
       .last(result_last),
-      .op({result_exclusive[i], result_op}),
+      .op({result_exclusive[i], result_op[i]}),
       .credit_take(child_credit_take),
       .has_credit(child_has_credit[i]),
       .credit_error(child_credit_error[i]),
@@ -604,10 +603,9 @@ module cse_top
     .result_ctx(result_ctx),
     .result_beat(result_beat),
     .result_last(result_last),
-    .result_op(result_op),
     .result_exclusive(result_exclusive),
-    .result_offset_west(result_offset_west),
-    .result_offset_east(result_offset_east)
+    .result_op(result_op),
+    .result_offset(result_offset)
   );
 
   // Prefix network
