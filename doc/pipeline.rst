@@ -64,7 +64,8 @@ Upsweep
    * - U2
      - bank read data; network level 1 on each side; registered
    * - U3
-     - network level 2 on each side; registered
+     - network level 2 on each side; registered, and the west total also
+       into one copy for each east child
    * - U4
      - level 3 on the east side adds the west total; each child's prefix
        P(i) or P(i-1) is selected by its op bit 3; registered
@@ -73,6 +74,10 @@ Upsweep
        pushed into the totals queue (not for a root context)
    * - U6
      - the total is in the ``par_tx`` register, on the pins
+
+The west total is the one value that crosses the middle of the block. Each
+east level 3 combine reads its own copy, so each copy can be placed beside
+its combine and the crossing is shared between U3 and U4.
 
 Beat b follows beat 0 by b cycles at every stage, so a 16-beat scan occupies
 U1 for 16 consecutive cycles. The last contribution beat at the ``chN_rx``

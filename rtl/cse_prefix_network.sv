@@ -211,10 +211,18 @@ module cse_prefix_network
       assign prefix[i] = stage_2[l][i];
     end
 
+    // Each east combine gets its own copy of the west total, so the copies
+    // can sit beside their loads after the crossing.
     for (genvar i = SIDE; i < CHILDREN; i++) begin : g_east
+      logic [ELEMENT_WIDTH-1:0] west_total;
+
+      always_ff @(posedge clk_2) begin
+        west_total <= level_2[l][SIDE - 1];
+      end
+
       cse_combine u_level_3 (
         .op(op_2),
-        .a(stage_2[l][SIDE - 1]),
+        .a(west_total),
         .b(stage_2[l][i]),
         .y(prefix[i])
       );
