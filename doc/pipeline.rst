@@ -75,6 +75,11 @@ Upsweep
    * - U6
      - the total is in the ``par_tx`` register, on the pins
 
+A bank's read data arrives about 240 ps into U2, which leaves level 1 about
+690 ps for its combine at 0.98 ns. Its 64-bit sum adds the upper 32 bits both
+with and without a carry and picks one by the carry of the lower half. The
+downsweep combine in D3 follows a bank read too and is built the same way.
+
 The west total is the one value that crosses the middle of the block. Each
 east level 3 combine reads its own copy, so each copy can be placed beside
 its combine and the crossing is shared between U3 and U4.

@@ -10,7 +10,9 @@ module cse_downsweep
 
   // Both elements of a beat, in the same cycle
   for (genvar e = 0; e < FLIT_WIDTH / ELEMENT_WIDTH; e++) begin : g_element
-    cse_combine u_combine (
+    cse_combine #(
+      .SPLIT_SUM(1'b1)
+    ) u_combine (
       .op(op),
       .a(offset[e*ELEMENT_WIDTH +: ELEMENT_WIDTH]),
       .b(prefix[e*ELEMENT_WIDTH +: ELEMENT_WIDTH]),

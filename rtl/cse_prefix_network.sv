@@ -171,14 +171,18 @@ module cse_prefix_network
       assign level_1[l][BASE + 0] = lane_in[l][BASE + 0];
       assign level_1[l][BASE + 2] = lane_in[l][BASE + 2];
 
-      cse_combine u_level_1_low (
+      cse_combine #(
+        .SPLIT_SUM(1'b1)
+      ) u_level_1_low (
         .op(in_op),
         .a(lane_in[l][BASE + 0]),
         .b(lane_in[l][BASE + 1]),
         .y(level_1[l][BASE + 1])
       );
 
-      cse_combine u_level_1_high (
+      cse_combine #(
+        .SPLIT_SUM(1'b1)
+      ) u_level_1_high (
         .op(in_op),
         .a(lane_in[l][BASE + 2]),
         .b(lane_in[l][BASE + 3]),
