@@ -13,3 +13,7 @@ place_05,placement,1,67023,12018,-167.0,-49808,,,,place_05_one_lane.rst
 place_05,global route,1,67023,12018,-140.9,-41332,,0,,place_05_one_lane.rst
 place_06,placement,2,74604,12974,-67.7,-661,,,,place_06_resynthesis.rst
 place_06,global route,2,74604,12974,-33.6,-569,,0,,place_06_resynthesis.rst
+place_07_before,placement,2,74416,12986,-77.4,-979,,,,place_07_bank_ports.rst
+place_07_before,global route,2,74416,12986,-22.3,-303,,0,,place_07_bank_ports.rst
+place_07,placement,2,82600,14353,-23.7,-337,,,,place_07_bank_ports.rst
+place_07,global route,2,82600,14353,-21.2,-687,,0,,place_07_bank_ports.rst
