@@ -15,7 +15,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/outline.tcl flow/pin_order.txt flow/read_design.tcl \
   flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/fences.tcl flow/place_pins.tcl \
   flow/pdn.tcl flow/supply_check.tcl flow/area.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/place.tcl flow/macro_buffers.tcl flow/scan_stitch.tcl \
+PLACE_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/place.tcl flow/macro_buffers.tcl flow/scan_stitch.tcl flow/fence_buffers.tcl \
   flow/supply_check.tcl flow/area.tcl flow/bumps.tcl
 
 .PHONY: floorplan place outline pin-order check-floorplan check-floorplan-cases layout-picture
@@ -52,7 +52,7 @@ $(STAMPS)/place.stamp: FORCE | $(LAYOUT_DIR)/1_floorplan.odb
 $(PLACE_DEF): $(STAMPS)/place.stamp | $(LAYOUT_DIR)/1_floorplan.odb
 	rm -f $@
 	$(LAYOUT_ENV) $(call pnr_script,flow/place.tcl) > $(LAYOUT_DIR)/place.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/place.log; exit 1; }
-	@grep -E '^(scan chains|macro buffers|supply|placement|global route|bumps):|GRT-9038|GRT-9011|Percentage drop' $(LAYOUT_DIR)/place.log | tail -n 16
+	@grep -E '^(scan chains|macro buffers|ports|supply|placement|global route|bumps):|GRT-9038|GRT-9011|Percentage drop' $(LAYOUT_DIR)/place.log | tail -n 16
 
 $(PLACE_NETLIST) $(PLACE_CHAINS): $(PLACE_DEF)
 

@@ -15,6 +15,14 @@ write_db $out_dir/2_global.odb
 
 # Repair and legalization
 source $flow_dir/macro_buffers.tcl
+
+# Port buffers
+# Every port that switches gets a buffer of its own, as sign-off's electrical check asks. Those of
+# the bus pins go into the bus bands with their registers.
+source $flow_dir/fence_buffers.tcl
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+puts "ports: [pull_into_fences] buffers moved into the bus bands"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

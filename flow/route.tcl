@@ -24,6 +24,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers for bank inputs can only find rows far from the pins, in the bands or the middle
+# column, and one left 346 ps of slew on its input. Slew and load are repaired once more.
+repair_design
 puts "repair: [pull_into_fences] buffers moved into the bus bands"
 detailed_placement
 check_placement -verbose

@@ -50,6 +50,7 @@ set grid_top_width 1.6
 set place_density 0.62
 set place_threads 8
 set place_seed 1
+set port_buffer BUFx2_ASAP7_75t_L
 
 # Clock tree
 set clock_layer M5
@@ -63,7 +64,7 @@ set bank_clock_levels 4
 
 # Timing repair, in ps
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 
 # Routing
 set route_gate_slack -30
