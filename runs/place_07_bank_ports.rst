@@ -104,4 +104,5 @@ with a tolerance of 0.5 points. Step 1 alone gives 46.76%, because of the 1,024 
 registers. The check's four keep-out failures at the pin channels come from the floorplan scripts
 and appear in the run before the change as well. The placed netlist, with its chains stitched, was
 proven equal to the committed RTL in about 23 s (scan enable held low, scan outputs left out).
-Hold, the clock tree and detailed routing were not run.
+Sign-off's early run on the placed DEF passed (placement taps, constraints and exceptions). Hold,
+the clock tree and detailed routing were not run.
