@@ -1,8 +1,8 @@
 Clock tree 1: the first trees on placement 6
 ============================================
 
-The clock tree stage (``make cts``, flow/cts.tcl) was run on the placement of run 6, with the
-scan outputs now gated by ``scan_en``. It builds the clk and axi_clk trees with BUFx12, BUFx8 and
+The clock tree stage (``make cts``, flow/cts.tcl) was run on the netlist that placement 7
+started from (74,416 cells after synthesis), with the scan outputs now gated by ``scan_en``. It builds the clk and axi_clk trees with BUFx12, BUFx8 and
 BUFx4 under a BUFx24 root, prices the clock wires on M5, puts the banks back on the register
 tree, balances axi_clk to clk, reads the SDC again so that the port budgets follow the tree, and
 repairs setup and hold at the slow and the fast corner. It writes build/cse/4_cts.odb, .def and

@@ -6,8 +6,8 @@ routes it globally on M2 to M7, repairs setup, hold and slew on the global route
 corners, and starts detailed routing only when there is no overflow and setup at the slow corner
 is better than -30 ps. The final stage (``make final``, flow/final.tcl) adds plain fillers,
 extracts the wires and writes build/cse/final.def, final.v and final.odb. ``make gds`` streams
-final.def with the kit's cell layouts into build/cse/final.gds. The netlist is the one of
-placement 6 (74,604 cells after synthesis).
+final.def with the kit's cell layouts into build/cse/final.gds. The netlist is the one that
+placement 7 started from (74,416 cells after synthesis, 12,986 um2 placed).
 
 Three runs stopped before the route was clean, each on something that the floorplan or the tool
 line had to change.

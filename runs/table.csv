@@ -17,10 +17,10 @@ place_07_before,placement,2,74416,12986,-77.4,-979,,,,place_07_bank_ports.rst
 place_07_before,global route,2,74416,12986,-22.3,-303,,0,,place_07_bank_ports.rst
 place_07,placement,2,82600,14353,-23.7,-337,,,,place_07_bank_ports.rst
 place_07,global route,2,82600,14353,-21.2,-687,,0,,place_07_bank_ports.rst
-cts_01,clock tree,2,74604,15182.3,0.2,0,2.2,,,cts_01_first_tree.rst
-route_01,global route,2,74604,15823.1,8.1,0,10.0,0,,route_01_first_route.rst
-route_01,detailed route,2,74604,15823.1,18.7,0,4.9,,0,route_01_first_route.rst
-route_01,sign-off,2,74604,15823.1,27.4,0,-2.2,,,route_01_first_route.rst
+cts_01,clock tree,2,74416,15182.3,0.2,0,2.2,,,cts_01_first_tree.rst
+route_01,global route,2,74416,15823.1,8.1,0,10.0,0,,route_01_first_route.rst
+route_01,detailed route,2,74416,15823.1,18.7,0,4.9,,0,route_01_first_route.rst
+route_01,sign-off,2,74416,15823.1,27.4,0,-2.2,,,route_01_first_route.rst
 route_02,clock tree,2,82600,17029.6,0.4,0,-7.4,,,route_02_port_buffers.rst
 route_02,global route,2,82600,18251.0,22.2,0,14.6,0,,route_02_port_buffers.rst
 route_02,detailed route,2,82600,18251.0,11.2,0,7.3,,0,route_02_port_buffers.rst
