@@ -30,4 +30,5 @@ puts [format "final: cells %.1f um2 without fill, %d instances with fill" $cell_
 
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
-write_verilog $out_dir/final.v
+# The netlist leaves out the fillers, which have no signal pins.
+write_verilog -remove_cells $fill_masters $out_dir/final.v

@@ -23,7 +23,7 @@ timing_summary groute_first $report_dir
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Hold buffers for bank inputs can only find rows far from the pins, in the bands or the middle
 # column, and one left 346 ps of slew on its input. Slew and load are repaired once more.

@@ -54,6 +54,7 @@ proc source_port {iterm} {
 set flops {}
 set lockup_master [$db findMaster $scan_lockup_master]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set enable_net [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
   if {![string match "${scan_flop_to}x*" [[$inst getMaster] getName]]} {
@@ -173,13 +174,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   # The chain tail is gated by scan_en, so scan_out stays low in functional mode and is never
-  # unknown after reset.
+  # unknown after reset. A buffer follows the gate, because port buffering leaves out a port that
+  # is constant in functional mode.
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   $gate setLocation {*}[$previous_inst getLocation]
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect $enable_net
-  [$gate findITerm Y] connect $out_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation {*}[$previous_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $out_net
+
+  # Repair would take the buffer out again, and scan_en is a constant to it in functional mode.
+  $gate setDoNotTouch 1
+  $buffer setDoNotTouch 1
 }
 close $chain_file
 puts "scan chains: $scan_chains chains over $count flops, [expr {$count / $scan_chains}] to [expr {($count + $scan_chains - 1) / $scan_chains}] each, $lockups lockup latches"

@@ -64,7 +64,11 @@ set bank_clock_levels 4
 
 # Timing repair, in ps
 set setup_margin 10
-set hold_margin 15
+set hold_margin 30
+
+# The scan links alone take one hold buffer each, about a fifth of the instances, which is the
+# repair's own cap on hold buffers.
+set hold_buffer_percent 50
 
 # Routing
 set route_gate_slack -30
