@@ -14,8 +14,8 @@ specification*.
 Outline and pins
 ----------------
 
-The block is a rectangle 1.3 times taller than wide, 245.9 by 318.6 um from
-the first synthesis. The outline is redone until RTL freeze and fixed from
+The block is a rectangle 1.3 times taller than wide, 250.5 by 324.5 um from
+the synthesis of the RTL with registered bank ports. The outline is redone until RTL freeze and fixed from
 then on.
 Signals use M1 to M7 inside it, and M8 and M9 carry power only. The exact edge,
 layer and position of every port bit is in ``flow/pin_order.txt``, generated

@@ -613,8 +613,9 @@ The outline follows from the utilization and the aspect. The 16 macros take
 synthesized netlist with the scan flops already swapped in, because they are
 larger than the plain flops. The core area is the sum over 0.46, the width is
 the square root of that area over 1.3, and the height is 1.3 times the width.
-The figures below are those of the outline generated from the first synthesis
-at ``LANES = 2``, and they are redone until RTL freeze.
+The figures below are those of the outline generated from the synthesis of the
+RTL with registered bank ports at ``LANES = 2`` (82,600 cells), and they are
+redone until RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -622,22 +623,22 @@ at ``LANES = 2``, and they are redone until RTL freeze.
    * - Figure
      - Value
    * - synthesized cells
-     - 11,114 um2
-   * - scan swap of 17,973 flops
-     - 1,310 um2
-   * - core area, (12,425 + 22,472) / 0.46
-     - 75,861 um2
+     - 12,276 um2
+   * - scan swap of 20,446 flops
+     - 1,491 um2
+   * - core area, (13,767 + 22,472) / 0.46
+     - 78,780 um2
    * - core
-     - 241.6 x 314.3 um
+     - 246.2 x 320.2 um
    * - die, with a 2.16 um margin
-     - 245.9 x 318.6 um
+     - 250.5 x 324.5 um
    * - utilization
-     - 45.96%
+     - 45.97%
 
-The band is the core height less 2 x (8 + 84) um, or 130 um, a little more
+The band is the core height less 2 x (8 + 84) um, or 136 um, a little more
 than the plan's 120 um because the cells came out above the plan's
 10,000 um2. The rows and the column need 2 x 86.9 + 45 = 219 um of width, and
-the 23 um left over goes to the two gaps beside the middle column, so the
+the 27 um left over goes to the two gaps beside the middle column, so the
 column's rows run on into them. A netlist much smaller than planned would be
 laid out at a lower utilization rather than in a narrower outline.
 
