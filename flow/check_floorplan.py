@@ -180,14 +180,13 @@ def main():
     channel = settings["macro_channel"]
     channels = []
     for kind in ("partial", "offset"):
-        row = sorted((x, orient, name) for (k, _), (name, x, y, orient, _) in banks.items() if k == kind)
+        row = sorted((x, orient, name, y) for (k, _), (name, x, y, orient, _) in banks.items() if k == kind)
         for index in range(0, len(row) - 1, 2):
-            (left_x, left_orient, left), (right_x, right_orient, right) = row[index], row[index + 1]
+            (left_x, left_orient, left, y), (right_x, right_orient, right, _) = row[index], row[index + 1]
             check.expect("macros", left_orient == "MY", f"{left} left of its pair is {left_orient}, wants MY")
             check.expect("macros", right_orient == "R0", f"{right} right of its pair is {right_orient}, wants R0")
             width = right_x - (left_x + macro_width)
             check.expect("macros", abs(width - channel) < 0.1, f"channel between {left} and {right} is {width:.3f} um")
-            y = north_y if kind == "partial" else gap
             channels.append((left_x + macro_width, y, right_x, y + macro_height))
 
     # Keep-outs: no rows or cells in the channels, and no row piece under the least width
