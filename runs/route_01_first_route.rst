@@ -12,12 +12,8 @@ placement 7 started from (74,416 cells after synthesis, 12,986 um2 placed).
 Three runs stopped before the route was clean, each on something that the floorplan or the tool
 line had to change.
 
-Pin access. Detailed routing refused to start because no bank pin had an access point:
-
-.. code-block:: text
-
-   [ERROR DRT-0073] No access point for g_child\[4\].u_offset_bank.u_macro/rd_out[0] (fakeram_256x128).
-   4272 pins have none ... 4272 pins of blocks lie on no track of their layer
+Pin access. Detailed routing refused to start because none of the 4,272 bank pins had an access
+point, and the router named them as lying on no track of their layer.
 
 The banks were placed with ``place_macro -exact`` at y = 8.000 and 226.600 um, and their M4 pins
 then fell between the M4 tracks (offset 0.012 um, pitch 0.048 um). Without ``-exact`` the banks
@@ -30,7 +26,7 @@ M4, where 0.024 um is the least spacing). The two pairs of a side now stand 0.10
 the x position is put on the site grid.
 
 Density rules. The router reports that no step holds the M5 and Pad density rules of the
-technology LEF (DRT-9890), and the stage line stopped on that message. The routing and final
+technology LEF, and the stage line stopped on that message. The routing and final
 stages now let it pass. The kit's KLayout deck has no density rule either.
 
 .. list-table::

@@ -4,7 +4,7 @@ Route 3: scan output buffers, a wider hold margin, and the resized outline
 Route 2's sign-off missed hold on child link inputs by up to 12.4 ps and found the scan outputs
 without a buffer. Each scan output gate is now followed by a BUFx2, and both are kept from
 repair. The hold margin of the repairs went from 15 to 35 ps first (run C). That run's hold
-repair stopped at its own cap on buffers (RSZ-0508, after 23,021 buffers at global route) and
+repair stopped at its own cap on buffers (after 23,021 buffers at global route) and
 ended with less hold than route 2 (7.6 ps at SS and 3.4 ps at FF, extracted). The margin was then
 set to 30 ps, with room for hold buffers up to half the instance count (run D, 49,860 hold
 buffers at the tree stage). Run D gave 40.7 ps at SS and 18.2 ps at FF. While it ran, the outline
@@ -69,8 +69,5 @@ whole run from synthesis to GDS took 5 min 9 s on 8 threads. The floorplan check
 placement (164 items), and a fresh check of the router's rules found nothing in final.def.
 
 The routed netlist (build/cse/final.v, without fill) was proven equal to the RTL in 38 s, with
-``scan_en`` held at 0 and the scan outputs taken off both sides:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0)
+``scan_en`` held at 0 and the scan outputs taken off both sides (the equivalence stage of the
+Makefile, pointed at final.v).
