@@ -16,7 +16,7 @@ FUNC_SDC := constraints/cse_func.sdc
 SHIFT_SDC := constraints/cse_shift.sdc
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: FORCE installed synth synth-lanes1 breakdown eqcheck eqcheck-synth eqcheck-place early so-bench ci clean
+.PHONY: FORCE installed synth synth-lanes1 breakdown eqcheck eqcheck-synth eqcheck-place early so-bench ci clean signoff
 
 # Installed tools
 installed:
@@ -78,6 +78,19 @@ include flow/flow.mk
 
 # Architecture model
 include model/model.mk
+
+# The project's own checks read the routed design
+CHECK_NETLIST := $(LAYOUT_DIR)/final.v
+CHECK_DEF := $(LAYOUT_DIR)/final.def
+CLOCK_TREE_DEF := $(LAYOUT_DIR)/final.def
+include checks/checks.mk
+
+# Whole sign-off of the routed design, then the project's own checks; both must pass
+signoff: $(FINAL_GDS)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Equivalence of a netlist with the RTL
 # $(call equiv_stage,NAME,NETLIST,REMOVED_PORTS) checks NETLIST in build/equiv/NAME and leaves a
