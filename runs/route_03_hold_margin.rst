@@ -71,3 +71,19 @@ placement (164 items), and a fresh check of the router's rules found nothing in 
 The routed netlist (build/cse/final.v, without fill) was proven equal to the RTL in 38 s, with
 ``scan_en`` held at 0 and the scan outputs taken off both sides (the equivalence stage of the
 Makefile, pointed at final.v).
+
+Sign-off with ``--only slack,electrical,clocks`` on run E passed all 36 slack items. The worst
+setup slack is 22.5 ps at SS in functional mode, and the worst hold slack 15.2 ps at FF (31.8 ps
+at TT, 45.9 ps at SS). Port buffering passed. One electrical item still fails:
+
+.. code-block:: text
+
+   fail slew/func/SS: 4 pins over; worst scan_out_buffer_13/Y 0.3889 ns (at most 0.32), scan_out_buffer_11/Y 0.3876 ns (at most 0.32)
+
+The shift mode fails the same way. The scan output buffers stand at the chain tails, wherever
+those are placed, and they are kept from repair, so nothing shortens their wire to the south
+edge. The fix is to place each buffer at its port rather than at the chain tail, so that repair
+can buffer the net from the gate to it, and it was not run before the end of this session. The
+clocks item (clock slew at the typical corner and skew at the port registers) did not finish in
+any of the sign-off runs of routes 1 to 3. Its check of the ports went on for over 35 minutes,
+and the runs were stopped.

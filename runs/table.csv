@@ -28,3 +28,4 @@ route_02,sign-off,2,82600,18251.0,12.0,0,-12.4,,,route_02_port_buffers.rst
 route_03,clock tree,2,82600,19628.3,10.3,0,29.2,,,route_03_hold_margin.rst
 route_03,global route,2,82600,20025.6,22.7,0,26.8,0,,route_03_hold_margin.rst
 route_03,detailed route,2,82600,20025.6,27.7,0,16.8,,0,route_03_hold_margin.rst
+route_03,sign-off,2,82600,20025.6,22.5,0,15.2,,,route_03_hold_margin.rst
