@@ -16,7 +16,7 @@ FUNC_SDC := constraints/cse_func.sdc
 SHIFT_SDC := constraints/cse_shift.sdc
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: FORCE installed synth synth-lanes1 breakdown eqcheck eqcheck-synth eqcheck-place early so-bench ci clean signoff
+.PHONY: FORCE installed synth synth-lanes1 breakdown eqcheck eqcheck-synth eqcheck-place eqcheck-final early so-bench ci clean signoff
 
 # Installed tools
 installed:
@@ -119,9 +119,12 @@ endef
 
 $(eval $(call equiv_stage,synth,$(SYNTH_NETLIST),))
 $(eval $(call equiv_stage,place,$(PLACE_NETLIST),scan_out))
+$(LAYOUT_DIR)/final.v: $(FINAL_DEF)
+$(eval $(call equiv_stage,final,$(LAYOUT_DIR)/final.v,scan_out))
 
 eqcheck-synth: $(EQUIV_DIR)/synth/passed
 eqcheck-place: $(EQUIV_DIR)/place/passed
+eqcheck-final: $(EQUIV_DIR)/final/passed
 
 # The last netlist of the flow is the placed one, with its scan chains stitched.
 eqcheck: eqcheck-place
