@@ -14,9 +14,8 @@ specification*.
 Outline and pins
 ----------------
 
-The block is a rectangle 1.3 times taller than wide, 250.5 by 324.5 um from
-the synthesis of the RTL with registered bank ports. The outline is redone until RTL freeze and fixed from
-then on.
+The block is a rectangle 1.3 times taller than wide, 250.506 by 324.54 um,
+fixed at RTL freeze.
 Signals use M1 to M7 inside it, and M8 and M9 carry power only. The exact edge,
 layer and position of every port bit is in ``flow/pin_order.txt``, generated
 from the outline.

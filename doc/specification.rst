@@ -614,8 +614,12 @@ synthesized netlist with the scan flops already swapped in, because they are
 larger than the plain flops. The core area is the sum over 0.46, the width is
 the square root of that area over 1.3, and the height is 1.3 times the width.
 The figures below are those of the outline generated from the synthesis of the
-RTL with registered bank ports at ``LANES = 2`` (82,600 cells), and they are
-redone until RTL freeze.
+RTL with registered bank ports at ``LANES = 2`` (82,600 cells). The RTL was
+frozen at commit bdb1d4a with this outline (commit d14c6f4), and the outline
+stays fixed from then on: the core is 246.186 by 320.22 um (78,835 um2) and
+the die 250.506 by 324.54 um (81,299 um2), at a starting utilization of
+45.97%. A later RTL change needs a reason from a report, a review or a failing
+test.
 
 .. list-table::
    :header-rows: 1
