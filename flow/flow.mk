@@ -161,3 +161,45 @@ routed-picture: $(ROUTE_DEF)
 	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(ROUTE_DEF) IMAGE_FILE=$(LAYOUT_DIR)/routed_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
 	convert $(LAYOUT_DIR)/routed_full.png -resize 600x -colors 24 $(LAYOUT_DIR)/routed.png
+
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode
+# The views are written from an SDC without the port driving cells, because the timing model
+# would otherwise count the driver of the clock port into every arc.
+VIEW_DIR := $(LAYOUT_DIR)/views
+VIEW_SDC := $(VIEW_DIR)/cse_func_views.sdc
+LIB_TT := $(subst _SS_,_TT_,$(LIB_SS))
+view_libs_slow = $(LIB_SS) $(LIB_MACRO)
+view_libs_typical = $(LIB_TT) $(LIB_MACRO)
+view_libs_fast = $(LIB_FF) $(LIB_MACRO)
+
+$(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEW_DIR)/cse_top_%.lib: $(FINAL_DEF) $(VIEW_SDC) flow/views.tcl
+	$(LAYOUT_ENV) LIB_FILES="$(view_libs_$*)" SDC_FILE=$(VIEW_SDC) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* \
+	  $(call pnr_script,flow/views.tcl) > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -n 30 $(VIEW_DIR)/views_$*.log; exit 1; }
+	@grep '^views:' $(VIEW_DIR)/views_$*.log
+
+$(VIEW_DIR)/cse_top.lef: $(VIEW_DIR)/cse_top_slow.lib
+
+VIEWS := $(VIEW_DIR)/cse_top.gds $(VIEW_DIR)/cse_top.lef $(foreach corner,slow typical fast,$(VIEW_DIR)/cse_top_$(corner).lib) \
+  $(VIEW_DIR)/cse_top.v $(VIEW_DIR)/cse_top.spef $(VIEW_DIR)/cse_func.sdc $(VIEW_DIR)/cse_shift.sdc
+
+$(VIEW_DIR)/cse_top.gds: $(FINAL_GDS)
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+$(VIEW_DIR)/cse_top.v: $(FINAL_DEF)
+	@mkdir -p $(VIEW_DIR)
+	cp $(LAYOUT_DIR)/final.v $@
+$(VIEW_DIR)/cse_top.spef: $(FINAL_DEF)
+	@mkdir -p $(VIEW_DIR)
+	cp $(LAYOUT_DIR)/final.spef $@
+$(VIEW_DIR)/cse_%.sdc: constraints/cse_%.sdc
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+.PHONY: views
+views: $(VIEWS)
+	@ls -l $(VIEWS)
