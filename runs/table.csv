@@ -29,3 +29,7 @@ route_03,clock tree,2,82600,19628.3,10.3,0,29.2,,,route_03_hold_margin.rst
 route_03,global route,2,82600,20025.6,22.7,0,26.8,0,,route_03_hold_margin.rst
 route_03,detailed route,2,82600,20025.6,27.7,0,16.8,,0,route_03_hold_margin.rst
 route_03,sign-off,2,82600,20025.6,22.5,0,15.2,,,route_03_hold_margin.rst
+place_08,placement,2,82600,14557.4,-167.5,-855,,,,place_08_resized_outline.rst
+place_08,global route,2,82600,14557.4,-64.6,-498,,0,,place_08_resized_outline.rst
+place_08b,placement,2,82600,14810.3,-65.3,-123,,,,place_08_resized_outline.rst
+place_08b,global route,2,82600,14810.3,7.5,0,,0,,place_08_resized_outline.rst
