@@ -44,6 +44,15 @@ committed script, ends at +22.5 ps of setup slack at SS in sign-off. The
 placed WNS aim of -49 ps is therefore still missed at the placement stage on
 the resized outline, by the bus end bits. The setup repair at placement is not
 committed, because the whole sign-off run was already judging the layout of
-the committed script. The next step is to place each end bit's inverter and
-port buffer at its pin, as the band script already does for the clock
-buffers.
+the committed script.
+
+A third try walked back from each bus output pin to its band register and
+put the inverter and the port buffer at the register, in its band (1,026
+cells moved). Alone, that left the worst path at placement on child 0's
+partial bank into network level 1 (-80.7 ps). With the setup repair at
+placement as well, placement read +35.7 ps (TNS 0) and global route +39.5 ps.
+The clock tree stage of that try then stopped: hold repair at the tree reached
+its buffer cap (RSZ-0060) with -113.8 ps left at
+``u_bus_pipe.stage1_data[417]``, after adding 50,913 hold buffers. Neither
+change is committed. Together they meet the placed aim, and they need a hold
+plan for the bus band and the scan links before the tree stage can take them.

@@ -33,3 +33,6 @@ place_08,placement,2,82600,14557.4,-167.5,-855,,,,place_08_resized_outline.rst
 place_08,global route,2,82600,14557.4,-64.6,-498,,0,,place_08_resized_outline.rst
 place_08b,placement,2,82600,14810.3,-65.3,-123,,,,place_08_resized_outline.rst
 place_08b,global route,2,82600,14810.3,7.5,0,,0,,place_08_resized_outline.rst
+place_08c,placement,2,82600,14906.1,35.7,0,,,,place_08_resized_outline.rst
+place_08c,global route,2,82600,14906.1,39.5,0,,0,,place_08_resized_outline.rst
+place_08c,clock tree,2,82600,,-24.2,-552,-113.8,,,place_08_resized_outline.rst
