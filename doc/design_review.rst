@@ -100,8 +100,9 @@ to R17 minor.
      - serious
      - Rows are cut from the channels and from any gap under 14 um beside a
        macro, and the macro pin buffers go to the channel mouths.
-     - run due at placement (floorplan check and early sign-off on the placed
-       layout, not yet recorded)
+     - CI's floorplan check and early sign-off on every placed layout (taps
+       judged on every cell), and the placement item of sign-off runs
+       signoff_01 and signoff_02
    * - R10
      - By the plan's own parts two lanes come to about 60,000 to 65,000 cells,
        so the plan's rule of keeping the setting nearer 50,000 picks one lane.
@@ -149,7 +150,8 @@ to R17 minor.
      - ``axi_clk`` is a clock of its own on its port, at twice the period with
        the same rising edge, listed as related to ``clk``.
      - run synthesis_lanes (early sign-off on the netlist, constrained item
-       passed in both modes)
+       passed in both modes), and the constrained item of sign-off run
+       signoff_01 on the routed layout
    * - R17
      - Four-slot child buffers only equal the fastest credit loop, so any extra
        cycle on the child's side costs link rate.
