@@ -36,3 +36,5 @@ place_08b,global route,2,82600,14810.3,7.5,0,,0,,place_08_resized_outline.rst
 place_08c,placement,2,82600,14906.1,35.7,0,,,,place_08_resized_outline.rst
 place_08c,global route,2,82600,14906.1,39.5,0,,0,,place_08_resized_outline.rst
 place_08c,clock tree,2,82600,,-24.2,-552,-113.8,,,place_08_resized_outline.rst
+signoff_01,sign-off,2,74416,,27.4,0,-2.2,,,signoff_01_first_whole.rst
+signoff_02,sign-off,2,82600,20025.6,22.5,0,15.2,,0,signoff_02_whole.rst
