@@ -92,7 +92,8 @@ to R17 minor.
      - serious
      - The locked setting is 2.1 mW, which gives the specification's 5 mW.
      - run place_03 (drop fed at the bumps, 2.28% on VSS at placement), then
-       sign-off's drop check: run due at routing
+       sign-off's drop check in run signoff_02 on the routed layout (0.84% on
+       VDD, 0.95% on VSS, an estimate on the typical SRAM view)
    * - R9
      - Rows inside the 10 um pin channels are under 14 um long and get no taps,
        which leaves about two thirds of the rows out of tap reach and fails the
