@@ -16,7 +16,7 @@ FUNC_SDC := constraints/cse_func.sdc
 SHIFT_SDC := constraints/cse_shift.sdc
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: FORCE installed synth synth-lanes1 breakdown eqcheck eqcheck-synth eqcheck-place eqcheck-final early so-bench ci clean signoff
+.PHONY: FORCE installed synth synth-lanes1 breakdown equiv equiv-synth equiv-place equiv-final early so-bench ci clean signoff
 
 # Installed tools
 installed:
@@ -122,12 +122,12 @@ $(eval $(call equiv_stage,place,$(PLACE_NETLIST),scan_out))
 $(LAYOUT_DIR)/final.v: $(FINAL_DEF)
 $(eval $(call equiv_stage,final,$(LAYOUT_DIR)/final.v,scan_out))
 
-eqcheck-synth: $(EQUIV_DIR)/synth/passed
-eqcheck-place: $(EQUIV_DIR)/place/passed
-eqcheck-final: $(EQUIV_DIR)/final/passed
+equiv-synth: $(EQUIV_DIR)/synth/passed
+equiv-place: $(EQUIV_DIR)/place/passed
+equiv-final: $(EQUIV_DIR)/final/passed
 
 # The last netlist of the flow is the placed one, with its scan chains stitched.
-eqcheck: eqcheck-place
+equiv: equiv-place
 
 # Constraints and taps on the placed design, every mode and corner
 early: $(PLACE_DEF)
@@ -138,7 +138,7 @@ so-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/so_bench
 
 # Continuous integration, in order, with the time of each step
-CI_STEPS := installed so-bench model-test synth place eqcheck early check-floorplan
+CI_STEPS := installed so-bench model-test synth place equiv early check-floorplan
 
 # A flow step that fails stops the flow steps after it, which are then counted as failed.
 ci:

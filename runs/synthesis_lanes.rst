@@ -169,7 +169,7 @@ Checks
 ------
 
 The two-lane netlist was proved equal to the RTL by the equivalence checker from any power-up
-state, with ``scan_en`` held at 0, in 17 s (``make eqcheck-synth``). The same job on a copy of the
+state, with ``scan_en`` held at 0, in 17 s (``make equiv-synth``). The same job on a copy of the
 netlist with one AND gate changed into an OR gate ended NOT-EQUIVALENT (exit 1). The early
 sign-off check on the netlist passed its lock, sdc, constrained and exceptions items in both
 modes.
