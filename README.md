@@ -57,7 +57,8 @@ Closed:
 - floorplan, power grid to M9, scan (16 chains with lockup latches), clock
   trees, routing, GDS and the hand-off views (`make views`), from a clean
   checkout in about 5 minutes on 8 threads,
-- CI (`make ci`), which passed on a clean clone of commit f3ea468 in 480 s,
+- CI (`make ci`), which passed on a clean clone of the tree of commit
+  5aae793 in 430 s,
 - the project's own checks (`make own-checks`): four-state reset check on the
   RTL, the synthesized and the routed netlist, SLVT share, scan shift through
   all 16 chains of the routed netlist, and the downsweep bound.
