@@ -47,6 +47,19 @@ module cse_tb;
   localparam logic [11:0] ADDR_CTX_STOPPED = 12'h014;
   localparam logic [11:0] ADDR_CTX_BUSY = 12'h018;
 
+  // A link partner waits this long after its own reset before it returns its buffer.
+  localparam int PARTNER_CREDIT_WAIT = 12;
+
+  // Reset edges within the clock period
+  localparam int PHASE_FALLING = 0;
+  localparam int PHASE_BEFORE_CLK = 1;
+  localparam int PHASE_BEFORE_AXI = 2;
+  localparam int PHASE_AFTER_CLK = 3;
+  localparam int PHASE_RANDOM = 4;
+  localparam int PHASE_LATE_CAPTURE = 5;
+  localparam int PHASES = 6;
+  localparam real EDGE_MARGIN_NS = 0.003;
+
   localparam int RESP_OKAY = 0;
   localparam int RESP_SLVERR = 2;
   localparam int RESP_ABORTED = -1;
@@ -288,6 +301,7 @@ module cse_tb;
   bit partner_rst [LINKS];
   int partner_release_at [LINKS];
   int partner_offset_fixed = 99;
+  int partner_latency_fixed = 99;
   int engine_credit [LINKS];
   int granted_total [LINKS];
   int granted_d1 [LINKS];
@@ -896,7 +910,7 @@ module cse_tb;
       if (partner_rst[l] && partner_release_at[l] >= 0 && cycle >= partner_release_at[l]) begin
         partner_rst[l] = 0;
         partner_release_at[l] = -1;
-        for (int k = 0; k < partner_slots[l]; k++) grant_push(l, cycle + 1 + CREDIT_START_DELAY + k);
+        for (int k = 0; k < partner_slots[l]; k++) grant_push(l, cycle + 1 + PARTNER_CREDIT_WAIT + k);
       end
     end
     for (int i = 0; i < n_children; i++) begin
@@ -1045,7 +1059,10 @@ module cse_tb;
           `CHECK(grant_count[l] == slots, ("link %0d returned %0d credits after reset, expected %0d", l, grant_count[l], slots))
         end
       end
-      if (partner_rst[l]) continue;
+      if (partner_rst[l]) begin
+        `CHECK(core_low || !ch_rx_credit[l], ("link %0d credit %0d cycles after the core reset rose, while its partner is still in reset", l, cycle - core_rise - 1))
+        continue;
+      end
       if (ch_rx_credit[l]) begin
         credit_push(l, cycle + child_answer[l]);
         `CHECK(child_credits[l] + child_credit_pending[l].size() <= slots + child_extra_allow[l], ("link %0d holds %0d credits, more than the %0d slots", l, child_credits[l] + child_credit_pending[l].size(), slots))
@@ -1456,11 +1473,48 @@ module cse_tb;
   endtask
 
   // Resets
-  task automatic core_reset(input int length, input int spread);
+  function automatic int pick_phase(input int phase);
+    if (phase >= 0) return phase;
+    return $urandom_range(PHASES - 1);
+  endfunction
+
+  // Both edges of a reset take the same place in the clock period, so that a
+  // reset of the minimum length is exactly that long. A pin that moves just
+  // before a rising edge may take one edge more to pass the synchronizer,
+  // which zero-delay simulation never shows. The late capture place stands in
+  // for it: the pin moves 3 ps after an axi_aclk rising edge and every check
+  // counts from 3 ps before that edge, one clk cycle earlier.
+  task automatic reset_phase_wait(input int length, input int phase, output int booked_back);
+    real shift;
+    booked_back = 0;
     @(negedge clk);
+    case (phase)
+      PHASE_BEFORE_CLK: shift = period_ns / 2.0 - EDGE_MARGIN_NS;
+      PHASE_BEFORE_AXI: begin
+        if ((axi_aclk == 1'b0) != (length % 2 == 0)) @(negedge clk);
+        shift = period_ns / 2.0 - EDGE_MARGIN_NS;
+      end
+      PHASE_AFTER_CLK: shift = period_ns / 2.0 + EDGE_MARGIN_NS;
+      PHASE_LATE_CAPTURE: begin
+        if ((axi_aclk == 1'b0) != (length % 2 == 0)) @(negedge clk);
+        shift = period_ns / 2.0 + EDGE_MARGIN_NS;
+        booked_back = 1;
+      end
+      PHASE_RANDOM: begin
+        shift = EDGE_MARGIN_NS + (period_ns / 2.0 - 2.0 * EDGE_MARGIN_NS) * real'($urandom_range(1000)) / 1000.0;
+        if ($urandom_range(1) == 1) shift += period_ns / 2.0;
+      end
+      default: shift = 0.0;
+    endcase
+    if (shift > 0.0) #(shift);
+  endtask
+
+  task automatic core_reset(input int length, input int spread, input int phase = -1);
+    int booked_back;
+    reset_phase_wait(length, pick_phase(phase), booked_back);
     rst_n = 0;
     core_low = 1;
-    core_fall = cycle;
+    core_fall = cycle - booked_back;
     for (int l = 0; l < n_links; l++) begin
       partner_rst[l] = 1;
       partner_release_at[l] = -1;
@@ -1468,19 +1522,23 @@ module cse_tb;
     reset_bench_state();
     root_shadow = '0;
     // Partners leave reset up to spread cycles before or after the engine's pin,
-    // and each one stays in reset for at least the minimum length itself.
+    // and each one stays in reset for at least the minimum length itself. A
+    // partner's own synchronizer then holds its logic for up to 3 more cycles.
     for (int l = 0; l < n_links; l++) begin
       int early;
       int offset;
+      int latency;
       early = (spread < length - 8) ? spread : length - 8;
       offset = (spread > 0) ? $urandom_range(early + spread) - early : 0;
       if (partner_offset_fixed != 99) offset = (partner_offset_fixed < -early) ? -early : partner_offset_fixed;
-      partner_release_at[l] = cycle + length + offset;
+      latency = (spread > 0) ? $urandom_range(3) : 0;
+      if (partner_latency_fixed != 99) latency = partner_latency_fixed;
+      partner_release_at[l] = core_fall + length + offset + latency;
     end
-    repeat (length) @(negedge clk);
+    #(length * period_ns);
     rst_n = 1;
     core_low = 0;
-    core_rise = cycle;
+    core_rise = cycle - booked_back;
     traffic_ok_cycle = cycle + 32;
     grant_window = 1;
     for (int l = 0; l < n_links; l++) begin
@@ -1490,15 +1548,16 @@ module cse_tb;
     end
   endtask
 
-  task automatic axi_reset(input int length);
-    @(negedge clk);
+  task automatic axi_reset(input int length, input int phase = -1);
+    int booked_back;
+    reset_phase_wait(length, pick_phase(phase), booked_back);
     axi_aresetn = 0;
     axi_low = 1;
-    axi_fall = cycle;
-    repeat (length) @(negedge clk);
+    axi_fall = cycle - booked_back;
+    #(length * period_ns);
     axi_aresetn = 1;
     axi_low = 0;
-    axi_rise = cycle;
+    axi_rise = cycle - booked_back;
   endtask
 
   task automatic power_up(input int spread = 0);
@@ -1509,10 +1568,10 @@ module cse_tb;
     wait_cycles(30);
   endtask
 
-  task automatic both_resets(input int length);
+  task automatic both_resets(input int length, input int phase = -1);
     fork
-      axi_reset(length);
-      core_reset(length, 7);
+      axi_reset(length, phase);
+      core_reset(length, 7, phase);
     join
   endtask
 
@@ -1611,6 +1670,36 @@ module cse_tb;
       slots = (l == PARENT) ? PARENT_RX_SLOTS : CHILD_RX_SLOTS;
       `CHECK(partner_rst[l] || child_credits[l] + child_credit_pending[l].size() == slots, ("link %0d holds %0d credits at the end, expected %0d", l, child_credits[l] + child_credit_pending[l].size(), slots))
     end
+  endtask
+
+  // With every partner holding back its credits, the engine must send exactly
+  // as many flits on each link as it was granted, so none was lost in its reset.
+  task automatic check_credit_census(input int root_ctx, input int plain_ctx, input string what);
+    int held [LINKS];
+    int sent [LINKS];
+    logic [15:0] saved_root;
+    wait_all_done(4000, what);
+    wait_cycles(10);
+    saved_root = root_shadow;
+    set_root((saved_root & ~16'(1 << plain_ctx)) | 16'(1 << root_ctx));
+    for (int l = 0; l < n_links; l++) begin
+      partner_hold_credits[l] = 1;
+      held[l] = engine_credit[l];
+      sent[l] = results_total[l];
+    end
+    start_scan(root_ctx, BEATS, 3'($urandom_range(5)), 8'($urandom));
+    start_scan(plain_ctx, BEATS, 3'($urandom_range(5)), 8'($urandom));
+    wait_cycles(200);
+    for (int l = 0; l < n_links; l++) begin
+      int owed;
+      int want;
+      owed = (l == PARENT) ? BEATS : 2 * BEATS;
+      want = (held[l] < owed) ? held[l] : owed;
+      `CHECK(results_total[l] - sent[l] == want, ("%s: link %0d sent %0d flits on %0d granted credits", what, l, results_total[l] - sent[l], held[l]))
+    end
+    for (int l = 0; l < n_links; l++) partner_hold_credits[l] = 0;
+    wait_all_done(4000, what);
+    set_root(saved_root);
   endtask
 
   // Runs
@@ -2066,7 +2155,7 @@ module cse_tb;
         axi_read(ADDR_ROOT, value, status);
         begin
           wait_cycles($urandom_range(6));
-          core_reset(length, spread);
+          core_reset(length, spread, round % PHASES);
         end
       join
       `CHECK(status == RESP_OKAY || status == RESP_SLVERR, ("read across a core reset responded %0d", status))
@@ -2075,12 +2164,18 @@ module cse_tb;
       run_random_scans(24, 1, 4000, "traffic after a core reset");
     end
 
-    // Partners at both ends of the reset window: all 8 cycles before, then all 8 after
-    for (int round = 0; round < 2; round++) begin
-      partner_offset_fixed = (round == 0) ? -8 : 8;
-      core_reset(16, 8);
+    // Partners at both ends of the reset window: all 8 cycles before with no
+    // synchronizer of their own, then all 8 after with 3 cycles in theirs, with
+    // the engine's pin rising just before a clk edge, then with a late capture
+    // and just before an axi_aclk edge
+    for (int round = 0; round < 4; round++) begin
+      partner_offset_fixed = (round % 2 == 0) ? -8 : 8;
+      partner_latency_fixed = (round % 2 == 0) ? 0 : 3;
+      core_reset(16, 8, (round < 2) ? PHASE_BEFORE_CLK : (round == 2) ? PHASE_LATE_CAPTURE : PHASE_BEFORE_AXI);
       partner_offset_fixed = 99;
+      partner_latency_fixed = 99;
       wait_cycles(40);
+      check_credit_census(round, round + 4, $sformatf("credits granted after partner window round %0d", round));
       run_random_scans(24, 1, 4000, "traffic after partners released at the window's end");
     end
 
@@ -2098,7 +2193,7 @@ module cse_tb;
       axi_read(ADDR_ERR_FIRST, value, status);
       begin
         wait_cycles(2);
-        axi_reset(8);
+        axi_reset(8, PHASE_BEFORE_AXI);
       end
     join
     `CHECK(status == RESP_ABORTED || status == RESP_OKAY, ("read across the register port reset responded %0d", status))
@@ -2119,26 +2214,26 @@ module cse_tb;
       wait_cycles($urandom_range(250, 60));
       feed_on = 0;
       case (round)
-        0: both_resets(8);
+        0: both_resets(8, PHASE_BEFORE_AXI);
         1: fork
-             core_reset(8, 7);
+             core_reset(8, 7, PHASE_BEFORE_CLK);
              begin
                wait_cycles(3);
-               axi_reset(8);
+               axi_reset(8, PHASE_BEFORE_AXI);
              end
            join
         2: fork
-             axi_reset(8);
+             axi_reset(8, PHASE_LATE_CAPTURE);
              begin
                wait_cycles(5);
-               core_reset(8, 7);
+               core_reset(8, 7, PHASE_BEFORE_AXI);
              end
            join
         default: fork
-             core_reset(8, 7);
+             core_reset(8, 7, PHASE_RANDOM);
              begin
                wait_cycles(8);
-               axi_reset(8);
+               axi_reset(8, PHASE_RANDOM);
              end
            join
       endcase
@@ -2154,11 +2249,20 @@ module cse_tb;
   task automatic test_reset_access();
     logic [31:0] value;
     int status;
+    int edge_phase [3];
     power_up();
 
-    // A core reset in each cycle of an access
-    for (int offset = 0; offset < 16; offset++) begin
+    // A core reset in each cycle of an access, at every place in the clock
+    // period, then at the places next to a rising edge
+    edge_phase[0] = PHASE_BEFORE_CLK;
+    edge_phase[1] = PHASE_BEFORE_AXI;
+    edge_phase[2] = PHASE_LATE_CAPTURE;
+    for (int step = 0; step < 32; step++) begin
       bit is_write;
+      int offset;
+      int phase;
+      offset = step % 16;
+      phase = (step < 16) ? offset % PHASES : edge_phase[(offset / 2) % 3];
       is_write = offset % 2;
       set_root(16'h00ff);
       fork
@@ -2166,7 +2270,7 @@ module cse_tb;
         else axi_read(ADDR_ID, value, status);
         begin
           wait_cycles(offset);
-          core_reset(8, 7);
+          core_reset(8, 7, phase);
         end
       join
       `CHECK(status == RESP_OKAY || status == RESP_SLVERR, ("access across a core reset at offset %0d responded %0d", offset, status))
@@ -2180,9 +2284,13 @@ module cse_tb;
       reg_write(ADDR_ROOT, 32'h0);
     end
 
-    // A register port reset in each cycle of an access
-    for (int offset = 0; offset < 16; offset++) begin
+    // A register port reset in each cycle of an access, placed the same way
+    for (int step = 0; step < 32; step++) begin
       bit is_write;
+      int offset;
+      int phase;
+      offset = step % 16;
+      phase = (step < 16) ? offset % PHASES : edge_phase[(offset / 2) % 3];
       is_write = offset % 2;
       set_root(16'h00ff);
       fork
@@ -2190,7 +2298,7 @@ module cse_tb;
         else axi_read(ADDR_ROOT, value, status);
         begin
           wait_cycles(offset);
-          axi_reset(8);
+          axi_reset(8, phase);
         end
       join
       `CHECK(status == RESP_OKAY || status == RESP_ABORTED, ("access across a register port reset at offset %0d responded %0d", offset, status))
@@ -2209,7 +2317,7 @@ module cse_tb;
         axi_read(ADDR_ID, value, status);
         begin
           wait_cycles(offset);
-          both_resets(8);
+          both_resets(8, offset % PHASES);
         end
       join
       `CHECK(status == RESP_OKAY || status == RESP_ABORTED || status == RESP_SLVERR, ("read across both resets at offset %0d responded %0d", offset, status))
@@ -2217,18 +2325,24 @@ module cse_tb;
       expect_reset_registers($sformatf("after both resets at offset %0d", offset));
     end
 
-    // An access in the first cycle after each reset ends
-    set_root(16'h0003);
-    core_reset(8, 0);
-    axi_write(ADDR_ROOT, 32'h0000_0042, 4'hf, status);
-    `CHECK(status == RESP_OKAY, ("write right after a core reset responded %0d", status))
-    expect_reg(ADDR_ROOT, 32'h0042, "write right after a core reset");
-    axi_reset(8);
-    axi_read(ADDR_ROOT, value, status);
-    `CHECK(status == RESP_OKAY && value == 32'h0042, ("read right after a register port reset: %0d, %h", status, value))
-    both_resets(8);
-    axi_read(ADDR_ID, value, status);
-    `CHECK(status == RESP_OKAY && value == ID_VALUE, ("read right after both resets: %0d, %h", status, value))
+    // An access in the first cycle after each reset ends, with the pins
+    // rising just before an axi_aclk edge, then with a late capture
+    for (int round = 0; round < 2; round++) begin
+      int phase;
+      phase = (round == 0) ? PHASE_BEFORE_AXI : PHASE_LATE_CAPTURE;
+      set_root(16'h0003);
+      core_reset(8, 0, phase);
+      axi_write(ADDR_ROOT, 32'h0000_0042, 4'hf, status);
+      `CHECK(status == RESP_OKAY, ("write right after a core reset responded %0d", status))
+      expect_reg(ADDR_ROOT, 32'h0042, "write right after a core reset");
+      axi_reset(8, phase);
+      axi_read(ADDR_ROOT, value, status);
+      `CHECK(status == RESP_OKAY && value == 32'h0042, ("read right after a register port reset: %0d, %h", status, value))
+      both_resets(8, phase);
+      axi_read(ADDR_ID, value, status);
+      `CHECK(status == RESP_OKAY && value == ID_VALUE, ("read right after both resets: %0d, %h", status, value))
+      wait_cycles(30);
+    end
     wait_cycles(30);
     root_shadow = 16'h0;
     reg_write(ADDR_ROOT, 32'h0);
