@@ -60,6 +60,11 @@ module cse_tb;
   localparam int PHASES = 6;
   localparam real EDGE_MARGIN_NS = 0.003;
 
+  // A stored scan crosses the network in 16 cycles with two lanes and 32 with
+  // one, and its totals then leave every cycle or every other cycle.
+  localparam int CROSSING_CYCLES = BEATS * 2 / LANES;
+  localparam int TOTALS_SPAN = (LANES == 2) ? BEATS : 2 * BEATS - 1;
+
   localparam int RESP_OKAY = 0;
   localparam int RESP_SLVERR = 2;
   localparam int RESP_ABORTED = -1;
@@ -740,7 +745,7 @@ module cse_tb;
       first_total_cycle[c] = cycle;
       first_total_times.push_back(cycle);
       for (int d = 0; d < n_contexts; d++) begin
-        if (d != c && context_busy[d] && !context_root[d] && !context_stopped[d] && totals_seen[d] == 0 && complete_cycle[d] >= 0 && complete_cycle[d] + 16 < complete_cycle[c]) begin
+        if (d != c && context_busy[d] && !context_root[d] && !context_stopped[d] && totals_seen[d] == 0 && complete_cycle[d] >= 0 && complete_cycle[d] + CROSSING_CYCLES < complete_cycle[c]) begin
           `CHECK(0, ("context %0d, complete in cycle %0d, entered the network before context %0d, complete in cycle %0d", c, complete_cycle[c], d, complete_cycle[d]))
         end
       end
@@ -1713,6 +1718,7 @@ module cse_tb;
       count = first_total_times.size();
       `CHECK(scans_done == 180, ("workload finished %0d of 180 scans", scans_done))
       `CHECK(count > 20, ("workload saw %0d first totals", count))
+      `CHECK(scan_cycles_max <= TOTALS_SPAN, ("totals of one scan took %0d cycles on par_tx with %0d lanes", scan_cycles_max, LANES))
       if (count > 20) begin
         span = first_total_times[count-1] - first_total_times[16];
         $display("FIGURE scan_cycles %0d", scan_cycles_max);
