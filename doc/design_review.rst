@@ -41,7 +41,8 @@ to R17 minor.
        8 cycles of each other, and a receiver waits after its reset before it
        returns its buffer (12 cycles since S3).
      - test=resets (core reset in mid-traffic, partners released up to 8
-       cycles before or after the engine)
+       cycles before or after the engine, at varied places in the clock
+       period)
    * - R3
      - A parent of this design grants few credits over a loop of about seven
        cycles, and the network cannot stall once a read has issued, so a
@@ -143,7 +144,7 @@ to R17 minor.
      - A four-phase handshake of levels, whose core side is also cleared by
        the AXI reset.
      - test=axi and test=reset_access (accesses in each phase, each reset in
-       each cycle of the handshake)
+       each cycle of the handshake and at each place in the clock period)
    * - R16
      - A generated clock on the ``axi_aclk`` port has no path from its master,
        and the timer warns in its setup check.
@@ -178,7 +179,8 @@ to R17 minor.
      - ``LANES`` = 2 is kept. One lane is taken only if the two-lane synthesis
        exceeds the specification's planned size of 100,000 cells.
      - run synthesis_lanes (74,604 cells with two lanes, under 100,000),
-       test=workload (``scan_cycles``)
+       test=workload (``scan_cycles``, held to 16 with two lanes and 31 with
+       one)
    * - S3
      - The engine's internal reset releases up to 3 cycles after its pin. A
        partner that left reset 5 to 8 cycles earlier and waited only 8 cycles
@@ -189,10 +191,16 @@ to R17 minor.
        its buffer, partners stay in reset for the core reset's minimum length,
        and they leave reset within 8 cycles before or after the engine's pin.
      - test=resets (partners released at random up to 8 cycles before or
-       after, then all 8 before and all 8 after). With the old wait of 8 the
-       run still passed, because the bench releases the pin at a falling edge,
-       so the synchronizer always takes 2 edges, and the engine registers the
-       credit input. The 3-edge case is not exercised by the bench.
+       after, with up to 3 more cycles in their own synchronizer, then all 8
+       before and all 8 after, each followed by a count of the credits that
+       the engine uses), test=reset_access. Both edges of every reset fall at
+       one place in the clock period, 3 ps before a ``clk`` or ``axi_aclk``
+       rising edge among them. The simulator always lets a synchronizer take
+       2 edges, so the 3-edge case is stood in for by a late capture: the pin
+       rises 3 ps after an ``axi_aclk`` edge and the checks count from 3 ps
+       before it. With the engine's wait at 8 every run fails on the first
+       credit window, and with the partners' wait at 8 the credit count fails
+       after the partners that leave 8 cycles early.
 
 One report was not a fault. The shift-mode port budgets (30% of 10 ns) seemed
 to conflict with the functional ones, but each limit names its modes, so only
