@@ -1491,9 +1491,11 @@ module cse_tb;
   // counts from 3 ps before that edge, one clk cycle earlier.
   task automatic reset_phase_wait(input int length, input int phase, output int booked_back);
     real shift;
+    shift = 0.0;
     booked_back = 0;
     @(negedge clk);
     case (phase)
+      PHASE_FALLING: shift = 0.0;
       PHASE_BEFORE_CLK: shift = period_ns / 2.0 - EDGE_MARGIN_NS;
       PHASE_BEFORE_AXI: begin
         if ((axi_aclk == 1'b0) != (length % 2 == 0)) @(negedge clk);
@@ -1509,7 +1511,7 @@ module cse_tb;
         shift = EDGE_MARGIN_NS + (period_ns / 2.0 - 2.0 * EDGE_MARGIN_NS) * real'($urandom_range(1000)) / 1000.0;
         if ($urandom_range(1) == 1) shift += period_ns / 2.0;
       end
-      default: shift = 0.0;
+      default: `CHECK(0, ("unknown reset placement %0d", phase))
     endcase
     if (shift > 0.0) #(shift);
   endtask
