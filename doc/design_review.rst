@@ -199,8 +199,9 @@ to R17 minor.
        2 edges, so the 3-edge case is stood in for by a late capture: the pin
        rises 3 ps after an ``axi_aclk`` edge and the checks count from 3 ps
        before it. With the engine's wait at 8 every run fails on the first
-       credit window, and with the partners' wait at 8 the credit count fails
-       after the partners that leave 8 cycles early.
+       credit window. With the partners' wait at 8 the credit count fails
+       after the partners that leave 8 cycles early, and with it at 10 only
+       after the late capture.
 
 One report was not a fault. The shift-mode port budgets (30% of 10 ns) seemed
 to conflict with the functional ones, but each limit names its modes, so only
