@@ -90,10 +90,11 @@ each link as one credit pulse a cycle: 6 pulses on each ``chN_rx_credit`` and
 that begins at the first rising edge after the pin rises as cycle 0. The
 engine's transmit credit counters start at zero.
 
-A link partner must be reset with the core, stay in reset for at least the
-core reset's minimum length, and leave reset within 8 cycles before or after
-``rst_n`` rises at the engine's pin. Its receiver must wait 12 cycles after its
-own reset ends before it returns its buffer. The engine's internal reset
+A link partner must be reset with the core and stay in reset for at least the
+core reset's minimum length. Its reset pin must rise within 8 cycles before or
+after ``rst_n`` rises at the engine's pin, and its own synchronizer may hold
+its logic in reset for up to 3 more cycles. Its receiver must wait 12 cycles
+after its logic leaves reset before it returns its buffer. The engine's internal reset
 releases up to 3 cycles after its pin, so with a wait of only 8 cycles a
 partner that left reset 5 or more cycles earlier would return credits that the
 engine, still in reset, ignores.

@@ -395,8 +395,11 @@ consecutive cycles with two lanes (32 with one), and its totals leave in 16
 consecutive cycles when the parent has enough credits. Under a sustained
 stream every beat costs one write and one read on each partial bank, and one
 write and one read on each offset bank. A 16-beat scan therefore occupies each
-bank for 32 cycles, and the sustained rate is one 16-beat scan every 32 cycles
-with either lane setting.
+bank for 32 cycles, which bounds the sustained rate at one 16-beat scan every
+32 cycles with either lane setting. Two lanes reach that bound in the workload
+run. A scratch build with one lane measured 37 cycles in the same run, and the
+cause of the 5 extra cycles has not been traced. One lane is not the kept
+setting, and the bench only reports this figure.
 
 The testbench's workload run is a sustained stream of non-root 16-beat scans
 from all eight children over many contexts, with a parent that returns each
