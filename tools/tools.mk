@@ -58,9 +58,12 @@ PNR_ALLOW_final := $(PNR_ALLOW_AFTER_TREE) 'DRT-9890'
 
 # SLVT cells are barred by name before timing repair reads their Liberty, so that one pattern
 # matches nothing until then and is let pass.
-pnr_script = PNR_STAGE=$(1) PNR_CHECKS="$(PNR_CHECKS_$(basename $(notdir $(1))))" \
+PNR_STAGE_SCRIPT := tools/pnr_stage.tcl
+PNR_SETTINGS := tools/pnr_settings.tcl
+PNR_TOOL_FILES := $(PNR_STAGE_SCRIPT) $(PNR_SETTINGS)
+pnr_script = PNR_STAGE=$(1) PNR_SETTINGS=$(PNR_SETTINGS) PNR_CHECKS="$(PNR_CHECKS_$(basename $(notdir $(1))))" \
   $(PNR) -exit -no_splash -threads $(PNR_THREADS) --no-guess --allow 'STA-0101:*_SL' \
-  $(foreach code,$(PNR_ALLOW_$(basename $(notdir $(1)))),--allow $(code)) tools/pnr_stage.tcl
+  $(foreach code,$(PNR_ALLOW_$(basename $(notdir $(1)))),--allow $(code)) $(PNR_STAGE_SCRIPT)
 
 # Reference for the equivalence check
 # $(call equiv_ref,OUT,SOURCES,REMOVED_PORTS) writes the RTL as a flat word-level reference.
