@@ -35,7 +35,7 @@ $(LAYOUT_DIR)/pin_order.txt: rtl/cse_top.sv flow/outline.tcl flow/settings.tcl f
 
 # Floorplan
 $(STAMPS)/floorplan.stamp: FORCE | $(SYNTH_NETLIST) $(LAYOUT_DIR)/pin_order.txt
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) --value '$(LAYOUT_ENV)' --value '$(call pnr_script,)'
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(PNR_TOOL_FILES) --value '$(LAYOUT_ENV)' --value '$(call pnr_script,)'
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.stamp | $(SYNTH_NETLIST) $(LAYOUT_DIR)/pin_order.txt
 	@mkdir -p $(LAYOUT_DIR)
@@ -47,7 +47,7 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
 # Placement, scan stitching, repair, global route and supply drop
 $(STAMPS)/place.stamp: FORCE | $(LAYOUT_DIR)/1_floorplan.odb
-	@$(STAMP) $@ $(LAYOUT_DIR)/1_floorplan.def $(PLACE_SCRIPTS) --value '$(LAYOUT_ENV)' --value '$(call pnr_script,)'
+	@$(STAMP) $@ $(LAYOUT_DIR)/1_floorplan.def $(PLACE_SCRIPTS) $(PNR_TOOL_FILES) --value '$(LAYOUT_ENV)' --value '$(call pnr_script,)'
 
 $(PLACE_DEF): $(STAMPS)/place.stamp | $(LAYOUT_DIR)/1_floorplan.odb
 	rm -f $@
@@ -101,7 +101,7 @@ CTS_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/cts.tcl flow/timing_s
 .PHONY: cts
 
 $(STAMPS)/cts.stamp: FORCE | $(PLACE_DEF)
-	@$(STAMP) $@ $(PLACE_DEF) $(CTS_SCRIPTS) --value '$(LAYOUT_ENV) $(LAYOUT_FAST_ENV)' --value '$(call pnr_script,)'
+	@$(STAMP) $@ $(PLACE_DEF) $(CTS_SCRIPTS) $(PNR_TOOL_FILES) --value '$(LAYOUT_ENV) $(LAYOUT_FAST_ENV)' --value '$(call pnr_script,)'
 
 $(CTS_DEF): $(STAMPS)/cts.stamp | $(PLACE_DEF) $(FAST_MACRO_LIB)
 	rm -f $@
@@ -118,7 +118,7 @@ ROUTE_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/route.tcl flow/timi
 .PHONY: route final gds routed-picture
 
 $(STAMPS)/route.stamp: FORCE | $(CTS_DEF)
-	@$(STAMP) $@ $(CTS_DEF) $(ROUTE_SCRIPTS) --value '$(LAYOUT_ENV) $(LAYOUT_FAST_ENV)' --value '$(call pnr_script,)'
+	@$(STAMP) $@ $(CTS_DEF) $(ROUTE_SCRIPTS) $(PNR_TOOL_FILES) --value '$(LAYOUT_ENV) $(LAYOUT_FAST_ENV)' --value '$(call pnr_script,)'
 
 $(ROUTE_DEF): $(STAMPS)/route.stamp | $(CTS_DEF) $(FAST_MACRO_LIB)
 	rm -f $@
@@ -133,7 +133,7 @@ FINAL_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/final.tcl flow/timi
   flow/area.tcl
 
 $(STAMPS)/final.stamp: FORCE | $(ROUTE_DEF)
-	@$(STAMP) $@ $(ROUTE_DEF) $(FINAL_SCRIPTS) --value '$(LAYOUT_ENV) $(LAYOUT_FAST_ENV)' --value '$(call pnr_script,)'
+	@$(STAMP) $@ $(ROUTE_DEF) $(FINAL_SCRIPTS) $(PNR_TOOL_FILES) --value '$(LAYOUT_ENV) $(LAYOUT_FAST_ENV)' --value '$(call pnr_script,)'
 
 $(FINAL_DEF): $(STAMPS)/final.stamp | $(ROUTE_DEF) $(FAST_MACRO_LIB)
 	rm -f $@

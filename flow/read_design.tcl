@@ -43,3 +43,8 @@ set_layer_rc -layer M9 -resistance 1.0e-2 -capacitance 1e-10
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* *_SL}
 set_thread_count $place_threads
+
+# Settings of the layout tool's own, from the tool's folder
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
