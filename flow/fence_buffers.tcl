@@ -80,3 +80,54 @@ proc pull_into_fences {} {
   }
   return $joined
 }
+
+# Bus outputs
+# Each bus output bit leaves its second-stage register through an inverter, because the scan
+# flops give only QN, and then through its port buffer. Placement leaves those two cells of the
+# end bits tens of microns from both, which costs up to 170 ps at placement. From each bus output
+# pin the cells back to the register, through buffers, delay cells and inverters that drive only
+# the next one, are put at the register and join its band.
+proc pull_bus_outputs {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {![string match bus_out_* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set chain {}
+    set register ""
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        set register $driver
+        break
+      }
+      if {![regexp {^(BUF|HB|INV)} $master] || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+        break
+      }
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$register eq "" || [$register getGroup] eq "NULL"} {
+      error "bus output [$bterm getName] is not driven from a band register through single buffers"
+    }
+    foreach cell $chain {
+      $cell setLocation {*}[$register getLocation]
+      if {[$cell getGroup] eq "NULL"} {
+        [$register getGroup] addInst $cell
+      }
+      incr moved
+    }
+  }
+  return $moved
+}

@@ -22,9 +22,15 @@ source $flow_dir/macro_buffers.tcl
 source $flow_dir/fence_buffers.tcl
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 puts "ports: [pull_into_fences] buffers moved into the bus bands"
+puts "ports: [pull_bus_outputs] bus output cells moved to their registers"
 
+# Repair, setup included
+# Setup is repaired here already, on the placement's wire estimate, so that the placed design
+# shows the timing that the later stages start from.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
+puts "repair: [pull_into_fences] buffers moved into the bus bands"
 detailed_placement
 check_placement -verbose
 global_connect
