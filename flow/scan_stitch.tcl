@@ -175,16 +175,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   # The chain tail is gated by scan_en, so scan_out stays low in functional mode and is never
   # unknown after reset. A buffer follows the gate, because port buffering leaves out a port that
-  # is constant in functional mode.
+  # is constant in functional mode. Both stand at the port, since neither may be repaired: the
+  # long way from the chain's tail is the link net in front of the gate, which repair buffers.
+  set pin_box [$scan_out getBBox]
+  set core_box [$block getCoreArea]
+  set port_x [expr {max([$core_box xMin], min([$core_box xMax], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  set port_y [expr {max([$core_box yMin], min([$core_box yMax], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
-  $gate setLocation {*}[$previous_inst getLocation]
+  $gate setLocation $port_x $port_y
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect $enable_net
   set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm Y] connect $gated_net
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  $buffer setLocation {*}[$previous_inst getLocation]
+  $buffer setLocation $port_x $port_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $out_net
