@@ -38,6 +38,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Layout margin on input hold
+# The layout stages read hold on the inputs about 20 ps better than sign-off does, so they set
+# INPUT_HOLD_PAD_PS and take every input that much earlier for hold. Sign-off leaves it at 0.
+if {![info exists INPUT_HOLD_PAD_PS]} {
+  set INPUT_HOLD_PAD_PS 0
+}
+set input_min [expr {-$INPUT_HOLD_PAD_PS}]
+
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
@@ -46,7 +54,7 @@ set axi_edge [at_mean_arrival axi_clk]
 # Child links
 set child_inputs [get_ports -filter "direction == input" ch*]
 set child_outputs [get_ports -filter "direction == output" ch*]
-set_input_delay {*}$core_edge -min 0 $child_inputs
+set_input_delay {*}$core_edge -min $input_min $child_inputs
 set_input_delay {*}$core_edge -max [expr {0.45 * $core_period}] $child_inputs
 set_output_delay {*}$core_edge -min 0 $child_outputs
 set_output_delay {*}$core_edge -max [expr {0.45 * $core_period}] $child_outputs
@@ -54,7 +62,7 @@ set_output_delay {*}$core_edge -max [expr {0.45 * $core_period}] $child_outputs
 # Parent link
 set parent_inputs [get_ports -filter "direction == input" par_*]
 set parent_outputs [get_ports -filter "direction == output" par_*]
-set_input_delay {*}$core_edge -min 0 $parent_inputs
+set_input_delay {*}$core_edge -min $input_min $parent_inputs
 set_input_delay {*}$core_edge -max [expr {0.50 * $core_period}] $parent_inputs
 set_output_delay {*}$core_edge -min 0 $parent_outputs
 set_output_delay {*}$core_edge -max [expr {0.50 * $core_period}] $parent_outputs
@@ -62,7 +70,7 @@ set_output_delay {*}$core_edge -max [expr {0.50 * $core_period}] $parent_outputs
 # Pass-through bus
 set bus_inputs [get_ports {bus_in_data* bus_in_valid}]
 set bus_outputs [get_ports {bus_out_data* bus_out_valid}]
-set_input_delay {*}$core_edge -min 0 $bus_inputs
+set_input_delay {*}$core_edge -min $input_min $bus_inputs
 set_input_delay {*}$core_edge -max [expr {0.55 * $core_period}] $bus_inputs
 set_output_delay {*}$core_edge -min 0 $bus_outputs
 set_output_delay {*}$core_edge -max [expr {0.45 * $core_period}] $bus_outputs
@@ -70,7 +78,7 @@ set_output_delay {*}$core_edge -max [expr {0.45 * $core_period}] $bus_outputs
 # Register port
 set axi_inputs [get_ports -filter "direction == input && name != axi_aclk && name != axi_aresetn" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
-set_input_delay {*}$axi_edge -min 0 $axi_inputs
+set_input_delay {*}$axi_edge -min $input_min $axi_inputs
 set_input_delay {*}$axi_edge -max [expr {0.40 * $axi_period}] $axi_inputs
 set_output_delay {*}$axi_edge -min 0 $axi_outputs
 set_output_delay {*}$axi_edge -max [expr {0.40 * $axi_period}] $axi_outputs
@@ -79,7 +87,7 @@ set_output_delay {*}$axi_edge -max [expr {0.40 * $axi_period}] $axi_outputs
 # The tester uses these only in shift, so in functional mode they take the shift budget on clk.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core_edge -min 0 $scan_inputs
+set_input_delay {*}$core_edge -min $input_min $scan_inputs
 set_input_delay {*}$core_edge -max [expr {0.30 * $core_period}] $scan_inputs
 set_output_delay {*}$core_edge -min 0 $scan_outputs
 set_output_delay {*}$core_edge -max [expr {0.30 * $core_period}] $scan_outputs

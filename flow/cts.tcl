@@ -242,11 +242,17 @@ puts [exec cat $report_dir/tree_slow_latency.rpt]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 
 # Hold buffers for bank inputs can only find rows far from the pins, in the bands or the middle
-# column, and one left 346 ps of slew on its input. Slew and load are repaired once more.
-repair_design
+# column, and a delay cell there drove up to 127 um of wire at 0.56 ns of slew in sign-off. Slew
+# and load are repaired once more with a margin, the few hold misses that the new sizes leave are
+# repaired with plain buffers, and slew and load once more.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 puts "repair: [pull_into_fences] buffers moved into the bus bands"
 detailed_placement
 check_placement -verbose

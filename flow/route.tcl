@@ -17,17 +17,33 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The port budgets name the register nearest the mean clock arrival, which is found again on the
+# routes' wires. Read on the first session's estimate, before any wires, it can be tens of ps off.
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
 timing_summary groute_first $report_dir
 
 # Repair on the global routes
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 
 # Hold buffers for bank inputs can only find rows far from the pins, in the bands or the middle
-# column, and one left 346 ps of slew on its input. Slew and load are repaired once more.
-repair_design
+# column, and a delay cell there drove up to 127 um of wire at 0.56 ns of slew in sign-off. Slew
+# and load are repaired once more with a margin, the few hold misses that the new sizes leave are
+# repaired with plain buffers, and slew and load once more.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# scan_en is a constant in functional mode, so repair would leave its buffer tree alone, and one of
+# its inverters drove 0.35 ns of slew in sign-off's shift mode. The case is lifted for this repair.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 puts "repair: [pull_into_fences] buffers moved into the bus bands"
 detailed_placement
 check_placement -verbose

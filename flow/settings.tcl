@@ -63,12 +63,23 @@ set clock_bank_buffer BUFx4_ASAP7_75t_L
 set bank_clock_levels 4
 
 # Timing repair, in ps
+# The hold margin covers the difference between the layout's wire estimates and extraction on
+# paths inside the block. Inputs get INPUT_HOLD_PAD_PS on top, through the constraints.
 set setup_margin 10
-set hold_margin 30
+set hold_margin 10
+set INPUT_HOLD_PAD_PS 20
 
-# The scan links alone take one hold buffer each, about a fifth of the instances, which is the
-# repair's own cap on hold buffers.
+# Hold repair may use the delay cells, which the platform bars with every other *xp* cell. One of
+# them gives the delay of two or three buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Cap on hold buffers, as a share of the instances. The layout takes about 24,000, a fifth.
 set hold_buffer_percent 50
+
+# Slew and load repair after hold repair aims this many percent under the limits, because the
+# global routes' estimate read some hold buffers' wires short of extraction.
+set slew_margin 20
+set cap_margin 20
 
 # Routing
 set route_gate_slack -30
