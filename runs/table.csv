@@ -38,3 +38,13 @@ place_08c,global route,2,82600,14906.1,39.5,0,,0,,place_08_resized_outline.rst
 place_08c,clock tree,2,82600,,-24.2,-552,-113.8,,,place_08_resized_outline.rst
 signoff_01,sign-off,2,74416,,27.4,0,-2.2,,,signoff_01_first_whole.rst
 signoff_02,sign-off,2,82600,20025.6,22.5,0,15.2,,0,signoff_02_whole.rst
+place_09a,placement,2,82600,14947.1,35.6,0,,,,place_09_bus_outputs_and_hold.rst
+place_09a,global route,2,82600,14947.1,40.1,0,,0,,place_09_bus_outputs_and_hold.rst
+place_09a,clock tree,2,82600,,-15.9,-85,10.0,,,place_09_bus_outputs_and_hold.rst
+place_09a,detailed route,2,82600,,-10.4,-12,-2.7,,0,place_09_bus_outputs_and_hold.rst
+place_09b,placement,2,82600,15090.9,22.7,0,,,,place_09_bus_outputs_and_hold.rst
+place_09b,global route,2,82600,15090.9,29.9,0,,0,,place_09_bus_outputs_and_hold.rst
+place_09b,clock tree,2,82600,16708.8,9.6,0,9.9,,,place_09_bus_outputs_and_hold.rst
+place_09b,detailed route,2,82600,17206.3,19.5,0,7.1,,0,place_09_bus_outputs_and_hold.rst
+place_09b,sign-off,2,82600,17206.3,33.4,0,6.4,,,place_09_bus_outputs_and_hold.rst
+place_09c,detailed route,2,82600,17278.3,10.9,0,5.0,,0,place_09_bus_outputs_and_hold.rst
