@@ -23,6 +23,8 @@ LIB_SS := $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
           $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
           $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
 LIB_FF := $(subst _SS_,_FF_,$(LIB_SS))
+LIB_SS_SLVT := $(subst _LVT_,_SLVT_,$(LIB_SS))
+LIB_FF_SLVT := $(subst _LVT_,_SLVT_,$(LIB_FF))
 LIB_MACRO := $(LIB_DIR)/fakeram_256x128.lib
 
 # Synthesis
@@ -55,6 +57,9 @@ PNR_ALLOW_groute := $(PNR_ALLOW_AFTER_TREE)
 # check for them either.
 PNR_ALLOW_route := $(PNR_ALLOW_AFTER_TREE) 'DRT-9890'
 PNR_ALLOW_final := $(PNR_ALLOW_AFTER_TREE) 'DRT-9890'
+# The timing ECO round (eco/round.tcl) ends as the final stage does.
+PNR_CHECKS_round := $(PNR_CHECKS_final)
+PNR_ALLOW_round := $(PNR_ALLOW_final)
 
 # SLVT cells are barred by name before timing repair reads their Liberty, so that one pattern
 # matches nothing until then and is let pass.
