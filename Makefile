@@ -156,5 +156,8 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Timing ECO to 940 ps on the routed database
+include eco/eco.mk
+
 clean:
-	rm -rf $(SYNTH_DIR) $(LANES1_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) build/ci $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(LANES1_DIR) $(LAYOUT_DIR) $(ECO_DIR) $(EQUIV_DIR) build/ci $(STAMPS)
