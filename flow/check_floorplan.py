@@ -279,17 +279,18 @@ def main():
     masters = {n: c[0] for n, c in placed.components.items()}
 
     def reach(net):
-        """The net and those behind buffers that repair put on it."""
-        nets, frontier = {net}, [net]
+        """The net and those behind buffers and inverter pairs that repair put on it."""
+        seen, frontier = {(net, 0)}, [(net, 0)]
         while frontier:
-            current = frontier.pop()
+            current, inverted = frontier.pop()
             for inst, pin in placed.nets.get(current, []):
-                if pin == "A" and masters.get(inst, "").startswith("BUF"):
-                    out = pins_of.get((inst, "Y"))
-                    if out and out not in nets:
-                        nets.add(out)
+                master = masters.get(inst, "")
+                if pin == "A" and re.match(r"(BUF|INV)", master):
+                    out = (pins_of.get((inst, "Y")), inverted ^ master.startswith("INV"))
+                    if out[0] and out not in seen and len(seen) < 64:
+                        seen.add(out)
                         frontier.append(out)
-        return nets
+        return {current for current, inverted in seen if not inverted}
 
     drivers = {}
     for net, connections in placed.nets.items():

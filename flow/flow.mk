@@ -71,6 +71,7 @@ check-floorplan-cases: $(PLACE_DEF)
 	@if $(CHECK_FLOORPLAN) --placed $(LAYOUT_DIR)/cases/faulty.def > $(LAYOUT_DIR)/cases/faulty.log; then \
 	  echo "check_floorplan.py passed a layout with faults" >&2; exit 1; fi
 	@grep -q 'wants MY' $(LAYOUT_DIR)/cases/faulty.log && grep -q 'pins off their edge' $(LAYOUT_DIR)/cases/faulty.log \
+	  && grep -q 'chains broken' $(LAYOUT_DIR)/cases/faulty.log \
 	  || { echo "check_floorplan.py missed a fault" >&2; cat $(LAYOUT_DIR)/cases/faulty.log; exit 1; }
 	@if $(CHECK_FLOORPLAN) --placed $(PLACE_DEF) --settings flow/settings.tcl --settings tests/cases/settings_faulty.tcl > $(LAYOUT_DIR)/cases/settings.log; then \
 	  echo "check_floorplan.py passed faulty settings" >&2; exit 1; fi

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Write a copy of a placed DEF with two faults that check_floorplan.py must find.
+"""Write a copy of a placed DEF with three faults that check_floorplan.py must find.
 
-The first mirrored bank is turned back to R0, and the first west pin is moved to the east edge.
+The first mirrored bank is turned back to R0, the first west pin is moved to the east edge, and
+the first scan input in the nets is cut off its link.
 """
 
 import re
@@ -25,7 +26,12 @@ if match:
     moved = 1
 text = text[:pins.start(1)] + block + text[pins.end(1):]
 
-if not (turned and moved):
-    sys.exit(f"could not seed both faults into {source}")
+# A scan link cut
+nets = re.search(r"^NETS \d+ ;", text, re.M)
+text_nets, cut = re.subn(r" \( \S+ SI \)", "", text[nets.end():], count=1)
+text = text[:nets.end()] + text_nets
+
+if not (turned and moved and cut):
+    sys.exit(f"could not seed all three faults into {source}")
 Path(target).write_text(text)
-print(f"wrote {target}: one bank turned to R0, ch0_rx_valid moved to the east edge")
+print(f"wrote {target}: one bank turned to R0, ch0_rx_valid moved to the east edge, one scan input cut off")
