@@ -50,6 +50,50 @@ check-slvt-eco: $(ECO_DEF)
 
 eco: eco-gds equiv-eco check-slvt-eco
 
+# Hand-off views of the ECO revision, as those of the base, with the SLVT Liberty and at 940 ps
+ECO_VIEW_DIR := $(ECO_DIR)/views
+ECO_VIEW_SDC := $(ECO_VIEW_DIR)/cse_func_views.sdc
+eco_view_libs_slow = $(LIB_SS) $(LIB_SS_SLVT) $(LIB_MACRO)
+eco_view_libs_typical = $(LIB_TT) $(subst _SS_,_TT_,$(LIB_SS_SLVT)) $(LIB_MACRO)
+eco_view_libs_fast = $(LIB_FF) $(LIB_FF_SLVT) $(LIB_MACRO)
+
+$(ECO_VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(ECO_VIEW_DIR)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(ECO_VIEW_DIR)/cse_top_%.lib: $(ECO_DEF) $(ECO_VIEW_SDC) flow/views.tcl
+	$(LAYOUT_ENV) OUT_DIR=$(ECO_DIR) LIB_FILES="$(eco_view_libs_$*)" SDC_FILE=$(ECO_VIEW_SDC) VIEW_DIR=$(ECO_VIEW_DIR) \
+	  VIEW_CORNER=$* VIEW_PERIOD_PS=$(ECO_PERIOD_PS) \
+	  $(call pnr_script,flow/views.tcl) > $(ECO_VIEW_DIR)/views_$*.log 2>&1 || { tail -n 30 $(ECO_VIEW_DIR)/views_$*.log; exit 1; }
+	@grep '^views:' $(ECO_VIEW_DIR)/views_$*.log
+
+$(ECO_VIEW_DIR)/cse_top.lef: $(ECO_VIEW_DIR)/cse_top_slow.lib
+
+ECO_VIEWS := $(ECO_VIEW_DIR)/cse_top.gds $(ECO_VIEW_DIR)/cse_top.lef \
+  $(foreach corner,slow typical fast,$(ECO_VIEW_DIR)/cse_top_$(corner).lib) \
+  $(ECO_VIEW_DIR)/cse_top.v $(ECO_VIEW_DIR)/cse_top.spef $(ECO_VIEW_DIR)/cse_func.sdc $(ECO_VIEW_DIR)/cse_shift.sdc
+
+$(ECO_VIEW_DIR)/cse_top.gds: $(ECO_GDS)
+	@mkdir -p $(ECO_VIEW_DIR)
+	cp $< $@
+$(ECO_VIEW_DIR)/cse_top.v: $(ECO_DEF)
+	@mkdir -p $(ECO_VIEW_DIR)
+	cp $(ECO_NETLIST) $@
+$(ECO_VIEW_DIR)/cse_top.spef: $(ECO_DEF)
+	@mkdir -p $(ECO_VIEW_DIR)
+	cp $(ECO_DIR)/final.spef $@
+$(ECO_VIEW_DIR)/cse_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(ECO_VIEW_DIR)
+	{ echo "set CLK_PERIOD_PS $(ECO_PERIOD_PS)"; cat $<; } > $@
+$(ECO_VIEW_DIR)/cse_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(ECO_VIEW_DIR)
+	cp $< $@
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS)
+	@ls -l $(ECO_VIEWS)
+
 # Whole sign-off of the ECO revision
 signoff-eco: eco
 	$(SIGNOFF) run $(ECO_CONFIG)

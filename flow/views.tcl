@@ -2,6 +2,9 @@
 # abstract in the slow corner's session
 
 set ::clock_tree_built 1
+if {[info exists ::env(VIEW_PERIOD_PS)]} {
+  set CLK_PERIOD_PS $::env(VIEW_PERIOD_PS)
+}
 set ::env(IN_ODB) $::env(OUT_DIR)/final.odb
 source [file join [file dirname [info script]] read_design.tcl]
 set view_dir $::env(VIEW_DIR)
