@@ -48,3 +48,7 @@ place_09b,clock tree,2,82600,16708.8,9.6,0,9.9,,,place_09_bus_outputs_and_hold.r
 place_09b,detailed route,2,82600,17206.3,19.5,0,7.1,,0,place_09_bus_outputs_and_hold.rst
 place_09b,sign-off,2,82600,17206.3,33.4,0,6.4,,,place_09_bus_outputs_and_hold.rst
 place_09c,detailed route,2,82600,17278.3,10.9,0,5.0,,0,place_09_bus_outputs_and_hold.rst
+signoff_03,placement,2,82600,15090.9,22.7,0,,,,signoff_03_whole.rst
+signoff_03,global route,2,82600,17278.8,12.3,0,10.2,0,,signoff_03_whole.rst
+signoff_03,detailed route,2,82600,17278.8,11.2,0,5.1,,0,signoff_03_whole.rst
+signoff_03,sign-off,2,82600,17278.8,25.6,0,5.6,,0,signoff_03_whole.rst
