@@ -134,18 +134,16 @@ the chip's budget must leave that share to the block.
      - Value
    * - SRAM macros
      - 16 at about 5 mW each (estimate from the typical model)
-   * - block power at placement, slow corner
-     - 151 mW (run place_03, estimate)
-   * - static drop at placement
-     - 1.85% on VDD, 2.28% on VSS (run place_04, estimate)
+   * - block power at sign-off, typical corner, workload run
+     - 131.0 mW, of which 83.8 mW in the macros (run signoff_03, estimate)
    * - static drop at sign-off
-     - run due at routing
+     - 0.88% on VDD, 0.90% on VSS (run signoff_03, estimate)
 
 Hand-off views
 --------------
 
-The Makefile is to build every view from a clean checkout, for both
-revisions.
+The Makefile builds every view from a clean checkout, for both revisions
+(``make views`` and ``make eco-views``).
 
 .. list-table::
    :header-rows: 1
@@ -169,10 +167,11 @@ revisions.
 Open
 ----
 
-The following is not delivered yet.
+The views of both revisions come from the Makefile (``make views`` and
+``make eco-views``). What stays open for integration:
 
-- The hand-off target of the Makefile and every view in the table above.
-- The routed database and the sign-off results of both revisions.
-- The final outline (at RTL freeze), and the power and drop figures of the
-  routed block.
-- The ECO scripts for the 0.94 ns revision.
+- The SRAM macro has only a typical timing view and no layout, so every path
+  through it, the power and the drop are estimates, and the GDS holds an empty
+  cell for it.
+- Hold at the fast corner is thin, 5.6 ps in the base revision, so the chip's
+  flat timing should check the block's hold paths again.

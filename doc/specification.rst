@@ -817,7 +817,17 @@ Timing ECO
 The 0.94 ns revision is made by scripted rounds on the routed base database.
 The RTL, floorplan, macros, pins, clock tree and bus stages stay frozen. A round
 may resize cells, swap their threshold voltage, insert buffers and move cells,
-and all rounds together may touch at most 5% of the instances (to be filled
-from the first routing run). Each round is proved equivalent to the frozen RTL and
-signed off with the same limits in its own configuration. Its record gives the
-instances touched so far and the SLVT share, which must stay at or under 28%.
+and all rounds together may touch at most 5% of the instances, which is about
+6,500 of the base layout's 130,638. Each round is proved equivalent to the
+frozen RTL and signed off with the same limits in its own configuration. Its
+record gives the instances touched so far and the SLVT share, which must stay
+at or under 28%.
+
+At 0.94 ns the base layout misses setup by about 22 ps on a few dozen paths,
+most of them clock gate enables of the context table. The round
+(``make eco``) therefore keeps every cell of the clock trees, every register
+and the bus bands, and swaps the LVT cells of the late paths to their SLVT
+twins. A twin has the same footprint and pins, so the routes stay. Hold is
+repaired afterwards for the ends that miss, if any. One round was enough on the
+base layout: 1,979 cells (1.51% of the instances, 1.58% SLVT) for +15.2 ps on
+the flow's own extraction (runs/eco_01).
