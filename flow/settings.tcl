@@ -69,8 +69,7 @@ set setup_margin 10
 set hold_margin 10
 set INPUT_HOLD_PAD_PS 20
 
-# Hold repair may use the delay cells, which the platform bars with every other *xp* cell. One of
-# them gives the delay of two or three buffers.
+# Hold repair may use the delay cells, which the platform bars with every other *xp* cell.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Cap on hold buffers, as a share of the instances. The layout takes about 24,000, a fifth.
