@@ -811,6 +811,20 @@ with 5% OCV and 10% on the macros, which have only a typical view. In ``shift``
 every port is budgeted at 30% of the 10 ns period (3 ns), with 300 ps of setup
 uncertainty. Port drivers are ``BUFx2_ASAP7_75t_L`` and loads 5 fF.
 
+Layout margins
+--------------
+
+The layout stages repair setup to 10 ps and hold to 10 ps on their own wire
+estimates. Inputs get 20 ps more for hold through ``INPUT_HOLD_PAD_PS`` in
+the functional constraints, because the layout read hold on the inputs about
+20 ps better than sign-off did (route 2). An input's hold check sets the early
+reading of the register that the port budget names against the late reading
+of the capturing register, with no common clock path to take back, so at about
+380 ps of insertion the 5% derates alone cost every input some 37 ps. The
+layout then needs about 24,000 hold buffers and delay cells, most of them in
+front of input registers and scan inputs, and sign-off 3 read 5.6 ps of hold
+at FF.
+
 Timing ECO
 ----------
 
