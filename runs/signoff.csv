@@ -15,3 +15,15 @@ cse,setup_slack_ns,0.025602
 cse,synth_cells,82584
 cse,timed_endpoints,90094
 cse,wire_length_um,1.46423e+06
+cse_eco,bench_downsweep_cycles,4
+cse_eco,bench_scan_cycles,16
+cse_eco,bench_sustained_cycles,32
+cse_eco,cell_area_um2,17278.8
+cse_eco,core_area_um2,78833.7
+cse_eco,die_area_um2,81299.2
+cse_eco,hold_slack_ns,0.005596
+cse_eco,period_ns,0.94
+cse_eco,power_mw,135.063
+cse_eco,setup_slack_ns,0.013933
+cse_eco,synth_cells,82584
+cse_eco,wire_length_um,1.46426e+06

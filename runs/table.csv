@@ -52,3 +52,5 @@ signoff_03,placement,2,82600,15090.9,22.7,0,,,,signoff_03_whole.rst
 signoff_03,global route,2,82600,17278.8,12.3,0,10.2,0,,signoff_03_whole.rst
 signoff_03,detailed route,2,82600,17278.8,11.2,0,5.1,,0,signoff_03_whole.rst
 signoff_03,sign-off,2,82600,17278.8,25.6,0,5.6,,0,signoff_03_whole.rst
+eco_01,eco round,2,82600,,15.2,0,5.1,,0,eco_01_threshold_swaps.rst
+eco_01,sign-off,2,82600,,13.9,0,5.6,,0,eco_01_threshold_swaps.rst

@@ -1,5 +1,8 @@
 # Mahogany-CSE, the ECO revision at 940 ps: the base configuration with the ECO layout
 include = "signoff/cse.limits.toml"
+# The timing audit of the ECO layout, with the SLVT Liberty loaded, had not ended after the
+# 60 minutes that the default allows; the base's took 53.
+patience = 5
 design = "eco/design.json"
 related_clocks = [["clk", "axi_clk"]]
 
