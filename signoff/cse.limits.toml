@@ -78,3 +78,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_scan_cycles"
 max = 16
+
+# Outline, fixed at RTL freeze from the 46% starting utilization: a die of
+# 250.506 x 324.54 um around a core of 246.186 x 320.22 um. It is never grown.
+[[goal]]
+figure = "die_area_um2"
+max = 81299.3
