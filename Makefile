@@ -96,7 +96,7 @@ signoff: $(FINAL_GDS)
 # $(call equiv_stage,NAME,NETLIST,REMOVED_PORTS) checks NETLIST in build/equiv/NAME and leaves a
 # file "passed" there only on the checker's exit 0.
 EQUIV_DIR := build/equiv
-EQUIV_LIBS := $(LIB_SS) $(LIB_MACRO)
+EQUIV_LIBS := $(LIB_SS) $(LIB_SS_SLVT) $(LIB_MACRO)
 equiv_command = $(EQUIV_JOB) $(EQUIV_DIR)/$(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
   --clock clk --clock axi_aclk --const scan_en=0 \
   --stages --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS)

@@ -90,7 +90,7 @@ check-slvt-cases:
 
 # Clock trees
 CLOCK_TREE = $(PYTHON) checks/clock_tree.py --def $(CLOCK_TREE_DEF) --sdc $(FUNC_SDC) --lef $(LAYOUT_LEFS) \
-  --lib $(LIB_SS) $(LIB_MACRO) --rcx-rules $(PLATFORM_DIR)/rcx_patterns.rules --set-rc $(PLATFORM_DIR)/setRC.tcl \
+  --lib $(LIB_SS) $(LIB_SS_SLVT) $(LIB_MACRO) --rcx-rules $(PLATFORM_DIR)/rcx_patterns.rules --set-rc $(PLATFORM_DIR)/setRC.tcl \
   --threads $(CHECK_THREADS)
 
 check-clock-tree:

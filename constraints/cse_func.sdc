@@ -8,9 +8,10 @@ set core_period $CLK_PERIOD_PS
 set axi_period [expr {2 * $core_period}]
 
 # Core clock
+set hold_uncertainty 8
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 29.4 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # Register port clock
 # axi_clk comes from the same source as clk at half the rate. It is a clock of its own on axi_aclk,
@@ -18,7 +19,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # clocks stays at 3% of the base periods when the ECO revision shortens the period.
 create_clock -name axi_clk -period $axi_period -waveform [list 0 $core_period] [get_ports axi_aclk]
 set_clock_uncertainty -setup 58.8 [get_clocks axi_clk]
-set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks axi_clk]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -45,6 +46,18 @@ if {![info exists INPUT_HOLD_PAD_PS]} {
   set INPUT_HOLD_PAD_PS 0
 }
 set input_min [expr {-$INPUT_HOLD_PAD_PS}]
+
+# Layout margin on bank input hold
+# The banks need 50 ps of input hold, and their clock comes down the long wires of the strips'
+# branches. The layout read hold there up to 23 ps better than sign-off did at the fast corner,
+# so the layout stages set BANK_HOLD_PAD_PS and raise the hold uncertainty at the banks' clock
+# pins by that much. Sign-off leaves it at 0.
+if {![info exists BANK_HOLD_PAD_PS]} {
+  set BANK_HOLD_PAD_PS 0
+}
+if {$BANK_HOLD_PAD_PS > 0} {
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $BANK_HOLD_PAD_PS}] [get_pins {g_child*.u_*_bank.u_macro/clk}]
+}
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl

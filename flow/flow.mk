@@ -6,16 +6,19 @@ PLACE_DEF := $(LAYOUT_DIR)/3_place.def
 PLACE_NETLIST := $(LAYOUT_DIR)/3_place.v
 PLACE_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
 
+# The clock tree's cells are SLVT, every other cell LVT.
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LIB_SS) $(LIB_MACRO)" \
+LAYOUT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LIB_SS) $(LIB_SS_SLVT) $(LIB_MACRO)" \
   NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) OUT_DIR=$(LAYOUT_DIR)
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/outline.tcl flow/pin_order.txt flow/read_design.tcl \
   flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/fences.tcl flow/place_pins.tcl \
   flow/pdn.tcl flow/supply_check.tcl flow/area.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/place.tcl flow/macro_buffers.tcl flow/scan_stitch.tcl flow/fence_buffers.tcl \
+PLACE_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/place.tcl flow/clock_leaves.tcl flow/macro_buffers.tcl flow/scan_stitch.tcl flow/fence_buffers.tcl \
   flow/supply_check.tcl flow/area.tcl flow/bumps.tcl
 
 .PHONY: floorplan place outline pin-order check-floorplan check-floorplan-cases layout-picture
@@ -52,7 +55,7 @@ $(STAMPS)/place.stamp: FORCE | $(LAYOUT_DIR)/1_floorplan.odb
 $(PLACE_DEF): $(STAMPS)/place.stamp | $(LAYOUT_DIR)/1_floorplan.odb
 	rm -f $@
 	$(LAYOUT_ENV) $(call pnr_script,flow/place.tcl) > $(LAYOUT_DIR)/place.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/place.log; exit 1; }
-	@grep -E '^(scan chains|macro buffers|ports|supply|placement|global route|bumps):|GRT-9038|GRT-9011|Percentage drop' $(LAYOUT_DIR)/place.log | tail -n 16
+	@grep -E '^(clock leaves|scan chains|macro buffers|ports|supply|placement|global route|bumps):|GRT-9038|GRT-9011|Percentage drop' $(LAYOUT_DIR)/place.log | tail -n 16
 
 $(PLACE_NETLIST) $(PLACE_CHAINS): $(PLACE_DEF)
 
@@ -89,15 +92,15 @@ layout-picture: $(PLACE_DEF)
 # The timer refuses a second library of one name, so the fast corner reads a copy of the
 # bank's typical view under a name of its own.
 FAST_MACRO_LIB := $(LAYOUT_DIR)/fakeram_256x128_fast.lib
-LAYOUT_FAST_ENV = FAST_LIB_FILES="$(LIB_FF) $(FAST_MACRO_LIB)"
+LAYOUT_FAST_ENV = FAST_LIB_FILES="$(LIB_FF) $(LIB_FF_SLVT) $(FAST_MACRO_LIB)"
 
 $(FAST_MACRO_LIB): $(LIB_MACRO)
 	@mkdir -p $(LAYOUT_DIR)
 	sed '1s/^library(fakeram_256x128)/library(fakeram_256x128_fast)/' $< > $@
 	grep -q '^library(fakeram_256x128_fast)' $@
 CTS_DEF := $(LAYOUT_DIR)/4_cts.def
-CTS_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/cts.tcl flow/timing_summary.tcl flow/fence_buffers.tcl flow/supply_check.tcl \
-  flow/area.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_offset.tcl \
+  flow/timing_summary.tcl flow/fence_buffers.tcl flow/supply_check.tcl flow/area.tcl
 
 .PHONY: cts
 
@@ -107,13 +110,13 @@ $(STAMPS)/cts.stamp: FORCE | $(PLACE_DEF)
 $(CTS_DEF): $(STAMPS)/cts.stamp | $(PLACE_DEF) $(FAST_MACRO_LIB)
 	rm -f $@
 	$(LAYOUT_ENV) $(LAYOUT_FAST_ENV) $(call pnr_script,flow/cts.tcl) > $(LAYOUT_DIR)/cts.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/cts.log; exit 1; }
-	@grep -E '^(clock tree|tree|repair|cts|supply):' $(LAYOUT_DIR)/cts.log | grep -v ' from its nearest register'
+	@grep -E '^(clock trunk|clock tree|clock balance|tree|repair|cts|supply):' $(LAYOUT_DIR)/cts.log | grep -v ' from its nearest register'
 
 cts: $(CTS_DEF)
 
 # Global route with repair, then detailed route once setup is near enough
 ROUTE_DEF := $(LAYOUT_DIR)/5_2_route.def
-ROUTE_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/route.tcl flow/timing_summary.tcl flow/fence_buffers.tcl \
+ROUTE_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/route.tcl flow/clock_offset.tcl flow/timing_summary.tcl flow/fence_buffers.tcl \
   flow/supply_check.tcl flow/area.tcl
 
 .PHONY: route final gds routed-picture
@@ -151,7 +154,7 @@ FINAL_GDS := $(LAYOUT_DIR)/final.gds
 $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 	rm -f $@
 	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
-	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --gds $(LAYOUT_GDS) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --top cse_top --empty 'fakeram_*' -o $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	@grep '^gds:' $(LAYOUT_DIR)/gds.log
 
@@ -169,9 +172,9 @@ routed-picture: $(ROUTE_DEF)
 VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_SDC := $(VIEW_DIR)/cse_func_views.sdc
 LIB_TT := $(subst _SS_,_TT_,$(LIB_SS))
-view_libs_slow = $(LIB_SS) $(LIB_MACRO)
-view_libs_typical = $(LIB_TT) $(LIB_MACRO)
-view_libs_fast = $(LIB_FF) $(LIB_MACRO)
+view_libs_slow = $(LIB_SS) $(LIB_SS_SLVT) $(LIB_MACRO)
+view_libs_typical = $(LIB_TT) $(subst _SS_,_TT_,$(LIB_SS_SLVT)) $(LIB_MACRO)
+view_libs_fast = $(LIB_FF) $(LIB_FF_SLVT) $(LIB_MACRO)
 
 $(VIEW_SDC): $(FUNC_SDC)
 	@mkdir -p $(VIEW_DIR)

@@ -9,7 +9,8 @@ file mkdir $report_dir
 # Timing-driven placement at the slow corner
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
-# Scan chains
+# Clock leaves and scan chains
+source $flow_dir/clock_leaves.tcl
 source $flow_dir/scan_stitch.tcl
 write_db $out_dir/2_global.odb
 

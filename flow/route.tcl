@@ -14,7 +14,9 @@ set_propagated_clock [all_clocks]
 # Global route
 # Without -allow_congestion the router stops on overflow, so a congested run never reaches
 # detailed routing.
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+# The clock nets above the leaves run on M5 to M7, whose wires have a third to a half of the
+# resistance of M2 and M3.
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer-$signal_layer_max
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
@@ -24,8 +26,12 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 timing_summary groute_first $report_dir
 
-# Repair on the global routes
+# Trees balanced again on the routes' wires
 global_route -start_incremental
+source $flow_dir/clock_offset.tcl
+balance_trees global_routing
+
+# Repair on the global routes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
@@ -34,16 +40,17 @@ set_dont_use $hold_cells
 
 # Hold buffers for bank inputs can only find rows far from the pins, in the bands or the middle
 # column, and a delay cell there drove up to 127 um of wire at 0.56 ns of slew in sign-off. Slew
-# and load are repaired once more with a margin, the few hold misses that the new sizes leave are
-# repaired with plain buffers, and slew and load once more.
+# and load are repaired once more with a margin, and the hold misses that the new sizes leave are
+# repaired last, with plain buffers. A slew repair after that pass sized up the bank inputs' hold
+# cells and left 19 ps of hold missing there at the fast corner.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # scan_en is a constant in functional mode, so repair would leave its buffer tree alone, and one of
 # its inverters drove 0.35 ns of slew in sign-off's shift mode. The case is lifted for this repair.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 puts "repair: [pull_into_fences] buffers moved into the bus bands"
 detailed_placement
 check_placement -verbose

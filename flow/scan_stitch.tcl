@@ -1,12 +1,13 @@
-# Scan chain stitching by location
+# Scan chain stitching by clock leaf
 
-# The flops are ordered along a snake of horizontal strips over the die and cut into chains of
-# equal length. Inside a chain the clk flops come first and the axi_clk flops after them, behind
-# one lockup latch, so a chain changes clock domain at most once.
+# The flops are ordered leaf by leaf, so that neighbours in a chain share the clock leaf that
+# drives them and their link needs no hold delay. The leaves follow a snake of horizontal strips
+# over the die, and the flops of a leaf a finer snake in the same direction. The order is cut into
+# chains of equal length. Inside a chain the clk flops come first and the axi_clk flops after them,
+# behind one lockup latch, so a chain changes clock domain at most once.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set strip_height 5.4
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -50,8 +51,8 @@ proc source_port {iterm} {
   return {}
 }
 
-# Flops and their clock domains
-set flops {}
+# Flops by clock leaf, with their clock domains
+set leaves [dict create]
 set lockup_master [$db findMaster $scan_lockup_master]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -66,16 +67,43 @@ foreach inst [$block getInsts] {
   }
   set first_stage [expr {[source_port [$inst findITerm D]] in {rst_n axi_aresetn}}]
   lassign [$inst getLocation] x y
-  set row [expr {int($y / ($strip_height * $dbu))}]
-  set along [expr {$row % 2 ? -$x : $x}]
-  lappend flops [list $row $along [$inst getName] $clock $first_stage]
+  dict lappend leaves [[$inst findITerm CLK] getNet] [list $x $y [$inst getName] $clock $first_stage]
+}
+
+# Leaves along the coarse snake, flops along the fine one
+set order {}
+dict for {net members} $leaves {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 0]
+    incr sum_y [lindex $member 1]
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  set row [expr {int($y / ($scan_leaf_strip * $dbu))}]
+  lappend order [list $row [expr {$row % 2 ? -$x : $x}] $net]
+}
+set order [lsort -integer -index 1 $order]
+set order [lsort -integer -index 0 $order]
+set flops {}
+foreach leaf $order {
+  lassign $leaf leaf_row along net
+  set members {}
+  foreach member [dict get $leaves $net] {
+    lassign $member x y
+    set row [expr {int($y / ($scan_flop_strip * $dbu))}]
+    set direction [expr {($leaf_row + $row) % 2 ? -1 : 1}]
+    lappend members [list [expr {$leaf_row % 2 ? -$row : $row}] [expr {$direction * $x}] {*}[lrange $member 2 end]]
+  }
+  set members [lsort -integer -index 1 $members]
+  lappend flops {*}[lsort -integer -index 0 $members]
 }
 set count [llength $flops]
 if {$count < $scan_chains} {
   error "only $count scan flops"
 }
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
+puts "scan chains: [llength $order] clock leaves in the scan order"
 
 # Chains of equal length, clk first
 set chains {}
