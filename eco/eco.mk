@@ -7,10 +7,8 @@ ECO_NETLIST := $(ECO_DIR)/final.v
 ECO_GDS := $(ECO_DIR)/final.gds
 ECO_CONFIG := signoff/cse_eco.toml
 ECO_SCRIPTS := eco/round.tcl eco/settings.tcl flow/settings.tcl flow/read_design.tcl flow/timing_summary.tcl flow/supply_check.tcl
-ECO_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 ECO_ENV = $(LAYOUT_ENV) $(LAYOUT_FAST_ENV) OUT_DIR=$(ECO_DIR) ECO_PERIOD_PS=$(ECO_PERIOD_PS) \
-  ECO_IN_ODB=$(LAYOUT_DIR)/final.odb ECO_SPEF=$(LAYOUT_DIR)/final.spef ECO_LEF=$(ECO_LEF) \
-  ECO_SLOW_LIBS="$(LIB_SS_SLVT)" ECO_FAST_LIBS="$(LIB_FF_SLVT)"
+  ECO_IN_ODB=$(LAYOUT_DIR)/final.odb ECO_SPEF=$(LAYOUT_DIR)/final.spef
 
 .PHONY: eco eco-round eco-gds equiv-eco check-slvt-eco signoff-eco
 
@@ -31,8 +29,7 @@ eco-round: $(ECO_DEF)
 # GDS with the LVT and SLVT cell layouts
 $(ECO_GDS): $(ECO_DEF) flow/merge_gds.py
 	rm -f $@
-	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(ECO_DEF) --lef $(LAYOUT_LEFS) $(ECO_LEF) \
-	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(ECO_DEF) --lef $(LAYOUT_LEFS) --gds $(LAYOUT_GDS) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --top cse_top --empty 'fakeram_*' -o $@ > $(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; exit 1; }
 	@grep '^gds:' $(ECO_DIR)/gds.log
@@ -41,7 +38,6 @@ eco-gds: $(ECO_GDS)
 
 # Equivalence with the frozen RTL, and the SLVT share
 $(eval $(call equiv_stage,eco,$(ECO_NETLIST),scan_out))
-$(STAMPS)/equiv_eco.stamp $(EQUIV_DIR)/eco/passed: EQUIV_LIBS = $(LIB_SS) $(LIB_SS_SLVT) $(LIB_MACRO)
 
 equiv-eco: $(EQUIV_DIR)/eco/passed
 

@@ -13,15 +13,8 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # SLVT cells for threshold swaps
-# The base layout is LVT only. The round may swap cells to SLVT, whose cells and Liberty the stage
-# reads on top of the saved database.
-read_lef $::env(ECO_LEF)
-foreach lib $::env(ECO_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(ECO_FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
+# The base layout has SLVT cells only in its clock tree, and its stages bar SLVT from repair.
+# The round may swap any cell to SLVT.
 unset_dont_use [get_lib_cells */*_SL]
 set_dont_use [get_lib_cells {*/SDF* */ICG* */DLL* */DFF* */*x1p*_SL */*xp*_SL}]
 
@@ -149,8 +142,7 @@ dict for {name net} $dirty {
 }
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-# SLVT cells need fillers of their own threshold beside them.
-filler_placement [concat $fill_masters [lmap master $fill_masters {regsub {_L$} $master {_SL}}]]
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 source $flow_dir/supply_check.tcl
@@ -176,4 +168,4 @@ timing_summary eco $report_dir
 
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
-write_verilog -remove_cells [concat $fill_masters [lmap master $fill_masters {regsub {_L$} $master {_SL}}]] $out_dir/final.v
+write_verilog -remove_cells $fill_masters $out_dir/final.v
