@@ -16,7 +16,7 @@ FUNC_SDC := constraints/cse_func.sdc
 SHIFT_SDC := constraints/cse_shift.sdc
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: FORCE installed synth synth-lanes1 breakdown equiv equiv-synth equiv-place equiv-final early so-bench ci clean signoff
+.PHONY: FORCE installed synth synth-lanes1 breakdown equiv equiv-synth equiv-place equiv-final early so-bench bench bench-lanes1 ci clean signoff
 
 # Installed tools
 installed:
@@ -136,6 +136,27 @@ early: $(PLACE_DEF)
 # The design's files, the testbench, its coverage and its mutants
 so-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/so_bench
+
+# One testbench run in the simulator, at the kept lane setting or at LANES = 1
+# (make bench TEST=stored_burst SEED=2). The testbench counts its failures rather than
+# raising errors, so a run passes only on its closing BENCH PASS.
+TEST := workload
+SEED := 1
+BENCH_DIR := build/bench
+BENCH_MODELS := sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_L.v tb/cse_tb.sv
+
+define bench_run
+	@mkdir -p $(dir $(2))
+	$(call check_sim,cse_tb,$(1) $(BENCH_MODELS),+test=$(TEST) +seed=$(SEED)) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+	@grep -E '^(FIGURE|FAIL|BENCH)' $(2)
+	@tail -n 1 $(2) | grep -qx 'BENCH PASS'
+endef
+
+bench:
+	$(call bench_run,$(RTL),$(BENCH_DIR)/lanes2/$(TEST)_$(SEED).log)
+
+bench-lanes1: $(LANES1_PKG)
+	$(call bench_run,$(LANES1_RTL),$(BENCH_DIR)/lanes1/$(TEST)_$(SEED).log)
 
 # Continuous integration, in order, with the time of each step
 CI_STEPS := installed so-bench model-test synth place equiv early check-floorplan
