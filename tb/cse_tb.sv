@@ -1732,6 +1732,42 @@ module cse_tb;
     expect_reg(ADDR_CTX_BUSY, 32'h0, "after the workload");
   endtask
 
+  // Stored scans back to back
+  // The parent grants no credits at first, so context 0's totals fill the
+  // totals queue while contexts 1 to 3 are stored and wait for room. Each of
+  // them needs only its own reads, and should enter the network right behind
+  // the one before it once the credits come.
+  task automatic test_stored_burst();
+    int waited;
+    bit drained;
+    partner_slots[PARENT] = 0;
+    power_up();
+    for (int c = 0; c < 4; c++) start_scan(c, BEATS, 3'($urandom_range(5)), 8'($urandom));
+
+    waited = 0;
+    drained = 0;
+    while (!drained && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+      drained = child_queues_empty();
+      for (int i = 0; i < n_children; i++) begin
+        if (child_credits[i] + child_credit_pending[i].size() != CHILD_RX_SLOTS) drained = 0;
+      end
+    end
+    wait_cycles(20);
+    `CHECK(drained, ("stored burst: receive buffers still hold beats after %0d cycles", waited))
+    `CHECK(totals_checked == 0, ("stored burst: %0d totals left before the parent granted a credit", totals_checked))
+
+    inject_credits(PARENT, CREDIT_MAX);
+    wait_all_done(4000, "stored burst");
+    for (int c = 2; c < 4; c++) begin
+      `CHECK(first_total_cycle[c] - first_total_cycle[c-1] == CROSSING_CYCLES,
+        ("stored context %0d sent its first total %0d cycles after context %0d, expected %0d", c, first_total_cycle[c] - first_total_cycle[c-1], c - 1, CROSSING_CYCLES))
+    end
+    $display("stored burst: first totals in cycles %0d, %0d, %0d and %0d", first_total_cycle[0], first_total_cycle[1], first_total_cycle[2], first_total_cycle[3]);
+    expect_clean_registers("after the stored burst");
+  endtask
+
   task automatic send_offsets(input int c, input int gap_min, input int gap_max);
     int due;
     due = cycle + 2;
@@ -2586,6 +2622,7 @@ module cse_tb;
       "bus": test_bus();
       "axi": test_axi();
       "cases": test_cases();
+      "stored_burst": test_stored_burst();
       default: `CHECK(0, ("unknown test %s", test_name))
     endcase
     check_links_at_rest();
