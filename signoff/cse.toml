@@ -1,4 +1,7 @@
 include = "signoff/cse.limits.toml"
+# The clock tree's cells are SLVT, and the timing audit of a layout with the SLVT Liberty loaded
+# had not ended after the 60 minutes that the default allows (runs/eco_01).
+patience = 5
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
