@@ -465,7 +465,7 @@ and the timer warns about it in ``check_setup``. Paths between the two domains
 are timed as synchronous, so no synchronizers sit between them. A path from
 ``clk`` to ``axi_clk`` can be captured one ``clk`` period after launch, which
 makes it as tight as a core path. The two clock trees are balanced to each
-other after clock tree synthesis.
+other in mean (see Clock trees).
 
 ``cse_axi_slave`` (on ``axi_clk``) and ``cse_regs`` (on ``clk``) exchange
 requests and responses over a four-phase handshake of levels. A single-cycle
@@ -476,6 +476,77 @@ of the register port alone cannot leave it waiting for a phase that never comes.
 
 In ``func`` ``scan_en`` is low. In ``shift`` the tester drives both clock ports
 at 100 MHz and holds ``scan_en`` high, and only the chain paths are timed.
+
+
+Clock trees
+-----------
+
+The tree is built from its leaves up. Every register clock pin is driven by a
+leaf cell that stands among its sinks, and the cells above the leaves are
+placed by a script rather than by the tree builder.
+
+Leaves. The sinks of each clock gate are cut by location into clusters of at
+most 28 pins within a half perimeter of 40 um, and every cluster gets a copy of
+its gate at its centre. A gated register therefore sees exactly one gate and
+no buffer behind it, and the gates stand next to their sinks rather than next
+to the logic of their enables. The 96 gates of the RTL become 1,003 copies,
+because the slots of a receive buffer and the context table's entries spread
+their registers over the same areas. The free registers get a leaf buffer per
+cluster (161), and each bank a buffer at its clock pin, which lies at the
+bank's end next to a bus strip. A leaf with 28 sinks carries about 13 fF of pins
+and 12 to 15 fF of wire.
+
+Trunk and branches. ``clk`` enters at its pin in the middle of the south edge,
+where a root buffer takes it from the port, and the trunk runs up the middle
+column on M7 to two centre buffers at the middle of the die. One feeds the band
+and the middle column, whose leaves are split into 4, 4 and 8 parts of equal
+count, always across the longer side of their area, to 128 branch ends of about
+nine leaves each. The other feeds the two bus strips, whose leaves are split
+into 1, 2 and 4 parts. Every buffer stands at the centre of what it drives, so
+every leaf sits behind the root, a centre buffer and three branch buffers. The
+feeds of the strips are 150 um long and get a repeater halfway, because a wire
+that long is slow mostly by its resistance, which the fast corner does not
+shorten. The wires above the leaves are routed on M5 to M7.
+
+Balance. Each leaf is then stepped down in size while its sinks lie more than
+6 ps ahead of the arrival that nine leaves in ten reach, and back up while they
+lie behind it. The gates step from ICGx8DC through ICGx4DC and ICGx5 to ICGx4,
+the buffers from BUFx12f through BUFx8 and BUFx6f to BUFx4f. No cell is added,
+and smaller leaves load the branches less.
+
+``axi_clk`` has 71 registers in five leaves under one branch buffer, and delay
+buffers between its pin and its root bring its mean to that of ``clk``. They
+are set on the placement's estimate and set again on the global routes, where
+``axi_clk`` is left up to one buffer early.
+
+Every cell of the tree is SLVT. In LVT each of the seven cells from the pin to
+a register took about 55 ps at the slow corner and the tree came to 385 ps at
+placement. The tree's 1,367 SLVT cells are 1.2% of the standard cells, against
+the 28% that the requirements allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner, at the register and bank clock pins
+     - Bound
+     - Routed layout (commit a7ae79d)
+   * - ``clk`` insertion delay, latest pin
+     - 300 ps
+     - 297.9 ps
+   * - ``clk`` skew
+     - 49 ps
+     - 40.7 ps
+   * - ``axi_clk`` insertion delay, latest pin
+     - 300 ps
+     - 281.7 ps
+   * - mean of ``clk`` minus mean of ``axi_clk``
+     - within 30 ps
+     - 2.2 ps
+
+The insertion bound keeps the 5% derate of the tree under 15 ps, the skew bound
+is 5% of the base period, and the offset bound is the 30 ps that sign-off allows
+registers at the ports. The figures come from the project's clock tree check,
+which extracts the routed layout itself.
 
 Resets
 ------
@@ -530,7 +601,11 @@ Scan and clock gating
 Every flip-flop is a scan flop. There are 16 chains, on ``scan_in[15:0]`` and
 ``scan_out[15:0]`` with ``scan_en``. The RTL declares them and ties
 ``scan_out`` low. The flops are swapped for scan flops after the floorplan and
-stitched by location after the first global placement. The macros are not on the chains.
+stitched after the first global placement, once the clock leaves exist. The
+leaves follow a snake of 16 um strips over the die and the flops of each leaf a
+finer snake, and the order is cut into chains of 1,277 or 1,278 flops, so that
+neighbours in a chain share a leaf and their link needs no hold delay. The
+macros are not on the chains.
 
 - A chain that passes from one clock domain to the other does so through a
   lockup latch, clocked by the launching domain and transparent while its clock
@@ -544,7 +619,8 @@ stitched by location after the first global placement. The macros are not on the
 
 Clock gates are the kit's integrated gate (``ICGx1_ASAP7_75t_L``) behind the
 ``cse_clock_gate`` wrapper, with the test enable on ``scan_en`` so that every
-gated flop shifts. Gated groups:
+gated flop shifts. The layout copies each gate to the leaves of its sinks and
+sizes the copies (see Clock trees). Gated groups:
 
 - the two data stages of the pass-through bus, enabled by the valid,
 - the network stages,
@@ -815,15 +891,22 @@ Layout margins
 --------------
 
 The layout stages repair setup to 10 ps and hold to 10 ps on their own wire
-estimates. Inputs get 20 ps more for hold through ``INPUT_HOLD_PAD_PS`` in
-the functional constraints, because the layout read hold on the inputs about
-20 ps better than sign-off did (route 2). An input's hold check sets the early
-reading of the register that the port budget names against the late reading
-of the capturing register, with no common clock path to take back, so at about
-380 ps of insertion the 5% derates alone cost every input some 37 ps. The
-layout then needs about 24,000 hold buffers and delay cells, most of them in
-front of input registers and scan inputs, and sign-off 3 read 5.6 ps of hold
-at FF.
+estimates. Two groups of endpoints get more hold through pads in the
+functional constraints, which sign-off leaves at 0.
+
+- Inputs get 20 ps more (``INPUT_HOLD_PAD_PS``), because the layout read hold
+  on the inputs about 20 ps better than sign-off did (route 2). An input's hold
+  check sets the early reading of the register that the port budget names
+  against the late reading of the capturing register, with no common clock
+  path to take back, so the 5% derates alone cost every input about 28 ps at
+  the tree's 280 ps.
+- Bank inputs get 30 ps more (``BANK_HOLD_PAD_PS``). They need 50 ps of hold
+  at every corner, their clock comes down the strips' long wires, and sign-off
+  read them 32 ps worse than the global routes that hold is repaired on.
+
+On the layout of commit a7ae79d the repair put in 11,852 hold buffers and delay
+cells: 5,526 at bank inputs, 565 behind inputs, 241 on scan links and 5,493 on
+other paths.
 
 Timing ECO
 ----------
