@@ -397,9 +397,13 @@ stream every beat costs one write and one read on each partial bank, and one
 write and one read on each offset bank. A 16-beat scan therefore occupies each
 bank for 32 cycles, which bounds the sustained rate at one 16-beat scan every
 32 cycles with either lane setting. Two lanes reach that bound in the workload
-run. A scratch build with one lane measured 37 cycles in the same run, and the
-cause of the 5 extra cycles has not been traced. One lane is not the kept
-setting, and the bench only reports this figure.
+run. A build with one lane measures 37 cycles in the same run. The 5 extra
+cycles are the wait for room in the totals queue: a 16-beat scan is picked only
+once every total of the scan before it has left, which is 5 cycles after that
+scan's last beat was read. With two lanes the wait is covered by the writes of
+the next contribution, but stored scans that follow each other start 21 cycles
+apart rather than 16 (the testbench run ``stored_burst``, which fails and is not
+among the sign-off runs). The trace is in run lanes1_sustained_rate.
 
 The testbench's workload run is a sustained stream of non-root 16-beat scans
 from all eight children over many contexts, with a parent that returns each

@@ -153,6 +153,18 @@ slot, because totals leave every other cycle. The twelve sign-off runs still pas
 testbench that holds ``stored_burst`` (``signoff run signoff/cse.toml --only design,bench``), and
 the sign-off build of the testbench fails ``stored_burst`` by the same 21 cycles.
 
+Decision
+--------
+
+The RTL stays as frozen in this closure. The specification states the crossing of a stored scan
+(16 cycles) and the sustained rate (32 cycles), and both hold at two lanes. What the trace adds
+is a gap of 5 cycles between stored scans that follow each other, so a burst of stored 16-beat
+scans runs at one scan every 21 cycles rather than every 16. A fix changes the scheduler or the
+parent link (a totals queue of 21 slots, or a room check that counts the totals leaving in the
+cycles before the new scan's first total arrives), which then needs the pipeline model, a new
+synthesis and a new layout. It is listed as open, and ``stored_burst`` stays in the testbench as
+a failing run outside the sign-off runs.
+
 Not checked
 -----------
 
