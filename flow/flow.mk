@@ -119,7 +119,7 @@ ROUTE_DEF := $(LAYOUT_DIR)/5_2_route.def
 ROUTE_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/route.tcl flow/clock_offset.tcl flow/timing_summary.tcl flow/fence_buffers.tcl \
   flow/supply_check.tcl flow/area.tcl
 
-.PHONY: route final gds routed-picture
+.PHONY: route final gds routed-picture clock-picture
 
 $(STAMPS)/route.stamp: FORCE | $(CTS_DEF)
 	@$(STAMP) $@ $(CTS_DEF) $(ROUTE_SCRIPTS) $(PNR_TOOL_FILES) --value '$(LAYOUT_ENV) $(LAYOUT_FAST_ENV)' --value '$(call pnr_script,)'
@@ -165,6 +165,12 @@ routed-picture: $(ROUTE_DEF)
 	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(ROUTE_DEF) IMAGE_FILE=$(LAYOUT_DIR)/routed_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
 	convert $(LAYOUT_DIR)/routed_full.png -resize 600x -colors 24 $(LAYOUT_DIR)/routed.png
+
+# Picture of the clock trees' upper nets on the routed layout
+clock-picture: $(ROUTE_DEF)
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(ROUTE_DEF) IMAGE_FILE=$(LAYOUT_DIR)/clock_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/clock_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1
+	convert $(LAYOUT_DIR)/clock_full.png -resize 640x -colors 32 $(LAYOUT_DIR)/clock_tree.png
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode
 # The views are written from an SDC without the port driving cells, because the timing model
