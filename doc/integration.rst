@@ -70,6 +70,28 @@ between the two as synchronous, so skew between the two pins at the boundary
 comes straight out of the setup and hold margins of those paths. The two trees
 inside the block are balanced to each other. There are no asynchronous clocks.
 
+The trees take the clock from each pin to the registers and banks in about
+280 ps at the slow corner. The chip's clock planning should use the figures
+below, which the project's clock tree check read on the routed base layout
+(commit f03121a). The tree's cells are SLVT, so flat timing of the block needs
+the kit's SLVT views besides the LVT ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, slow corner
+     - Earliest pin
+     - Mean
+     - Latest pin
+   * - ``clk``
+     - 257.3 ps
+     - 281.0 ps
+     - 297.9 ps
+   * - ``axi_clk``
+     - 275.3 ps
+     - 278.8 ps
+     - 281.7 ps
+
 In ``shift`` both clocks run at 100 MHz and ``scan_en`` is held high. In
 functional operation ``scan_en`` must be low. There are 16 chains on
 ``scan_in[15:0]`` and ``scan_out[15:0]``.

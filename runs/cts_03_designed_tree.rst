@@ -143,9 +143,48 @@ Scan chains
 The chains are now stitched after the leaves exist: the leaves follow a snake over the die in
 16 um strips and the flops of each leaf a finer snake, and the order is cut into 16 chains of
 1,277 or 1,278 flops. Consecutive flops share their leaf except where the order passes from one
-leaf to the next, about 1,160 times. Scan-link hold cells fell from 8,511 at the tree stage
-(12,869 routed) to 152 at the tree stage (241 routed). The lockup latches went from 5 to 4 in
-C2, and the floorplan check still finds every chain intact.
+leaf to the next, about 1,160 times. The lockup latches went from 5 to 4 in C2, and the
+floorplan check and the scan shift check still find every chain intact.
+
+The hold need was read as in placement 9: a copy of the tree stage, stopped before its repair on
+C2's placement, read the hold slack of every register input at the fast corner.
+
+.. code-block:: text
+
+   margin  corner  scan links (SI)          other register inputs
+   stock tree, placement 9
+   10 ps   FF       8,387 ends,  62,287 ps   6,216 ends, 184,623 ps
+   30 ps   FF      18,636 ends, 345,804 ps  11,634 ends, 358,454 ps
+   designed tree, C2
+   10 ps   FF         127 ends,     705 ps  10,298 ends, 415,577 ps
+   30 ps   FF      17,971 ends, 199,651 ps  11,847 ends, 632,484 ps
+
+At the 10 ps that the flow aims at, the scan links now need almost nothing: a flop's own
+clock-to-output covers a link within one leaf. At 30 ps nearly every link would still need
+delay, so the margin stays at 10 ps. The other register inputs need more than before. On an
+earlier layout of design C most of their hold cells fed data inputs of registers under
+``g_child`` (5,754 of 8,965 at the tree stage), which suggests the receive buffer slots, but the
+cause was not traced. Scan-link hold cells fell from 12,869 to 241 on the routed layout.
+
+Placement
+---------
+
+C2's placement reads -210.8 ps at SS (TNS -1,049 ps), against +22.7 ps in placement 9, while its
+global route reads -24.7 ps and the routed layout +37.6 ps. The miss is one bit of the bus hop:
+
+.. code-block:: text
+
+   u_bus_pipe.stage1_data[52] (26.6, 320.5) -> rebuffer3187 (90.3, 316.4) -> rebuffer3186 (27.1, 214.7)
+     -> u_bus_pipe._1221_ (27.3, 144.7) -> rebuffer3185 (27.2, 317.8) -> u_bus_pipe.stage2_data[52] (27.0, 5.1)
+   rebuffer3185 INVx2, 54.7 fF, 356.8 ps of slew, member of the group bus_stage1
+
+The placement's setup repair ended at -7.2 ps, and the legalization after it moved one cell by
+225 um. The repair's inverter ``rebuffer3185``, which drives the stage two register at the south
+edge, is a member of the north band's group, and legalization keeps a group's members inside its
+band, so it stands in the north strip. 329 repair buffers are members of a band's group in C2, and 330 were in the
+layout of sign-off 3, so the mechanism is older than the tree. The route stage repairs the path.
+The fix, taking repair buffers that lie outside their band out of its group before legalization,
+changes the placement and was not made in this closure.
 
 What failed or stayed unchecked: C2's insertion of 297.9 ps leaves 2 ps under the bound, so a
 change to the netlist or placement can undo it. The margins are the flow's and the own check's

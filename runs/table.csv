@@ -54,3 +54,8 @@ signoff_03,detailed route,2,82600,17278.8,11.2,0,5.1,,0,signoff_03_whole.rst
 signoff_03,sign-off,2,82600,17278.8,25.6,0,5.6,,0,signoff_03_whole.rst
 eco_01,eco round,2,82600,,15.2,0,5.1,,0,eco_01_threshold_swaps.rst
 eco_01,sign-off,2,82600,,13.9,0,5.6,,0,eco_01_threshold_swaps.rst
+cts_03_c1,detailed route,2,82600,16554.6,33.5,0,-0.8,,0,cts_03_designed_tree.rst
+cts_03_c2,placement,2,82600,15311.0,-210.8,-1049,,,,cts_03_designed_tree.rst
+cts_03_c2,clock tree,2,82600,16721.1,11.6,0,10.1,,,cts_03_designed_tree.rst
+cts_03_c2,global route,2,82600,16955.9,29.8,0,10.4,1,,cts_03_designed_tree.rst
+cts_03_c2,detailed route,2,82600,16955.9,37.6,0,-3.2,,0,cts_03_designed_tree.rst
