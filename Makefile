@@ -85,13 +85,6 @@ CHECK_DEF := $(LAYOUT_DIR)/final.def
 CLOCK_TREE_DEF := $(LAYOUT_DIR)/final.def
 include checks/checks.mk
 
-# Whole sign-off of the routed design, then the project's own checks; both must pass
-signoff: $(FINAL_GDS)
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
-
 # Equivalence of a netlist with the RTL
 # $(call equiv_stage,NAME,NETLIST,REMOVED_PORTS) checks NETLIST in build/equiv/NAME and leaves a
 # file "passed" there only on the checker's exit 0.
@@ -182,6 +175,16 @@ ci:
 
 # Timing ECO to 940 ps on the routed database
 include eco/eco.mk
+
+# Both revisions from the netlist up, each judged by its whole sign-off and the project's own
+# checks. Every one of the four runs, and exits non-zero if any of them fails.
+signoff: $(FINAL_GDS) $(ECO_GDS)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --record || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LANES1_DIR) $(LAYOUT_DIR) $(ECO_DIR) $(EQUIV_DIR) build/ci $(STAMPS)

@@ -44,7 +44,35 @@ equiv-eco: $(EQUIV_DIR)/eco/passed
 check-slvt-eco: $(ECO_DEF)
 	$(PYTHON) checks/slvt_share.py $(ECO_DEF) --limits $(CHECK_LIMITS) $(CHECK_MACROS)
 
-eco: eco-gds equiv-eco check-slvt-eco
+# Instances touched by the rounds, against the base's, and the cases that must fail it
+check-eco-touched: $(ECO_DEF)
+	$(PYTHON) checks/eco_touched.py $(FINAL_DEF) $(ECO_DEF) --limits $(CHECK_LIMITS)
+
+check-eco-touched-cases:
+	@mkdir -p $(CHECKS_DIR)/eco_touched
+	$(call expect_failure,$(PYTHON) checks/eco_touched.py tests/cases/checks_eco_base.def tests/cases/checks_slvt_over.def --limits $(CHECK_LIMITS),$(CHECKS_DIR)/eco_touched/over.log,ECO TOUCHED FAIL)
+	$(call expect_failure,$(PYTHON) checks/eco_touched.py tests/cases/checks_eco_base.def tests/cases/checks_slvt_short.def --limits $(CHECK_LIMITS),$(CHECKS_DIR)/eco_touched/short.log,cannot run)
+
+eco: eco-gds equiv-eco check-slvt-eco check-eco-touched
+
+# The project's own checks on the ECO layout: the four-state reset check and the scan shift on its
+# netlist, the clock tree check on its trees (the base's), its SLVT share and the instances touched
+ECO_CHECKS_DIR := build/checks_eco
+ECO_OWN_CHECKS := check-xcheck-layout check-scan-shift check-scan-shift-case check-clock-tree
+
+.PHONY: own-checks-eco check-eco-touched check-eco-touched-cases
+own-checks-eco: $(ECO_DEF)
+	@failed=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) \
+	      CLOCK_TREE_DEF=$(ECO_DEF) CHECKS_DIR=$(ECO_CHECKS_DIR); then echo "own-checks-eco: $$check pass"; \
+	  else echo "own-checks-eco: $$check FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
+	for check in check-slvt-eco check-eco-touched check-eco-touched-cases; do \
+	  if $(MAKE) --no-print-directory $$check; then echo "own-checks-eco: $$check pass"; \
+	  else echo "own-checks-eco: $$check FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own-checks-eco: $$failed failed"; test $$failed -eq 0
 
 # Hand-off views of the ECO revision, as those of the base, with the SLVT Liberty and at 940 ps
 ECO_VIEW_DIR := $(ECO_DIR)/views
@@ -91,5 +119,5 @@ eco-views: $(ECO_VIEWS)
 	@ls -l $(ECO_VIEWS)
 
 # Whole sign-off of the ECO revision
-signoff-eco: eco
+signoff-eco: $(ECO_GDS)
 	$(SIGNOFF) run $(ECO_CONFIG)
