@@ -157,9 +157,9 @@ the chip's budget must leave that share to the block.
    * - SRAM macros
      - 16 at about 5 mW each (estimate from the typical model)
    * - block power at sign-off, typical corner, workload run
-     - 131.0 mW, of which 83.8 mW in the macros (run signoff_03, estimate)
+     - 136.7 mW (run signoff_04, estimate)
    * - static drop at sign-off
-     - 0.88% on VDD, 0.90% on VSS (run signoff_03, estimate)
+     - 1.02% on VDD, 1.03% on VSS (run signoff_04, estimate)
 
 Hand-off views
 --------------
@@ -195,5 +195,8 @@ The views of both revisions come from the Makefile (``make views`` and
 - The SRAM macro has only a typical timing view and no layout, so every path
   through it, the power and the drop are estimates, and the GDS holds an empty
   cell for it.
-- Hold at the fast corner is thin, 5.6 ps in the base revision, so the chip's
-  flat timing should check the block's hold paths again.
+- Hold at the fast corner is the thinnest margin, 8.1 ps in the base revision
+  (run signoff_04) on a scan link, so the chip's flat timing should check the
+  block's hold paths again.
+- The ECO revision has not been redone on the base of the designed clock tree,
+  so its views are not yet those of a signed-off layout.

@@ -533,7 +533,7 @@ the 28% that the requirements allow.
 
    * - Figure, slow corner, at the register and bank clock pins
      - Bound
-     - Routed layout (commit a7ae79d)
+     - Routed layout (commit f03121a)
    * - ``clk`` insertion delay, latest pin
      - 300 ps
      - 297.9 ps
@@ -908,9 +908,10 @@ functional constraints, which sign-off leaves at 0.
   at every corner, their clock comes down the strips' long wires, and sign-off
   read them 32 ps worse than the global routes that hold is repaired on.
 
-On the layout of commit a7ae79d the repair put in 11,852 hold buffers and delay
-cells: 5,526 at bank inputs, 565 behind inputs, 241 on scan links and 5,493 on
-other paths.
+On the layout of commit f03121a the repair put in 11,852 hold buffers and delay
+cells: 5,526 at bank inputs, 565 behind inputs, 241 on scan links, 27 at
+outputs and 5,493 on other paths. Sign-off 4 read 8.1 ps of hold at FF on that
+layout, on a scan link between two leaves.
 
 Timing ECO
 ----------
@@ -919,16 +920,20 @@ The 0.94 ns revision is made by scripted rounds on the routed base database.
 The RTL, floorplan, macros, pins, clock tree and bus stages stay frozen. A round
 may resize cells, swap their threshold voltage, insert buffers and move cells,
 and all rounds together may touch at most 5% of the instances, which is about
-6,500 of the base layout's 130,638. Each round is proved equivalent to the
+5,900 of the base layout's 118,879. Each round is proved equivalent to the
 frozen RTL and signed off with the same limits in its own configuration. Its
 record gives the instances touched so far and the SLVT share, which must stay
 at or under 28%.
 
-At 0.94 ns the base layout misses setup by about 22 ps on a few dozen paths,
-most of them clock gate enables of the context table. The round
+At 0.94 ns the base layout of sign-off 3 missed setup by about 22 ps on a few
+dozen paths, most of them clock gate enables of the context table, and the base
+with the designed tree misses by 2.4 ps on the flow's extraction. The round
 (``make eco``) therefore keeps every cell of the clock trees, every register
 and the bus bands, and swaps the LVT cells of the late paths to their SLVT
 twins. A twin has the same footprint and pins, so the routes stay. Hold is
 repaired afterwards for the ends that miss, if any. One round was enough on the
-base layout: 1,979 cells (1.51% of the instances, 1.58% SLVT) for +15.2 ps on
-the flow's own extraction (runs/eco_01).
+base layout of sign-off 3: 1,979 cells (1.51% of the instances, 1.58% SLVT)
+for +15.2 ps on the flow's own extraction (runs/eco_01). On the base with the
+designed clock tree, whose own cells are SLVT, a trial round swapped 881 cells
+and resized 2 (0.74% of the instances) for +15.1 ps. That round has not been
+signed off.

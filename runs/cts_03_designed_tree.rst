@@ -95,7 +95,7 @@ early.
    * - Figure
      - Stock tree (sign-off 3)
      - C1
-     - C2, commit a7ae79d
+     - C2 (layout of commit f03121a)
    * - clk insertion, routed, own check
      - 387.1 ps
      - 294.1 ps
@@ -165,6 +165,20 @@ delay, so the margin stays at 10 ps. The other register inputs need more than be
 earlier layout of design C most of their hold cells fed data inputs of registers under
 ``g_child`` (5,754 of 8,965 at the tree stage), which suggests the receive buffer slots, but the
 cause was not traced. Scan-link hold cells fell from 12,869 to 241 on the routed layout.
+
+Equivalence
+-----------
+
+Sign-off's equivalence check passed C1's and C2's routed netlists (6 of 6 items). The project's
+own checker gave no answer (exit 2, after 16 to 17 minutes) on C1's routed netlist with its gate
+copies, in every job setting tried: mode replace as before, with ``cloned_gates: allow``, with
+clock gates read as enables, and without the synthesis hints. A scratch copy of the netlist with
+every gate copy merged back into its gate, its registers moved to the gate's output, was proved
+equivalent in 34 s. That merge takes each copy's enable as equal to its gate's without proof,
+and it cannot be made structurally: the placement's repair rebuilt the enable logic of some
+copies or gates (one gate's enable became an AND2 of the synthesized AND3 and a new AND2, where
+its copies keep the synthesized net), so their enables differ in structure, not in function. CI therefore proves the synthesized netlist, and the layout's
+netlists are proved by sign-off alone.
 
 Placement
 ---------

@@ -2,19 +2,19 @@ name,figure,value
 cse,bench_downsweep_cycles,4
 cse,bench_scan_cycles,16
 cse,bench_sustained_cycles,32
-cse,cell_area_um2,17278.8
+cse,cell_area_um2,16955.9
 cse,core_area_um2,78833.7
 cse,die_area_um2,81299.2
 cse,excepted_endpoints,8
 cse,exceptions,7
-cse,hold_slack_ns,0.005596
+cse,hold_slack_ns,0.008109
 cse,max_delays_ns,2.94
 cse,period_ns,0.98
-cse,power_mw,130.953
-cse,setup_slack_ns,0.025602
+cse,power_mw,136.745
+cse,setup_slack_ns,0.04674
 cse,synth_cells,82584
-cse,timed_endpoints,90094
-cse,wire_length_um,1.46423e+06
+cse,timed_endpoints,91906
+cse,wire_length_um,1.48466e+06
 cse_eco,bench_downsweep_cycles,4
 cse_eco,bench_scan_cycles,16
 cse_eco,bench_sustained_cycles,32

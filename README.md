@@ -12,45 +12,51 @@ block in two fixed pipeline stages. The block is one flat ASAP7 level, `cse`
 
 ![Placement](doc/layout.png)
 
-The picture shows the placement of the base revision (`make layout-picture`);
-the routed layout is in `doc/routed.png` (`make routed-picture`), both drawn from
-the layout of commit cb9c63b.
+The picture shows the placement of the base revision (`make layout-picture`).
+The routed layout is in `doc/routed.png` (`make routed-picture`) and the clock
+tree's trunk and branches in `doc/clock_tree.png` (`make clock-picture`), all
+three drawn from the layout of commit f03121a.
 
 ## Targets and results
 
 Figures come from the layout that `make gds` built from a clean checkout of
-commit cb9c63b (RTL frozen at bdb1d4a), judged by one whole `signoff run`
-(run `signoff_03`), unless the source column names another run. The ECO
-revision's figures come from `make eco` on that layout at commit 83af630.
+commit f03121a (RTL frozen at bdb1d4a), judged by one whole `signoff run`
+(run `signoff_04`) and by `make own-checks` on the same layout, unless the
+source column names another run. Later commits change only documents, records,
+pictures, tools/, the CI's equivalence step, the ECO revision's own checks and
+the `signoff` target, none of which the base layout depends on.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 980 ps at SS, 0.63 V, 100 C, 5% OCV: setup slack >= 0 | +25.6 ps at SS (TNS 0); +153.3 ps at TT, +220.5 ps at FF | signoff_03 |
-| Hold >= 0 at SS and FF | +22.2 ps at SS, +12.1 ps at TT, +5.6 ps at FF | signoff_03 |
-| Timing ECO to 940 ps, at most 5% of instances | 1,979 cells swapped to SLVT (1.51%); setup +13.9 ps at SS and hold +5.6 ps at FF in sign-off, which timed out in its audit (not signed off) | `runs/eco_01_threshold_swaps.rst` |
-| `axi_clk` = `clk` / 2, synchronous; shift at 100 MHz | as constrained; `sdc`, `constrained` and `clocks` pass | signoff_03 |
-| Setup uncertainty 3%, hold 8 ps; port budgets 45/50/55-45/40% | as constrained; `sdc` passes | signoff_03 |
-| Starting utilization 46% | 45.97% (core 246.186 x 320.22 um) | outline at RTL freeze |
-| Signals on M1 to M7, M8 and M9 for power | no router violation, no open or short, no signal above M7 (`routing` passes) | signoff_03 |
-| Static IR drop at most 3% per rail, 5 mW per SRAM | 0.88% on VDD, 0.90% on VSS, fed at bumps on a 50 um pitch (estimate: the SRAM view is typical only) | signoff_03 |
-| SLVT at most 28% of cells | 0% in the base, 1.58% in the ECO revision | `make check-slvt`, `make check-slvt-eco` |
+| Core clock 980 ps at SS, 0.63 V, 100 C, 5% OCV: setup slack >= 0 | +46.7 ps at SS (TNS 0); +174.3 ps at TT, +235.0 ps at FF | signoff_04 |
+| Hold >= 0 at SS and FF | +28.2 ps at SS, +17.0 ps at TT, +8.1 ps at FF | signoff_04 |
+| Timing ECO to 940 ps, at most 5% of instances | not yet redone on this base; a trial round (`make eco-round`) swapped 881 cells to SLVT and resized 2 (0.74% of the instances) for +15.1 ps at SS on the flow's extraction, with no sign-off | trial on this layout |
+| `axi_clk` = `clk` / 2, synchronous; shift at 100 MHz | as constrained; `sdc`, `constrained` and `clocks` pass | signoff_04 |
+| Setup uncertainty 3%, hold 8 ps; port budgets 45/50/55-45/40% | as constrained; `sdc` passes | signoff_04 |
+| Die area at most 81,299.3 um2 (outline fixed at RTL freeze) | 250.506 x 324.54 um (core 246.186 x 320.22 um, 45.97% starting utilization) | signoff_04 `goals`, outline at RTL freeze |
+| Signals on M1 to M7, M8 and M9 for power | no router violation, no open or short, no signal above M7 (`routing` passes) | signoff_04 |
+| Static IR drop at most 3% per rail, 5 mW per SRAM | 1.02% on VDD, 1.03% on VSS, fed at bumps on a 50 um pitch (estimate: the SRAM view is typical only) | signoff_04 |
+| SLVT at most 28% of cells | 1.21% in the base (the clock tree's cells) | `make check-slvt` |
+| Clock trees at SS: insertion at most 300 ps, skew at most 49 ps, trees within 30 ps in mean (the specification's own bounds) | clk 257.3 to 297.9 ps (skew 40.7 ps), axi_clk 275.3 to 281.7 ps, means 2.2 ps apart | `make check-clock-tree` |
 | Downsweep at most 5 cycles pin to pin | 4 cycles | bench run `test=downsweep` |
-| Stored scan crosses the network in 16 cycles (`bench_scan_cycles` <= 16) | 16 cycles; sustained 32 cycles per 16-beat scan | bench run `test=workload` |
+| Stored scan crosses the network in 16 cycles (`bench_scan_cycles` <= 16) | 16 cycles; sustained 32 cycles per 16-beat scan; stored scans that follow each other start 21 cycles apart (the failing run `stored_burst`) | bench runs, `runs/lanes1_sustained_rate.rst` |
 | About 50,000 cells (planned size 100,000 in the limits) | 82,600 after synthesis, `LANES` = 2 | `runs/synthesis_lanes.rst`, placement 7 |
-| Placed WNS at SS within 5% of the period (-49 ps) | +22.7 ps (TNS 0) | `runs/place_09_bus_outputs_and_hold.rst` |
+| Placed WNS at SS within 5% of the period (-49 ps) | -210.8 ps (missed: a repair inverter of the bus hop belongs to the north band's group; the route stage repairs the path) | `runs/cts_03_designed_tree.rst` |
+| Hold buffers under half of the previous layout's 24,009 | 11,852 (241 on scan links, 565 behind inputs, 5,526 at bank pins, 27 at outputs, 5,493 on other paths) | `runs/cts_03_designed_tree.rst` |
 
 ## Status
 
-The base revision at 980 ps is **signed off**: the whole run `signoff_03`
-ended SIGNOFF PASS with 28 checks passed and none failed (frozen, antenna,
-rebuilt, levels, faults and record not applicable), and wrote the first rows
-of `runs/signoff.csv`.
+The base revision at 980 ps is **signed off**: the whole run `signoff_04` on
+the layout of commit f03121a ended SIGNOFF PASS with 28 checks passed and none
+failed (frozen, antenna, rebuilt, levels, faults and record not applicable),
+and wrote the cse rows of `runs/signoff.csv`. The project's own checks passed
+on the same layout, the clock tree check among them, so nothing is pending for
+the base.
 
-The ECO revision at 940 ps is **not signed off**. Its whole run passed every
-check that finished, frozen included, but the timing audit behind the sdc,
-exceptions, clocks and constrained checks did not end within its 60 minutes, so
-those four stand as errors in `signoff/pending`. `signoff/cse_eco.toml` now
-allows 100 minutes (`patience = 5`) for the next run.
+The ECO revision at 940 ps is **not signed off**. Its round has not been redone
+on the new base, so the layout and the figures of run `eco_01` belong to the
+previous base, and the four timing audit rows of its whole run stay in
+`signoff/pending`.
 
 Closed:
 
@@ -60,40 +66,39 @@ Closed:
 - the RTL at full size with `LANES` = 2, frozen at commit bdb1d4a, with the
   outline of 246.186 by 320.22 um (die 250.506 by 324.54 um) at 45.97%
   starting utilization,
-- the testbench of twelve runs, all passing, with 100% of lines and 99.6% of
-  branches covered and every drawn mutant caught (30 of 30, 20 of 20); resets
-  now release at several places in the clock period, 3 ps before a rising edge
-  among them, and a scratch build with the credit wait set back to 8 fails
-  every run,
-- synthesis at both lane settings (74,604 cells at two lanes and 67,023 at
-  one, before the bank port change; 82,600 at the kept two lanes now); the
-  bench also passes all twelve runs with one lane,
-- floorplan, power grid to M9, scan (16 chains with lockup latches), placement
-  within the placed aim, clock trees, routing with about 24,000 hold buffers,
-  GDS and the hand-off views (`make views`), from a clean checkout in about
-  3 minutes on 8 threads,
-- the timing ECO to 940 ps as a scripted round on the routed base
-  (`make eco`, `make eco-views`), equivalent to the RTL, with its own sign-off
-  configuration `signoff/cse_eco.toml`,
-- CI (`make ci`), which passed on a clean clone of commit 92cf1d2 in 577 s,
+- the testbench of twelve sign-off runs, all passing, with 100% of lines and
+  99.6% of branches covered and every drawn mutant caught; resets release at
+  several places in the clock period, and a scratch build with the credit wait
+  set back to 8 fails every run,
+- synthesis at both lane settings (82,600 cells at the kept two lanes); the
+  bench passes all twelve runs with one lane,
+- floorplan, power grid to M9, scan (16 chains with lockup latches, stitched
+  leaf by leaf), placement, the designed clock trees (`flow/clock_leaves.tcl`,
+  `flow/clock_trunk.tcl`, `flow/clock_balance.tcl`), routing with 11,852 hold
+  buffers, GDS and the hand-off views (`make views`), from a clean checkout in
+  about 3 minutes on 8 threads,
+- the traced cause of the one-lane rate of 37 cycles: the totals queue's room
+  check (`runs/lanes1_sustained_rate.rst`),
+- CI (`make ci`), which passed on a clean clone of commit d89d220 in 753 s,
 - the project's own checks (`make own-checks`) on the base layout: four-state
   reset check on the RTL, the synthesized and the routed netlist, SLVT share,
-  scan shift through all 16 chains of the routed netlist, and the downsweep
-  bound.
+  the clock tree bounds, scan shift through all 16 chains of the routed
+  netlist, and the downsweep bound.
 
 Open:
 
-- the own clock tree check (in `signoff/pending`): clk insertion 387.1 ps and
-  skew 68.5 ps at SS against its bounds of 300 ps and 49 ps; the two trees
-  agree in mean within 14.1 ps,
-- the ECO revision's whole sign-off, whose timing audit timed out (run
-  `eco_01`),
-- hold at FF is thin: 5.6 ps in both revisions,
+- the ECO revision: its round on the new base, its whole sign-off, and its
+  equivalence proof (see below),
+- the equivalence checker gives no answer on the layout's netlists, whose
+  clock gates are copied to the leaves; CI proves the synthesized netlist, and
+  sign-off's own equivalence check passes the routed one,
+- stored scans that follow each other start 21 cycles apart with two lanes,
+  against the 16 cycles of a crossing; the RTL was left as frozen, and the run
+  `stored_burst` fails, outside the sign-off runs,
+- the placed WNS of -210.8 ps, from a repair buffer kept in a band's group,
+- the clock tree's insertion of 297.9 ps leaves 2.1 ps under its bound,
 - the SRAM macro has a typical-only timing view and no GDS: its paths, power
   and the IR drop are estimates, and it is a black box in DRC and LVS,
-- the sustained rate with one lane measured 37 cycles per scan in a scratch
-  build, against the banks' bound of 32; the cause has not been traced, and
-  one lane is not the kept setting,
 - the simulator always lets a synchronizer take two edges, so the bench stands
   in for the three-edge case by moving its checks, not by simulating it.
 
@@ -101,13 +106,15 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the testbench with coverage and mutants, the reference model's tests, synthesis, floorplan to global placement, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check |
+| `make ci` | the test command: the testbench with coverage and mutants, the reference model's tests, synthesis, floorplan to global placement, equivalence of the synthesized netlist with the RTL, the early sign-off and the floorplan check |
 | `make gds` | synthesis to the routed database, its DEF and the merged GDS in `build/cse/` |
 | `make views` | the base revision's hand-off views in `build/cse/views/` |
-| `make signoff` | the whole sign-off of the routed design and the project's own checks |
-| `make eco` | the timing ECO round to 940 ps on the routed base, its GDS, its equivalence with the RTL and its SLVT share, in `build/eco/` |
+| `make signoff` | both revisions from the netlist up, each with its whole sign-off and the project's own checks (`make own-checks`, `make own-checks-eco`); it fails if any of the four fails |
+| `make eco` | the timing ECO round to 940 ps on the routed base, its GDS, its equivalence with the RTL (which gets no answer on the gate copies), its SLVT share and the instances it touched, in `build/eco/` |
 | `make eco-views`, `make signoff-eco` | the ECO revision's hand-off views, and its whole sign-off |
 | `make model` | the two Murphi protocol models (outside CI) |
+| `make bench TEST=NAME SEED=N`, `make bench-lanes1` | one testbench run in the simulator, at two lanes or one |
+| `make clock-picture` | the picture of the clock tree's upper nets |
 
 `.ci/run` installs what the build needs and calls `make ci`. The build needs
 the installed sign-off command `signoff` (1.6d), which is the project's
