@@ -510,7 +510,8 @@ into 1, 2 and 4 parts. Every buffer stands at the centre of what it drives, so
 every leaf sits behind the root, a centre buffer and three branch buffers. The
 feeds of the strips are 150 um long and get a repeater halfway, because a wire
 that long is slow mostly by its resistance, which the fast corner does not
-shorten. The wires above the leaves are routed on M5 to M7.
+shorten, so the strips' leaves sit behind one buffer more. The wires above the
+leaves are routed on M5 to M7.
 
 Balance. Each leaf is then stepped down in size while its sinks lie more than
 6 ps ahead of the arrival that nine leaves in ten reach, and back up while they

@@ -53,10 +53,10 @@ and wrote the cse rows of `runs/signoff.csv`. The project's own checks passed
 on the same layout, the clock tree check among them, so nothing is pending for
 the base.
 
-The ECO revision at 940 ps is **not signed off**. Its round has not been redone
-on the new base, so the layout and the figures of run `eco_01` belong to the
-previous base, and the four timing audit rows of its whole run stay in
-`signoff/pending`.
+The ECO revision at 940 ps is **not signed off**. Its round has only been tried
+on the new base, with its own checks (`make own-checks-eco`) passing and no
+sign-off, so the layout and the figures of run `eco_01` belong to the previous
+base, and the four timing audit rows of its whole run stay in `signoff/pending`.
 
 Closed:
 
