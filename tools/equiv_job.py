@@ -21,23 +21,41 @@ parser.add_argument("--const", action="append", default=[], help="NAME=VALUE")
 parser.add_argument("--stages", action="store_true", help="in/stages holds the synthesis stages")
 parser.add_argument("--wall", type=int, required=True)
 parser.add_argument("--threads", type=int, required=True)
+parser.add_argument("--netlists", nargs=2, metavar=("GOLDEN", "CANDIDATE"),
+                    help="compare two netlists in in/ register by register, in place of the RTL reference")
 args = parser.parse_args()
 
 # Inputs lie one folder below the working folder, which the checker requires.
-lines = [
-    "input_paths:",
-    "  - ['in/ref.v', 'in/ref.v.boxes']",
-    "  - ['in/net.v', 'in/ref.v.boxes']",
-    "verilog_design1_top: 'cse_top'",
-    "verilog_design2_top: 'cse_top'",
-    f"liberty_files: {quoted(args.lib)}",
-    "mode: replace",
-    # The reference keeps the RTL's x (reads past the end of six-entry buffers, for one), and no
-    # netlist can match every value of an x, so an x of the reference lets any value pass.
-    "golden_x: dont_care",
-    "coarse_cells: true",
-    f"clock: {quoted(args.clock)}",
-]
+if args.netlists:
+    # Two netlists with the same registers, such as the enables of the clock gate copies set
+    # against their gates' enables, are compared register by register from the first frame.
+    lines = [
+        "input_paths:",
+        f"  - ['in/{args.netlists[0]}']",
+        f"  - ['in/{args.netlists[1]}']",
+        "verilog_design1_top: 'cse_top'",
+        "verilog_design2_top: 'cse_top'",
+        f"liberty_files: {quoted(args.lib)}",
+        "mode: strict",
+        "registers: paired",
+        "coarse_cells: true",
+        f"clock: {quoted(args.clock)}",
+    ]
+else:
+    lines = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        "verilog_design1_top: 'cse_top'",
+        "verilog_design2_top: 'cse_top'",
+        f"liberty_files: {quoted(args.lib)}",
+        "mode: replace",
+        # The reference keeps the RTL's x (reads past the end of six-entry buffers, for one), and
+        # no netlist can match every value of an x, so an x of the reference lets any value pass.
+        "golden_x: dont_care",
+        "coarse_cells: true",
+        f"clock: {quoted(args.clock)}",
+    ]
 
 # With two clocks the pulse guard has to be off, so glitches and crossings are left to sign-off.
 if len(args.clock) > 1:
@@ -46,7 +64,7 @@ if len(args.clock) > 1:
 if args.const:
     lines.append(f"constants: {pairs(args.const)}")
 
-if args.stages:
+if args.stages and not args.netlists:
     lines.append("hints: ['in/stages']")
 
 lines += [
