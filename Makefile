@@ -16,7 +16,7 @@ FUNC_SDC := constraints/cse_func.sdc
 SHIFT_SDC := constraints/cse_shift.sdc
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: FORCE installed synth synth-lanes1 breakdown equiv equiv-synth equiv-place equiv-final early so-bench bench bench-lanes1 ci clean signoff
+.PHONY: FORCE installed synth synth-lanes1 breakdown equiv equiv-synth equiv-place equiv-final equiv-copies-case early so-bench bench bench-lanes1 ci clean signoff
 
 # Installed tools
 installed:
@@ -110,20 +110,53 @@ $(EQUIV_DIR)/$(1)/passed: $(STAMPS)/equiv_$(1).stamp
 	touch $$@
 endef
 
+# The layout copies each clock gate to the leaves of its sinks, and the checker gives no answer on
+# a netlist with the copies. A layout netlist is therefore proved in two parts: the netlist with
+# each copy merged back into its gate against the RTL, and the copies' enables against their
+# gates' enables, which the merge takes for granted, in two netlists compared register by register.
+define equiv_copies_stage
+$(STAMPS)/equiv_$(1).stamp: $(2) FORCE
+	@$$(STAMP) $$@ $(2) $$(RTL) tools/equiv_job.py scripts/drop_ports.py scripts/gate_copies.py \
+	  --value '$$(call equiv_command,$(1)) $(3)'
+
+$(EQUIV_DIR)/$(1)/passed: $(STAMPS)/equiv_$(1).stamp
+	rm -rf $(EQUIV_DIR)/$(1)
+	mkdir -p $(EQUIV_DIR)/$(1)/in $(EQUIV_DIR)/$(1)/enables/in
+	$(PYTHON) scripts/gate_copies.py merge $(2) $(EQUIV_DIR)/$(1)/merged.v
+	$(PYTHON) scripts/drop_ports.py $(EQUIV_DIR)/$(1)/merged.v $(EQUIV_DIR)/$(1)/in/net.v $(3)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
+	$$(call equiv_ref,$(EQUIV_DIR)/$(1)/in/ref.v,$$(RTL),$(3)) > $(EQUIV_DIR)/$(1)/ref.log 2>&1
+	$$(call equiv_command,$(1))
+	($$(call equiv_run,$(EQUIV_DIR)/$(1))) > $(EQUIV_DIR)/$(1)/run.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/$(1)/run.log; exit 1; }
+	@tail -n 3 $(EQUIV_DIR)/$(1)/run.log
+	$(PYTHON) scripts/gate_copies.py enables $(2) $(EQUIV_DIR)/$(1)/enables/in/copy.v $(EQUIV_DIR)/$(1)/enables/in/gate.v
+	$$(call equiv_command,$(1)/enables) --netlists gate.v copy.v
+	($$(call equiv_run,$(EQUIV_DIR)/$(1)/enables)) > $(EQUIV_DIR)/$(1)/enables/run.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/$(1)/enables/run.log; exit 1; }
+	@tail -n 3 $(EQUIV_DIR)/$(1)/enables/run.log
+	touch $$@
+endef
+
 $(eval $(call equiv_stage,synth,$(SYNTH_NETLIST),))
-$(eval $(call equiv_stage,place,$(PLACE_NETLIST),scan_out))
+$(eval $(call equiv_copies_stage,place,$(PLACE_NETLIST),scan_out))
 $(LAYOUT_DIR)/final.v: $(FINAL_DEF)
-$(eval $(call equiv_stage,final,$(LAYOUT_DIR)/final.v,scan_out))
+$(eval $(call equiv_copies_stage,final,$(LAYOUT_DIR)/final.v,scan_out))
+
+# The placed netlist's copy enables with one copy given another gate's enable
+EQUIV_CASE_DIR := $(EQUIV_DIR)/copies_case
+equiv-copies-case: $(EQUIV_DIR)/place/passed
+	rm -rf $(EQUIV_CASE_DIR)
+	mkdir -p $(EQUIV_CASE_DIR)/in
+	cp $(EQUIV_DIR)/place/enables/in/gate.v $(EQUIV_CASE_DIR)/in/gate.v
+	$(PYTHON) tests/cases/gate_copy_enable_swap.py $(EQUIV_DIR)/place/enables/in/copy.v $(EQUIV_CASE_DIR)/in/copy.v
+	$(call equiv_command,copies_case) --netlists gate.v copy.v
+	$(call expect_failure,$(call equiv_run,$(EQUIV_CASE_DIR)),$(EQUIV_CASE_DIR)/run.log,NOT-EQUIVALENT)
 
 equiv-synth: $(EQUIV_DIR)/synth/passed
 equiv-place: $(EQUIV_DIR)/place/passed
 equiv-final: $(EQUIV_DIR)/final/passed
 
-# The layout copies each clock gate to the leaves of its sinks, and the equivalence checker gives
-# no answer on netlists with those copies (exit 2 in every job setting tried, runs/cts_03). Its
-# proof covers the synthesized netlist; the placed and routed ones are left to sign-off's own
-# equivalence check, and equiv-place and equiv-final stay available.
-equiv: equiv-synth
+# The last netlist of the flow is the placed one, with its scan chains stitched.
+equiv: equiv-place equiv-copies-case
 
 # Constraints and taps on the placed design, every mode and corner
 early: $(PLACE_DEF)

@@ -37,7 +37,7 @@ $(ECO_GDS): $(ECO_DEF) flow/merge_gds.py
 eco-gds: $(ECO_GDS)
 
 # Equivalence with the frozen RTL, and the SLVT share
-$(eval $(call equiv_stage,eco,$(ECO_NETLIST),scan_out))
+$(eval $(call equiv_copies_stage,eco,$(ECO_NETLIST),scan_out))
 
 equiv-eco: $(EQUIV_DIR)/eco/passed
 
