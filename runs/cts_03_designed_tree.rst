@@ -177,8 +177,16 @@ every gate copy merged back into its gate, its registers moved to the gate's out
 equivalent in 34 s. That merge takes each copy's enable as equal to its gate's without proof,
 and it cannot be made structurally: the placement's repair rebuilt the enable logic of some
 copies or gates (one gate's enable became an AND2 of the synthesized AND3 and a new AND2, where
-its copies keep the synthesized net), so their enables differ in structure, not in function. CI therefore proves the synthesized netlist, and the layout's
-netlists are proved by sign-off alone.
+its copies keep the synthesized net), so their enables differ in structure, not in function.
+
+The proof of a layout netlist is therefore made in two parts (``scripts/gate_copies.py``). The
+netlist with the copies merged is proved against the RTL, after the script has checked that every
+copy takes its clock and test enable from its gate's sources through buffers. Two further copies
+of the netlist carry one new output per gate copy, the copy's enable in one and its gate's enable
+in the other, and are proved equal register by register. On C2 both parts passed for the placed
+netlist (37 s for both), the routed one and the ECO trial's. With one output given another
+gate's enable the second part fails (NOT-EQUIVALENT), and a copy whose clock was moved to
+``axi_aclk`` stops the merge.
 
 Placement
 ---------

@@ -23,8 +23,8 @@ Figures come from the layout that `make gds` built from a clean checkout of
 commit f03121a (RTL frozen at bdb1d4a), judged by one whole `signoff run`
 (run `signoff_04`) and by `make own-checks` on the same layout, unless the
 source column names another run. Later commits change only documents, records,
-pictures, tools/, the CI's equivalence step, the ECO revision's own checks and
-the `signoff` target, none of which the base layout depends on.
+pictures, tools/, the equivalence checks, the ECO revision's own checks and the
+`signoff` target, none of which the base layout depends on.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -72,6 +72,8 @@ Closed:
   set back to 8 fails every run,
 - synthesis at both lane settings (82,600 cells at the kept two lanes); the
   bench passes all twelve runs with one lane,
+- equivalence of the placed and routed netlists with the RTL, proved in two
+  parts around the clock gate copies (`make equiv`, `make equiv-final`),
 - floorplan, power grid to M9, scan (16 chains with lockup latches, stitched
   leaf by leaf), placement, the designed clock trees (`flow/clock_leaves.tcl`,
   `flow/clock_trunk.tcl`, `flow/clock_balance.tcl`), routing with 11,852 hold
@@ -87,11 +89,7 @@ Closed:
 
 Open:
 
-- the ECO revision: its round on the new base, its whole sign-off, and its
-  equivalence proof (see below),
-- the equivalence checker gives no answer on the layout's netlists, whose
-  clock gates are copied to the leaves; CI proves the synthesized netlist, and
-  sign-off's own equivalence check passes the routed one,
+- the ECO revision: its round on the new base and its whole sign-off,
 - stored scans that follow each other start 21 cycles apart with two lanes,
   against the 16 cycles of a crossing; the RTL was left as frozen, and the run
   `stored_burst` fails, outside the sign-off runs,
@@ -106,11 +104,11 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the testbench with coverage and mutants, the reference model's tests, synthesis, floorplan to global placement, equivalence of the synthesized netlist with the RTL, the early sign-off and the floorplan check |
+| `make ci` | the test command: the testbench with coverage and mutants, the reference model's tests, synthesis, floorplan to global placement, equivalence of the placed netlist with the RTL (in two parts around the clock gate copies, with a case that must fail), the early sign-off and the floorplan check |
 | `make gds` | synthesis to the routed database, its DEF and the merged GDS in `build/cse/` |
 | `make views` | the base revision's hand-off views in `build/cse/views/` |
 | `make signoff` | both revisions from the netlist up, each with its whole sign-off and the project's own checks (`make own-checks`, `make own-checks-eco`); it fails if any of the four fails |
-| `make eco` | the timing ECO round to 940 ps on the routed base, its GDS, its equivalence with the RTL (which gets no answer on the gate copies), its SLVT share and the instances it touched, in `build/eco/` |
+| `make eco` | the timing ECO round to 940 ps on the routed base, its GDS, its equivalence with the RTL, its SLVT share and the instances it touched, in `build/eco/` |
 | `make eco-views`, `make signoff-eco` | the ECO revision's hand-off views, and its whole sign-off |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make bench TEST=NAME SEED=N`, `make bench-lanes1` | one testbench run in the simulator, at two lanes or one |
