@@ -81,7 +81,7 @@ Closed:
   about 3 minutes on 8 threads,
 - the traced cause of the one-lane rate of 37 cycles: the totals queue's room
   check (`runs/lanes1_sustained_rate.rst`),
-- CI (`make ci`), which passed on a clean clone of commit 9f5efda in 449 s,
+- CI (`make ci`), which passed on a clean clone of commit dff694e in 485 s,
 - the project's own checks (`make own-checks`) on the base layout: four-state
   reset check on the RTL, the synthesized and the routed netlist, SLVT share,
   the clock tree bounds, scan shift through all 16 chains of the routed
