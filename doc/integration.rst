@@ -165,26 +165,40 @@ Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout, for both revisions
-(``make views`` and ``make eco-views``).
+(``make views`` into ``build/cse/views/`` and ``make eco-views`` into
+``build/eco/views/``). The base revision's layout is the one that run
+signoff_04 judged.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File in the views folder
      - Content
    * - GDS
-     - the routed block, macros merged
+     - ``cse_top.gds``
+     - the routed block, LVT and SLVT cells merged, the SRAM cell empty
    * - LEF
+     - ``cse_top.lef``
      - outline, pins and blockages
    * - Liberty
-     - one file per corner (SS, TT and FF), with the port timing of the routed
-       block
+     - ``cse_top_slow.lib``, ``cse_top_typical.lib``, ``cse_top_fast.lib``
+     - the port timing of the routed block at SS, TT and FF, each written in a
+       session of its own
    * - netlist
+     - ``cse_top.v``
      - the routed Verilog netlist, with the scan chains stitched
    * - SPEF
+     - ``cse_top.spef``
      - parasitics extracted from the routed block
    * - SDC
-     - one file per mode (``func`` and ``shift``)
+     - ``cse_func.sdc``, ``cse_shift.sdc``
+     - one file per mode
+
+The two revisions share the outline, pins, macros, clock trees, scan chains and
+bus stages. The ECO revision differs only in the threshold and size of the
+cells on its late paths (883 of 113,383 logic instances in run eco_02) and is
+timed at 0.94 ns.
 
 Open
 ----
