@@ -91,14 +91,14 @@ set clock_balance_passes 6
 
 # Timing repair, in ps
 # Sign-off read setup 14 to 15 ps better than the layout's own extraction, so 10 ps of setup
-# margin is kept for the ECO revision. Between registers, sign-off read hold at the fast corner at
-# least 15 ps above the layout's aim of 10 ps (sign-off slack run on the layout of the designed
-# tree), so that aim is lowered to 5 ps. Inputs and bank pins get pads on top, through the
-# constraints. The inputs' budget names a register at the trees' mean, and sign-off read their
-# hold about 20 ps worse than the layout did (route 2), so their pad keeps the 30 ps that they had.
-# The bank inputs need 50 ps of hold, their clock comes down the strips' long wires, and sign-off
-# read them 12 ps worse than the layout's extraction, which read them 20 ps worse than the global
-# routes that hold is repaired on. Their pad makes up those 32 ps less the 5 ps aim, rounded up.
+# margin is kept for the ECO revision. Between registers the layout aims at 10 ps of hold, and the
+# first sign-off slack run on the designed tree read the nearest of those ends at 7.1 ps at the
+# fast corner, so the aim stays. Inputs and bank pins get pads on top, through the constraints.
+# The inputs' budget names a register at the trees' mean, and sign-off read their hold about
+# 20 ps worse than the layout did (route 2), so their pad is 20 ps. The bank inputs need 50 ps of
+# hold, their clock comes down the strips' long wires, and sign-off read them 12 ps worse than the
+# layout's extraction, which read them 20 ps worse than the global routes that hold is repaired
+# on. Their pad of 30 ps and the 10 ps aim cover those 32 ps.
 set setup_margin 10
 set hold_margin 10
 set INPUT_HOLD_PAD_PS 20
@@ -107,7 +107,7 @@ set BANK_HOLD_PAD_PS 30
 # Hold repair may use the delay cells, which the platform bars with every other *xp* cell.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Cap on hold buffers, as a share of the instances. The layout takes about 24,000, a fifth.
+# Cap on hold buffers, as a share of the instances. The layout takes about 11,900, a tenth.
 set hold_buffer_percent 50
 
 # Slew and load repair after hold repair aims this many percent under the limits, because the
