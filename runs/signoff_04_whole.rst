@@ -80,3 +80,7 @@ passed, the clock tree check among them:
    own-checks: 0 failed
 
 The clock tree row in signoff/pending is therefore closed.
+
+A clean checkout of commit 5c63e9f, whose flow differs only in comments of flow/settings.tcl,
+rebuilt the layout in 3 min 0 s with the same final DEF, byte for byte; the GDS differed in 786
+bytes, the time stamps of its library and cell records.

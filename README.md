@@ -22,9 +22,11 @@ three drawn from the layout of commit f03121a.
 Figures come from the layout that `make gds` built from a clean checkout of
 commit f03121a (RTL frozen at bdb1d4a), judged by one whole `signoff run`
 (run `signoff_04`) and by `make own-checks` on the same layout, unless the
-source column names another run. Later commits change only documents, records,
-pictures, tools/, the equivalence checks, the ECO revision's own checks and the
-`signoff` target, none of which the base layout depends on.
+source column names another run. A clean checkout of commit 5c63e9f, whose flow
+differs from f03121a's only in comments, rebuilt the same layout, byte for byte
+in its DEF (its GDS differs only in the time stamps of its records). Later
+commits change documents, records, pictures, tools/, the equivalence checks, the
+ECO revision's own checks and the `signoff` target.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
