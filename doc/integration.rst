@@ -212,5 +212,6 @@ The views of both revisions come from the Makefile (``make views`` and
 - Hold at the fast corner is the thinnest margin, 8.1 ps in the base revision
   (run signoff_04) on a scan link, so the chip's flat timing should check the
   block's hold paths again.
-- The ECO revision has not been redone on the base of the designed clock tree,
-  so its views are not yet those of a signed-off layout.
+- The ECO revision's whole sign-off (run eco_02) passed its timing, layout and
+  equivalence checks but failed on four stale pending rows, so its views are
+  not yet those of a signed-off layout.

@@ -936,5 +936,6 @@ repaired afterwards for the ends that miss, if any. One round was enough on the
 base layout of sign-off 3: 1,979 cells (1.51% of the instances, 1.58% SLVT)
 for +15.2 ps on the flow's own extraction (runs/eco_01). On the base with the
 designed clock tree, whose own cells are SLVT, a trial round swapped 881 cells
-and resized 2 (0.74% of the instances) for +15.1 ps. That round has not been
-signed off.
+and resized 2 (0.74% of the instances) for +15.1 ps. Its whole sign-off (run
+eco_02) read +17.3 ps of setup at SS and failed only on four stale rows of the
+pending list, so it is not yet signed off.

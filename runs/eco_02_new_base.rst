@@ -55,5 +55,22 @@ cells, and either can change what the extraction reads.
 Sign-off
 --------
 
-The whole run of ``signoff/cse_eco.toml`` on this layout had not ended when this record was
-written; its result is added below once it ends.
+The whole run of ``signoff/cse_eco.toml`` (``--record``) judged this layout. Its slack check
+passed at 940 ps with +17.3 ps of setup at SS (+153.0 ps at TT, +215.8 ps at FF) and +28.2,
++17.0 and +8.1 ps of hold, its drop check at 1.06% and 1.07%, and frozen (ports, logic, clock
+tree, pins, pin order and outline those of the base), electrical, drc, lvs and equiv passed.
+Four checks failed:
+
+.. code-block:: text
+
+   FAIL  exceptions   3 of 4 items passed, 4491 s
+           fail pending/*: nothing fails under the pending row cse_eco:exceptions: remove the row
+   FAIL  clocks       16 of 17 items passed, 4492 s
+   FAIL  constrained  19 of 20 items passed, 4492 s
+   FAIL  sdc          21 of 22 items passed, 4495 s
+
+The timing audit finished this time, within the patience of five, and every item of the four
+checks passed except the one that judges signoff/pending: the four rows left from ECO 1's
+time-out were still in the checkout that the run read, and sign-off fails a row under which
+nothing fails. The rows are removed, so the ECO revision is not signed off until a whole run
+passes without them. The run's routing check had not ended when this record was written.

@@ -60,3 +60,5 @@ cts_03_c2,clock tree,2,82600,16721.1,11.6,0,10.1,,,cts_03_designed_tree.rst
 cts_03_c2,global route,2,82600,16955.9,29.8,0,10.4,1,,cts_03_designed_tree.rst
 cts_03_c2,detailed route,2,82600,16955.9,37.6,0,-3.2,,0,cts_03_designed_tree.rst
 signoff_04,sign-off,2,82584,16955.9,46.7,0,8.1,,0,signoff_04_whole.rst
+eco_02,eco round,2,82584,,15.1,0,1.7,,0,eco_02_new_base.rst
+eco_02,sign-off,2,82584,,17.3,0,8.1,,,eco_02_new_base.rst

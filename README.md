@@ -32,13 +32,13 @@ ECO revision's own checks and the `signoff` target.
 |---|---|---|
 | Core clock 980 ps at SS, 0.63 V, 100 C, 5% OCV: setup slack >= 0 | +46.7 ps at SS (TNS 0); +174.3 ps at TT, +235.0 ps at FF | signoff_04 |
 | Hold >= 0 at SS and FF | +28.2 ps at SS, +17.0 ps at TT, +8.1 ps at FF | signoff_04 |
-| Timing ECO to 940 ps, at most 5% of instances | not yet redone on this base; a trial round (`make eco-round`) swapped 881 cells to SLVT and resized 2 (0.74% of the instances) for +15.1 ps at SS on the flow's extraction, with no sign-off | trial on this layout |
+| Timing ECO to 940 ps, at most 5% of instances | 883 instances touched (0.78%); setup +17.3 ps at SS, +153.0 ps at TT, +215.8 ps at FF; hold +28.2, +17.0, +8.1 ps; drop 1.06% and 1.07%; the whole run failed only on four stale pending rows (not signed off) | eco_02 |
 | `axi_clk` = `clk` / 2, synchronous; shift at 100 MHz | as constrained; `sdc`, `constrained` and `clocks` pass | signoff_04 |
 | Setup uncertainty 3%, hold 8 ps; port budgets 45/50/55-45/40% | as constrained; `sdc` passes | signoff_04 |
 | Die area at most 81,299.3 um2 (outline fixed at RTL freeze) | 250.506 x 324.54 um (core 246.186 x 320.22 um, 45.97% starting utilization) | signoff_04 `goals`, outline at RTL freeze |
 | Signals on M1 to M7, M8 and M9 for power | no router violation, no open or short, no signal above M7 (`routing` passes) | signoff_04 |
 | Static IR drop at most 3% per rail, 5 mW per SRAM | 1.02% on VDD, 1.03% on VSS, fed at bumps on a 50 um pitch (estimate: the SRAM view is typical only) | signoff_04 |
-| SLVT at most 28% of cells | 1.21% in the base (the clock tree's cells) | `make check-slvt` |
+| SLVT at most 28% of cells | 1.21% in the base (the clock tree's cells), 1.98% in the ECO revision | `make check-slvt`, `make check-slvt-eco` |
 | Clock trees at SS: insertion at most 300 ps, skew at most 49 ps, trees within 30 ps in mean (the specification's own bounds) | clk 257.3 to 297.9 ps (skew 40.7 ps), axi_clk 275.3 to 281.7 ps, means 2.2 ps apart | `make check-clock-tree` |
 | Downsweep at most 5 cycles pin to pin | 4 cycles | bench run `test=downsweep` |
 | Stored scan crosses the network in 16 cycles (`bench_scan_cycles` <= 16) | 16 cycles; sustained 32 cycles per 16-beat scan; stored scans that follow each other start 21 cycles apart (the failing run `stored_burst`) | bench runs, `runs/lanes1_sustained_rate.rst` |
@@ -55,10 +55,14 @@ and wrote the cse rows of `runs/signoff.csv`. The project's own checks passed
 on the same layout, the clock tree check among them, so nothing is pending for
 the base.
 
-The ECO revision at 940 ps is **not signed off**. Its round has only been tried
-on the new base, with its own checks (`make own-checks-eco`) passing and no
-sign-off, so the layout and the figures of run `eco_01` belong to the previous
-base, and the four timing audit rows of its whole run stay in `signoff/pending`.
+The ECO revision at 940 ps is **not signed off**. The whole run `eco_02` of
+`signoff/cse_eco.toml`, on the round that `make eco` made on that base, passed
+frozen, slack, electrical, ir, drc, lvs and equiv among its checks, and failed
+sdc, exceptions, clocks and constrained. Every item of those four passed but
+one each: the rows of `signoff/pending` left from run `eco_01`, which sign-off
+fails once nothing fails under them. The rows are now removed, and the
+revision needs a whole run again. `make own-checks-eco` passed on the same
+layout.
 
 Closed:
 
@@ -91,7 +95,8 @@ Closed:
 
 Open:
 
-- the ECO revision: its round on the new base and its whole sign-off,
+- the ECO revision's whole sign-off, to be run again without the stale pending
+  rows (run `eco_02`),
 - stored scans that follow each other start 21 cycles apart with two lanes,
   against the 16 cycles of a crossing; the RTL was left as frozen, and the run
   `stored_burst` fails, outside the sign-off runs,
