@@ -18,12 +18,16 @@ cse,wire_length_um,1.48466e+06
 cse_eco,bench_downsweep_cycles,4
 cse_eco,bench_scan_cycles,16
 cse_eco,bench_sustained_cycles,32
-cse_eco,cell_area_um2,17278.8
+cse_eco,cell_area_um2,16956
 cse_eco,core_area_um2,78833.7
 cse_eco,die_area_um2,81299.2
-cse_eco,hold_slack_ns,0.005596
+cse_eco,excepted_endpoints,8
+cse_eco,exceptions,7
+cse_eco,hold_slack_ns,0.008109
+cse_eco,max_delays_ns,3.8
 cse_eco,period_ns,0.94
-cse_eco,power_mw,135.063
-cse_eco,setup_slack_ns,0.013933
+cse_eco,power_mw,141.059
+cse_eco,setup_slack_ns,0.017325
 cse_eco,synth_cells,82584
-cse_eco,wire_length_um,1.46426e+06
+cse_eco,timed_endpoints,91906
+cse_eco,wire_length_um,1.48467e+06
