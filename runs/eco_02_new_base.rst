@@ -73,7 +73,7 @@ The timing audit finished this time, within the patience of five, and every item
 checks passed except the one that judges signoff/pending: the four rows left from ECO 1's
 time-out were still in the checkout that the run read, and sign-off fails a row under which
 nothing fails. The rows are removed, so the ECO revision is not signed off until a whole run
-passes without them. The run took 89 minutes and wrote the cse_eco rows of runs/signoff.csv
+passes without them. The run took 86 minutes and wrote the cse_eco rows of runs/signoff.csv
 (141.1 mW at TT, against 136.7 mW for the base):
 
 .. code-block:: text
