@@ -211,10 +211,12 @@ include eco/eco.mk
 
 # Both revisions from the netlist up, each judged by its whole sign-off and the project's own
 # checks. Every one of the four runs, and exits non-zero if any of them fails.
+# SIGNOFF_FLAGS=--release makes both whole runs release runs, which also fail on anything open.
+SIGNOFF_FLAGS :=
 signoff: $(FINAL_GDS) $(ECO_GDS)
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --record || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) --record || status=1; \
+	$(SIGNOFF) run $(CONFIG) --record $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) --record $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
