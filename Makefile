@@ -209,16 +209,19 @@ ci:
 # Timing ECO to 940 ps on the routed database
 include eco/eco.mk
 
-# Both revisions from the netlist up, each judged by its whole sign-off and the project's own
-# checks. Every one of the four runs, and exits non-zero if any of them fails.
+# Both revisions from the netlist up, with their hand-off views, each judged by its whole sign-off,
+# the project's own checks and the project's equivalence of its routed netlist with the RTL. Every
+# one of the six runs, and the target exits non-zero if any of them fails.
 # SIGNOFF_FLAGS=--release makes both whole runs release runs, which also fail on anything open.
 SIGNOFF_FLAGS :=
-signoff: $(FINAL_GDS) $(ECO_GDS)
+signoff: $(FINAL_GDS) $(ECO_GDS) $(VIEWS) $(ECO_VIEWS)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) --record $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) --record $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	for step in own-checks own-checks-eco equiv-final equiv-eco; do \
+	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step pass"; \
+	  else echo "signoff: $$step FAIL"; status=1; fi; \
+	done; \
 	exit $$status
 
 clean:

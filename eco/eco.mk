@@ -94,9 +94,21 @@ $(ECO_VIEW_DIR)/cse_top_%.lib: $(ECO_DEF) $(ECO_VIEW_SDC) flow/views.tcl
 
 $(ECO_VIEW_DIR)/cse_top.lef: $(ECO_VIEW_DIR)/cse_top_slow.lib
 
-ECO_VIEWS := $(ECO_VIEW_DIR)/cse_top.gds $(ECO_VIEW_DIR)/cse_top.lef \
+ECO_VIEWS := $(ECO_VIEW_DIR)/cse_top.odb $(ECO_VIEW_DIR)/cse_top.gds $(ECO_VIEW_DIR)/cse_top.lef \
   $(foreach corner,slow typical fast,$(ECO_VIEW_DIR)/cse_top_$(corner).lib) \
-  $(ECO_VIEW_DIR)/cse_top.v $(ECO_VIEW_DIR)/cse_top.spef $(ECO_VIEW_DIR)/cse_func.sdc $(ECO_VIEW_DIR)/cse_shift.sdc
+  $(ECO_VIEW_DIR)/cse_top.v $(ECO_VIEW_DIR)/cse_top.spef $(ECO_VIEW_DIR)/cse_func.sdc $(ECO_VIEW_DIR)/cse_shift.sdc \
+  $(ECO_VIEW_DIR)/slvt_cells.csv $(ECO_VIEW_DIR)/eco_cells.csv
+
+$(ECO_VIEW_DIR)/cse_top.odb: $(ECO_DEF)
+	@mkdir -p $(ECO_VIEW_DIR)
+	cp $(ECO_DIR)/final.odb $@
+# The SLVT cells of the ECO layout, and the instances that its round changed
+$(ECO_VIEW_DIR)/slvt_cells.csv: $(ECO_DEF) scripts/cell_lists.py
+	@mkdir -p $(ECO_VIEW_DIR)
+	$(PYTHON) scripts/cell_lists.py slvt $(ECO_DEF) -o $@
+$(ECO_VIEW_DIR)/eco_cells.csv: $(ECO_DEF) $(FINAL_DEF) scripts/cell_lists.py
+	@mkdir -p $(ECO_VIEW_DIR)
+	$(PYTHON) scripts/cell_lists.py eco $(ECO_DEF) --base $(FINAL_DEF) -o $@
 
 $(ECO_VIEW_DIR)/cse_top.gds: $(ECO_GDS)
 	@mkdir -p $(ECO_VIEW_DIR)

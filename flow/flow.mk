@@ -194,8 +194,17 @@ $(VIEW_DIR)/cse_top_%.lib: $(FINAL_DEF) $(VIEW_SDC) flow/views.tcl
 
 $(VIEW_DIR)/cse_top.lef: $(VIEW_DIR)/cse_top_slow.lib
 
-VIEWS := $(VIEW_DIR)/cse_top.gds $(VIEW_DIR)/cse_top.lef $(foreach corner,slow typical fast,$(VIEW_DIR)/cse_top_$(corner).lib) \
-  $(VIEW_DIR)/cse_top.v $(VIEW_DIR)/cse_top.spef $(VIEW_DIR)/cse_func.sdc $(VIEW_DIR)/cse_shift.sdc
+VIEWS := $(VIEW_DIR)/cse_top.odb $(VIEW_DIR)/cse_top.gds $(VIEW_DIR)/cse_top.lef \
+  $(foreach corner,slow typical fast,$(VIEW_DIR)/cse_top_$(corner).lib) \
+  $(VIEW_DIR)/cse_top.v $(VIEW_DIR)/cse_top.spef $(VIEW_DIR)/cse_func.sdc $(VIEW_DIR)/cse_shift.sdc \
+  $(VIEW_DIR)/slvt_cells.csv
+
+$(VIEW_DIR)/cse_top.odb: $(FINAL_DEF)
+	@mkdir -p $(VIEW_DIR)
+	cp $(LAYOUT_DIR)/final.odb $@
+$(VIEW_DIR)/slvt_cells.csv: $(FINAL_DEF) scripts/cell_lists.py
+	@mkdir -p $(VIEW_DIR)
+	$(PYTHON) scripts/cell_lists.py slvt $(FINAL_DEF) -o $@
 
 $(VIEW_DIR)/cse_top.gds: $(FINAL_GDS)
 	@mkdir -p $(VIEW_DIR)
