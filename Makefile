@@ -212,12 +212,14 @@ include eco/eco.mk
 # Both revisions from the netlist up, with their hand-off views, each judged by its whole sign-off,
 # the project's own checks and the project's equivalence of its routed netlist with the RTL. Every
 # one of the six runs, and the target exits non-zero if any of them fails.
-# SIGNOFF_FLAGS=--release makes both whole runs release runs, which also fail on anything open.
-SIGNOFF_FLAGS :=
+# Each whole run writes its figures to runs/signoff.csv. SIGNOFF_FLAGS=--release makes both release
+# runs instead, which also fail on anything open and compare their figures with that record, so
+# they write none.
+SIGNOFF_FLAGS := --record
 signoff: $(FINAL_GDS) $(ECO_GDS) $(VIEWS) $(ECO_VIEWS)
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --record $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) --record $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for step in own-checks own-checks-eco equiv-final equiv-eco; do \
 	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step pass"; \
 	  else echo "signoff: $$step FAIL"; status=1; fi; \
