@@ -62,3 +62,5 @@ cts_03_c2,detailed route,2,82600,16955.9,37.6,0,-3.2,,0,cts_03_designed_tree.rst
 signoff_04,sign-off,2,82584,16955.9,46.7,0,8.1,,0,signoff_04_whole.rst
 eco_02,eco round,2,82584,,15.1,0,1.7,,0,eco_02_new_base.rst
 eco_02,sign-off,2,82584,,17.3,0,8.1,,,eco_02_new_base.rst
+release_1_0_cse,release sign-off,2,82584,16955.9,46.7,0,8.1,,0,release_1_0.rst
+release_1_0_cse_eco,release sign-off,2,82584,16956,17.3,0,8.1,,0,release_1_0.rst
