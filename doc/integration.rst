@@ -72,8 +72,9 @@ inside the block are balanced to each other. There are no asynchronous clocks.
 
 The trees take the clock from each pin to the registers and banks in about
 280 ps at the slow corner. The chip's clock planning should use the figures
-below, which the project's clock tree check read on the routed base layout
-(commit f03121a). The tree's cells are SLVT, so flat timing of the block needs
+below, which the project's clock tree check read on the routed base layout of
+release 1.0 (runs/release_1_0.rst); on the ECO layout it read clk 0.1 to 0.2 ps
+earlier and axi_clk the same. The tree's cells are SLVT, so flat timing of the block needs
 the kit's SLVT views besides the LVT ones.
 
 .. list-table::
@@ -100,9 +101,22 @@ Resets and link partners
 ------------------------
 
 ``rst_n`` and ``axi_aresetn`` are asynchronous, active low, and are
-synchronized inside the block. Their minimum lengths are in *Mahogany-CSE
-interface, Clocks and resets*. A core reset is a reset of all nine links, so
-the chip must apply these rules to the partners.
+synchronized inside the block by two stages in their own clock domain. Their
+minimum lengths, derived in *Mahogany-CSE interface, Clocks and resets*, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+   * - ``axi_aresetn``
+     - 4 ``axi_aclk`` cycles (8 ``clk`` cycles)
+
+A shorter reset has an undefined effect. The two may be asserted and released
+in any order and in any cycle relative to each other. A core reset is a reset
+of all nine links, so the chip must apply these rules to the partners.
 
 - Every link partner (the eight children and the parent) is reset with the
   engine's core.
@@ -157,24 +171,32 @@ the chip's budget must leave that share to the block.
    * - SRAM macros
      - 16 at about 5 mW each (estimate from the typical model)
    * - block power at sign-off, typical corner, workload run
-     - 136.7 mW (run signoff_04, estimate)
+     - 136.7 mW for the base, 141.1 mW for the ECO revision (release 1.0,
+       estimates)
    * - static drop at sign-off
-     - 1.02% on VDD, 1.03% on VSS (run signoff_04, estimate)
+     - 1.02% on VDD and 1.03% on VSS for the base, 1.06% and 1.07% for the ECO
+       revision (release 1.0, estimates)
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, for both revisions
-(``make views`` into ``build/cse/views/`` and ``make eco-views`` into
-``build/eco/views/``). The base revision's layout is the one that run
-signoff_04 judged.
+The Makefile builds every view from a clean checkout, for both revisions:
+``make views`` writes the base revision's into ``build/cse/views/`` and
+``make eco-views`` the ECO revision's into ``build/eco/views/``. ``make
+signoff`` builds both sets before it runs the two whole sign-offs, so the
+views of release 1.0 are those of the layouts that its release run judged
+(runs/release_1_0.rst): the base's by the run of ``signoff/cse.toml`` at
+0.98 ns, the ECO revision's by the run of ``signoff/cse_eco.toml`` at 0.94 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File in the views folder
+     - File in each views folder
      - Content
+   * - routed database
+     - ``cse_top.odb``
+     - the routed block with fill, as the flow's last stage saved it
    * - GDS
      - ``cse_top.gds``
      - the routed block, LVT and SLVT cells merged, the SRAM cell empty
@@ -184,21 +206,44 @@ signoff_04 judged.
    * - Liberty
      - ``cse_top_slow.lib``, ``cse_top_typical.lib``, ``cse_top_fast.lib``
      - the port timing of the routed block at SS, TT and FF, each written in a
-       session of its own
+       session with only that corner's libraries loaded, from the functional
+       SDC without its port driving cells (which would otherwise enter every
+       arc)
    * - netlist
      - ``cse_top.v``
      - the routed Verilog netlist, with the scan chains stitched
    * - SPEF
      - ``cse_top.spef``
-     - parasitics extracted from the routed block
+     - parasitics of the routed block from the flow's extraction
    * - SDC
      - ``cse_func.sdc``, ``cse_shift.sdc``
-     - one file per mode
+     - one file per mode; the ECO revision's ``cse_func.sdc`` sets the period
+       to 940 ps in its first line
+   * - SLVT cell list
+     - ``slvt_cells.csv``
+     - every SLVT standard cell of the layout with its master
+       (``scripts/cell_lists.py``)
+   * - ECO cell list
+     - ``eco_cells.csv`` (ECO revision only)
+     - every instance that the ECO round changed against the base, with its
+       master in each layout
 
-The two revisions share the outline, pins, macros, clock trees, scan chains and
-bus stages. The ECO revision differs only in the threshold and size of the
-cells on its late paths (883 of 113,383 logic instances in run eco_02) and is
-timed at 0.94 ns.
+The ECO revision's scripts and records go with it: ``eco/round.tcl`` and
+``eco/settings.tcl`` (the round on the routed base), ``eco/eco.mk`` (its
+targets), ``signoff/cse_eco.toml`` (its sign-off configuration) and the round
+records in ``runs/`` (ECO 1 on an earlier base, ECO 2 on the released base).
+
+What differs between the revisions
+----------------------------------
+
+The two revisions share the outline, pins and pin order, macros, clock trees,
+scan chains and bus stages; sign-off's ``frozen`` check holds the ECO layout to
+the base's ports, logic, clock tree, pins, pin order and outline. The ECO
+revision differs only in the threshold and size of the cells on its late paths
+(883 of 113,383 logic instances in release 1.0: 881 swapped to SLVT, one
+buffer resized and one hold buffer added), in four nets routed again and in the fill beside the changed
+cells. It is timed at 0.94 ns, the base at 0.98 ns. The chip may use either
+one; a chip clocked at 0.94 ns needs the ECO revision.
 
 Open
 ----
@@ -209,9 +254,10 @@ The views of both revisions come from the Makefile (``make views`` and
 - The SRAM macro has only a typical timing view and no layout, so every path
   through it, the power and the drop are estimates, and the GDS holds an empty
   cell for it.
-- Hold at the fast corner is the thinnest margin, 8.1 ps in the base revision
-  (run signoff_04) on a scan link, so the chip's flat timing should check the
+- Hold at the fast corner is the thinnest margin, 8.1 ps in both revisions
+  (release 1.0) on a scan link, so the chip's flat timing should check the
   block's hold paths again.
-- The ECO revision's whole sign-off (run eco_02) passed its timing, layout and
-  equivalence checks but failed on four stale pending rows, so its views are
-  not yet those of a signed-off layout.
+- The ECO revision's worst setup path at the slow corner, +17.3 ps, is a bank
+  read into an egress register, and so rests on the SRAM's typical-only view.
+- The ``clk`` tree's latest pin, 297.9 ps at the slow corner, is 2.1 ps under
+  the specification's bound of 300 ps.

@@ -920,8 +920,9 @@ Timing ECO
 The 0.94 ns revision is made by scripted rounds on the routed base database.
 The RTL, floorplan, macros, pins, clock tree and bus stages stay frozen. A round
 may resize cells, swap their threshold voltage, insert buffers and move cells,
-and all rounds together may touch at most 5% of the instances, which is about
-5,900 of the base layout's 118,879. Each round is proved equivalent to the
+and all rounds together may touch at most 5% of the instances. The project's
+check (``checks/eco_touched.py``) counts them against the base's 113,383 logic
+instances, leaving out fill, tap and decap cells, so at most about 5,660. Each round is proved equivalent to the
 frozen RTL and signed off with the same limits in its own configuration. Its
 record gives the instances touched so far and the SLVT share, which must stay
 at or under 28%.
@@ -935,7 +936,8 @@ twins. A twin has the same footprint and pins, so the routes stay. Hold is
 repaired afterwards for the ends that miss, if any. One round was enough on the
 base layout of sign-off 3: 1,979 cells (1.51% of the instances, 1.58% SLVT)
 for +15.2 ps on the flow's own extraction (runs/eco_01). On the base with the
-designed clock tree, whose own cells are SLVT, a trial round swapped 881 cells
-and resized 2 (0.74% of the instances) for +15.1 ps. Its whole sign-off (run
-eco_02) read +17.3 ps of setup at SS and failed only on four stale rows of the
-pending list, so it is not yet signed off.
+designed clock tree, whose own cells are SLVT, the round swaps 881 cells,
+resizes one and adds one hold buffer (883 instances, 0.78% of the base's
+113,383 logic instances, 1.98% SLVT) for +15.1 ps. In release 1.0 its whole
+sign-off at 0.94 ns passed with +17.3 ps of setup at SS and +8.1 ps of hold at
+FF (runs/release_1_0.rst).
