@@ -14,6 +14,8 @@ whose layouts these are, byte for byte.
 Build
 -----
 
+The builds took 4 min 43 s, from the start to the last view:
+
 .. list-table::
    :header-rows: 1
 
@@ -38,8 +40,8 @@ Build
 Sign-off of the base at 980 ps
 ------------------------------
 
-The base's release run took 90 minutes (12:33:49 to 14:03:46), the timing audit behind
-exceptions, constrained, clocks and sdc most of it:
+The base's release run took 90 minutes (12:33:49 to 14:03:46), about 44 of them in the timing
+audit behind exceptions, constrained, clocks and sdc, which ended 4,185 s in:
 
 .. code-block:: text
 
@@ -64,7 +66,7 @@ Sign-off of the ECO revision at 940 ps
 --------------------------------------
 
 The ECO revision's release run took 95 minutes (14:03:59 to about 15:39) and passed every
-check, frozen among them (the base's ports, logic, clock tree, pins, pin order and outline):
+check that applies, frozen among them (the base's ports, logic, clock tree, pins, pin order and outline):
 
 .. code-block:: text
 
