@@ -95,8 +95,9 @@ Closed:
   *Mahogany-CSE integration notes, Hand-off views*),
 - the traced cause of the one-lane rate of 37 cycles: the totals queue's room
   check (`runs/lanes1_sustained_rate.rst`),
-- CI (`make ci`), which passed on a clean clone of commit b2eff1b in 635 s,
-  beside the release run.
+- CI (`make ci`), which passed on a clean clone of the release commit b2eff1b
+  in 635 s beside the release run, and on one of commit 3b7c2cd, which changes
+  documents only, in 487 s.
 
 Open (known limits of release 1.0, in `doc/release_notes.rst`):
 
