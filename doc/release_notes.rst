@@ -1,9 +1,9 @@
 Mahogany-CSE release 1.0
 ========================
 
-Release 1.0 is commit b2eff1b of this repository, tagged ``release-1.0``. Its figures come from one
-``make signoff`` of a clean checkout of that commit with an empty build folder
-(runs/release_1_0.rst).
+Release 1.0 is commit b2eff1b of this repository, tagged ``release-1.0``. Its
+figures come from one ``make signoff SIGNOFF_FLAGS=--release`` of a clean
+checkout of that commit with an empty build folder (runs/release_1_0.rst).
 
 What the release contains
 -------------------------
