@@ -82,8 +82,8 @@ $(MODEL_BUILD)/%.log: model/model.mk $(MODEL_SOURCE)/messages.m $(MODEL_SOURCE)/
 	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	@rm -f $@
 	@start=$$(date +%s); \
-	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.out 2>&1; \
-	status=$$?; \
+	status=0; \
+	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.out 2>&1 || status=$$?; \
 	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(MODEL_BUILD)/$*.out; \
 	if [ $$status -eq 124 ]; then echo "$*: timed out after $(MODEL_TIMEOUT) s"; exit 1; fi; \
 	if [ '$($*_expect)' = 'No error found' ]; then \
