@@ -297,7 +297,9 @@ their last contribution beat was stored. This order can differ from the order
 at the pins when receive buffers hold different backlogs, and contexts that
 become ready in the same cycle enter lowest-numbered first. A context that is not root enters only
 when the totals queue has room for all of its beats, counting the totals of
-earlier scans that are still in the network. Results of different
+earlier scans that are still in the network and each parent credit that the
+engine holds as a free slot (*Mahogany-CSE design specification, Totals queue
+room*). Results of different
 contexts may interleave on the child links in any order that keeps each
 context's beats in order.
 

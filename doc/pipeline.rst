@@ -257,8 +257,9 @@ Stalls
    * - scheduler pick (U0)
      - no stream in progress, or the last beat of the current stream in U1,
        no held partial bank write, and, for a non-root context, room in the
-       totals queue for all its beats (queue entries plus totals still in
-       the network)
+       totals queue for all its beats: queue entries plus totals still in
+       the network, less the parent credits held, plus the new scan's beats,
+       at most 16
    * - oldest ready context
      - nothing passes it: a younger ready context waits while the oldest
        waits for room
@@ -274,6 +275,49 @@ Stalls
 
 Contexts that are stopped are left out of the pick. A context that is
 stopped in the network still sends all of its totals.
+
+Room in the totals queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler's ``reserved`` count holds the totals of non-root scans that are
+in the network or in the totals queue. A pick in U0 adds the scan's length in
+the next cycle, and a total loaded into the ``par_tx`` register takes one off
+in the next cycle. The pick reads ``reserved`` and the parent link's credit
+counter as they stand in its cycle, and needs ``reserved`` plus the new
+scan's length to be at most 16 plus the credits held (*Mahogany-CSE design
+specification, Totals queue room*). For example, with two lanes and an empty
+queue, scan A's beat 15 is in U1 while beats 11 to 14 are in U2 to U5, so
+``reserved`` is 5 and a stored 16-beat scan B is picked in that cycle if the
+engine holds five credits or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - U1
+     - ``reserved``
+     - Totals loaded into ``par_tx``
+   * - t
+     - A beat 15, pick of B
+     - 5
+     - A beat 11
+   * - t + 1
+     - B beat 0
+     - 20
+     - A beat 12
+   * - t + 4
+     - B beat 3
+     - 17
+     - A beat 15
+   * - t + 5
+     - B beat 4
+     - 16
+     - B beat 0
+
+If the parent stops returning credits at cycle t, the credits held are used
+by A's beats 11 to 15 and then by B's first totals, and the rest of B's
+totals fill the queue to at most 16. B never waits once it has been picked, and the next
+scan waits until the parent returns credits.
 
 Bypasses
 --------

@@ -228,13 +228,62 @@ banks take a network write or a child has no credit, and the four slots beyond
 the loop keep the parent link full through short waits of that kind.
 
 The engine's transmit counters hold up to 15 credits, so a partner may grant
-at most 15 slots. The totals queue holds 16 beats, so a
-non-root scan never waits on parent credits once it has entered the network.
-With a parent of this design, which grants six credits over a loop of about
+at most 15 slots. The totals queue holds 16 beats, and a non-root scan enters
+the network only when the queue is sure to have room for all of its totals,
+so it never waits on parent credits once it has entered (see Totals queue
+room). With a parent of this design, which grants six credits over a loop of about
 seven cycles, a 16-beat scan still crosses the network in 16 cycles and its
 totals drain from the queue at the parent's pace. The totals leave on
 ``par_tx`` in 16 consecutive cycles only when the parent grants at least as
 many credits as its loop is long.
+
+Totals queue room
+~~~~~~~~~~~~~~~~~
+
+The network has no back-pressure: a total that reaches U5 is either sent on
+``par_tx`` or pushed into the totals queue in that cycle. The scheduler
+therefore admits a non-root scan only when its totals are sure to fit. It
+keeps a count of reserved totals, which a pick raises by the scan's length and
+each total loaded into the ``par_tx`` register lowers by one. Reserved totals
+are those still in the network and those in the queue. A non-root context is
+picked only when
+
+   reserved + length <= 16 + credits
+
+where ``credits`` is the number of parent credits that the engine holds in
+that cycle, and ``length`` is the new scan's length in beats. A root context
+pushes no totals and needs no room.
+
+Counting the held credits as free slots is safe because of the bypass. While
+the engine holds a credit, a total is sent in every cycle in which one is
+queued or pushed, so the queue cannot grow. It grows only once the credits are
+used up, and from then on every total that is not sent stays in the queue. A
+send lowers the reserved count and the credits together, and a credit that
+the parent returns only adds room, so in every cycle the queue holds at most
+reserved minus credits totals, which the rule keeps at 16 or fewer. The
+reserved count is at most 16 + 15 = 31 and needs five bits.
+
+When the parent withholds its credits at every cycle of the wait, the rule is
+the plain depth check: the credits already held are used up by the oldest
+totals, the queue fills to at most 16, and the next scan waits until the
+parent returns credits. No total is lost or reordered, because totals leave
+the queue in order and the network pushes them in order. The engine still
+makes progress as long as the parent eventually returns a credit for every
+total it takes, which the link rules require.
+
+When the parent keeps credits in hand, stored scans follow each other with no
+gap. With two lanes, a pick in the cycle of the last beat of the scan before
+it finds that scan's last five totals still reserved, so it needs five
+credits held (three with one lane, where totals arrive every other cycle).
+The rule depends only on the engine's own credit counter, so a parent that
+breaks the link rules can stop the engine but cannot overflow the queue.
+
+A totals queue of 21 slots would also remove the gap at two lanes, and one of
+19 at one lane, as a scratch simulation showed (run lanes1_sustained_rate).
+That costs five more 140-bit slots and a wider read multiplexer. Counting the
+credits costs a four-bit connection from the parent link's credit counter to
+the scheduler and a seven-bit comparison, and leaves the queue as it is, so we
+chose it.
 
 Contexts
 --------
@@ -260,7 +309,8 @@ state but free, and ``CTX_STOPPED`` shows the flag.
      - the last beat is stored
      - the scheduler picks it, oldest first, and a non-root context also
        needs room for all its beats in the totals queue, counting the totals
-       of earlier scans still in the network
+       of earlier scans still in the network and each held parent credit as
+       a free slot
    * - in network
      - it is picked
      - its last beat is written into the offset banks
@@ -299,7 +349,7 @@ must be restarted by software in the steps given in *Mahogany-CSE interface,
 Errors*. A beat of the old contribution that reached a freed context would be
 taken as the start of a new scan.
 
-The clearing rule, the room check and these steps were model-checked, and the
+The clearing rule, the room rule and these steps were model-checked, and the
 weaker clearing rules each fail with a concrete case. The models, what they
 leave out and the testbench cases taken from their counterexamples are in
 *Model checking of the context protocol*.
@@ -396,14 +446,17 @@ consecutive cycles when the parent has enough credits. Under a sustained
 stream every beat costs one write and one read on each partial bank, and one
 write and one read on each offset bank. A 16-beat scan therefore occupies each
 bank for 32 cycles, which bounds the sustained rate at one 16-beat scan every
-32 cycles with either lane setting. Two lanes reach that bound in the workload
-run. A build with one lane measures 37 cycles in the same run. The 5 extra
-cycles are the wait for room in the totals queue: a 16-beat scan is picked only
-once every total of the scan before it has left, which is 5 cycles after that
-scan's last beat was read. With two lanes the wait is covered by the writes of
-the next contribution, but stored scans that follow each other start 21 cycles
-apart rather than 16 (the testbench run ``stored_burst``, which fails and is not
-among the sign-off runs). The trace is in run lanes1_sustained_rate.
+32 cycles with either lane setting, and both lane settings reach it in the
+workload run. Stored scans that follow each other start 16 cycles apart with
+two lanes when the parent holds enough credits (the testbench run
+``stored_burst``).
+
+Release 1.0 checked room against the queue depth alone, so a 16-beat scan was
+picked only once every total of the scan before it had left, 5 cycles after
+that scan's last beat was read. That cost one lane 37 cycles a scan in the
+workload run and put 21 cycles between stored scans with two lanes. The trace
+is in run lanes1_sustained_rate, and the rule that replaced it is given in
+Totals queue room.
 
 The testbench's workload run is a sustained stream of non-root 16-beat scans
 from all eight children over many contexts, with a parent that returns each
