@@ -39,6 +39,8 @@ does not expect fails the run.
      - one scan at a time, one beat per step, oldest ready context first
    * - totals queue
      - two slots, and a non-root scan enters only with room for both beats
+       in the queue itself, because steps in this model do not force a
+       queued total to leave while a credit is held
    * - parent
      - a one-slot receive buffer that it always drains, and answers sent in
        beat order for each context, in any order across contexts
@@ -100,7 +102,9 @@ beats, root or not, chosen at reset. The checks are these:
 - the downsweep never reads an offset word that the network has not written,
   and the network never overwrites a word that is still unread,
 - no total is pushed into a full totals queue and no total is sent into a
-  full parent buffer, whatever the parent's pace,
+  full parent buffer, whatever the parent's pace, with the room rule of the
+  RTL, which counts each parent credit held at the start of the cycle as a
+  free slot,
 - totals and results of a context arrive in beat order,
 - every offset at D1 is one that the context expects,
 - no deadlock, every context can become free again, and every child can
@@ -110,7 +114,8 @@ Cover properties show that each stall and bypass of the pipeline description
 happens in the explored states: the totals queue bypass, back-to-back
 streams, D1 waiting for a network write and for a child credit, a buffer
 head waiting for a network read, a ready context waiting for queue room, a
-full totals queue and a root downsweep beat.
+pick that only the held parent credits let in, a full totals queue and a
+root downsweep beat.
 
 What the models leave out
 -------------------------
@@ -121,6 +126,14 @@ What the models leave out
 - The data values. Scans are told apart by an epoch bit, and the arithmetic
   is checked by the reference model and the testbench.
 - ``LANES`` = 1. The pipeline model has two lanes only.
+- A parent with more than one slot. The parent's one slot is the smallest size
+  at which a held credit and a waiting pick meet: a pick can count the one
+  credit as room while the parent withholds the next. A trial run with two
+  slots found no error, but no pick waited for room in any of its states,
+  since each context starts again only after the parent has answered it.
+- The message model's room check counts the queue alone. Counting credits
+  is only safe where a held credit sends a queued total in the same cycle,
+  which only the pipeline model's cycle steps enforce.
 - Errors and ``CTX_CLEAR`` in the pipeline model. The message model covers
   them, at most one error in a run.
 - The sideband checks of single flits (op, length, order, last), which the
@@ -151,9 +164,13 @@ What we had to decide
 Results
 -------
 
-These are from one ``make model`` run with ``MODEL_THREADS`` = 2. The variants
-change one constant of a model with ``sed`` and must fail with the message
-shown, so each property is seen to catch the fault it is there for.
+These are from one ``make model`` run with ``MODEL_THREADS`` = 2, on the
+room rule that counts held parent credits. The variants change constants of
+a model with ``sed`` and must fail with the message shown, so each property
+is seen to catch the fault it is there for. ``pipeline_short_queue`` cuts the
+queue to one slot and counts no credits, since with the credits counted a
+one-slot queue still passes (a two-beat scan enters while a credit is held).
+``pipeline_room_extra_credit`` counts one credit more than the engine holds.
 
 .. list-table::
    :header-rows: 1
@@ -168,43 +185,47 @@ shown, so each property is seen to catch the fault it is there for.
      - 6 s
    * - ``messages_clear_at_once``
      - result combines an offset of another scan
-     - 67,710
-     - 1 s
+     - 71,691
+     - under 1 s
    * - ``messages_clear_sent_totals``
      - total leaves for a context that is already free
-     - 4,763
+     - 4,721
      - under 1 s
    * - ``messages_clear_in_network``
      - context freed while its scan is in the network
-     - 11,502
+     - 11,239
      - under 1 s
    * - ``messages_clear_with_beats_in_flight``
      - first beat of a scan is not beat 0
-     - 733
+     - 953
      - under 1 s
    * - ``messages_no_room``
      - total lost at a full totals queue
-     - 35,521
+     - 36,489
      - under 1 s
    * - ``messages_short_queue``
      - deadlock
-     - 21,050
+     - 20,537
      - under 1 s
    * - ``pipeline``
      - no error, every cover hit
-     - 69,385
-     - 39 s
+     - 69,395
+     - 45 s
    * - ``pipeline_no_network_count``
      - total lost at a full totals queue
-     - 6,096
-     - 1 s
+     - 6,020
+     - under 1 s
    * - ``pipeline_d1_same_cycle``
      - offset bank accessed twice in one cycle
-     - 1,786
-     - 1 s
+     - 1,703
+     - under 1 s
    * - ``pipeline_short_queue``
      - deadlock
-     - 762
+     - 831
+     - under 1 s
+   * - ``pipeline_room_extra_credit``
+     - total lost at a full totals queue
+     - 6,043
      - under 1 s
 
 Counterexamples and their testbench cases
@@ -252,6 +273,16 @@ other while the parent holds its credit, and the second scan's totals reach
 a full queue. Testbench case: two non-root 16-beat scans ready together, a
 parent that grants one credit and answers slowly. All 32 totals must arrive,
 in order, and the second scan must not start before the queue has room.
+
+One credit too many (``pipeline_room_extra_credit``). Scan A on context 0
+sends total 0 with the engine's only credit while total 1 is in U5, and the
+parent holds that total without returning the credit. Scan B on context 1
+is picked in the same cycle as if two credits were held, so A's total 1 and
+both of B's fill the two-slot queue and the third is lost. Testbench case:
+stored 16-beat scans behind a parent that grants a few credits at a time and
+then withholds them, including the cycle of a pick at the exact bound. No
+total may be lost or reordered, the queue may never hold more than 16, and a
+pick must follow each scan within a cycle once the parent holds five credits.
 
 D1 looks at the wrong stage (``pipeline_d1_same_cycle``). If D1 holds back an
 offset only for a network write in its own cycle, its D2 read lands on the

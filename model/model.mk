@@ -22,7 +22,8 @@ MODEL_RUNS := \
   pipeline \
   pipeline_no_network_count \
   pipeline_d1_same_cycle \
-  pipeline_short_queue
+  pipeline_short_queue \
+  pipeline_room_extra_credit
 
 messages_source := messages
 messages_edits := -e ''
@@ -65,8 +66,12 @@ pipeline_d1_same_cycle_edits := -e 's/^  D1_LOOKS_AHEAD: 1;/  D1_LOOKS_AHEAD: 0;
 pipeline_d1_same_cycle_expect := offset bank accessed twice in one cycle
 
 pipeline_short_queue_source := pipeline
-pipeline_short_queue_edits := -e 's/^  QUEUE_SLOTS: 2;/  QUEUE_SLOTS: 1;/'
+pipeline_short_queue_edits := -e 's/^  QUEUE_SLOTS: 2;/  QUEUE_SLOTS: 1;/' -e 's/^  ROOM_CREDITS: 1;/  ROOM_CREDITS: 0;/'
 pipeline_short_queue_expect := deadlock
+
+pipeline_room_extra_credit_source := pipeline
+pipeline_room_extra_credit_edits := -e 's/^  ROOM_CREDITS: 1;/  ROOM_CREDITS: 2;/'
+pipeline_room_extra_credit_expect := total lost at a full totals queue
 
 .PHONY: model model-test model-cases model-clean
 

@@ -11,7 +11,7 @@ const
   OFFSET_SLOTS: 2;      -- engine receive buffer of the parent link
   ANSWER_SLOTS: 4;      -- totals the parent has taken and not yet answered
 
-  EVENTS: 8;
+  EVENTS: 9;
   EVENT_BYPASS: 0;      -- a total went from U5 straight to par_tx
   EVENT_BACK_TO_BACK: 1;-- a pick while the last beat of a stream was in U1
   EVENT_WRITE_STALL: 2; -- D1 held back by a network write in the next cycle
@@ -20,10 +20,15 @@ const
   EVENT_ROOM_STALL: 5;  -- the oldest ready context waits for queue room
   EVENT_QUEUE_FULL: 6;  -- the totals queue holds all its slots
   EVENT_ROOT_ISSUE: 7;  -- a root beat issued at D1
+  EVENT_CREDIT_ROOM: 8; -- a pick that only the held parent credits let in
 
   -- 1: the pick counts the totals still in the network as the plan states;
   -- 0: it counts only the queue entries
   COUNT_IN_NETWORK: 1;
+
+  -- credits of the parent link that the pick counts as room: 1 counts each
+  -- credit held at the start of the cycle, 0 counts none, 2 counts one more
+  ROOM_CREDITS: 1;
 
   -- 1: D1 looks at U4, the beat that writes the offset banks next cycle;
   -- 0: it looks at U5, the write of this cycle
@@ -201,6 +206,8 @@ var
   old_d4: Tag;
   old_par_tx: Tag;
   old_queue_count: 0..2;
+  old_parent_credits: 0..PARENT_SLOTS;
+  credit_room: 0..PARENT_SLOTS + 1;
   in_network: 0..8;
   old_ready: boolean;
   ready_now: array [Context] of boolean;
@@ -235,6 +242,7 @@ begin
   old_d4 := d4;
   old_par_tx := par_tx;
   old_queue_count := queue.count;
+  old_parent_credits := parent_credits;
   in_network := totals_in_network();
 
   -- Bank ports in this cycle
@@ -451,14 +459,26 @@ begin
   if ready.count > 0 then
     if !old_stream.valid | old_stream.beat = length(old_stream.ctx) - 1 then
       x := ready.items[0];
-      if COUNT_IN_NETWORK = 1 then
-        room := old_queue_count + in_network + length(x) <= QUEUE_SLOTS;
+      -- A held credit sends a total in every cycle in which one is queued or
+      -- pushed, so the queue cannot grow until the credits are used up.
+      if ROOM_CREDITS = 0 then
+        credit_room := 0;
+      elsif ROOM_CREDITS = 1 then
+        credit_room := old_parent_credits;
       else
-        room := old_queue_count + length(x) <= QUEUE_SLOTS;
+        credit_room := old_parent_credits + 1;
+      end;
+      if COUNT_IN_NETWORK = 1 then
+        room := old_queue_count + in_network + length(x) <= QUEUE_SLOTS + credit_room;
+      else
+        room := old_queue_count + length(x) <= QUEUE_SLOTS + credit_room;
       end;
       pick := root[x] | room;
       if !pick then
         event[EVENT_ROOM_STALL] := true;
+      end;
+      if pick & !root[x] & old_queue_count + in_network + length(x) > QUEUE_SLOTS then
+        event[EVENT_CREDIT_ROOM] := true;
       end;
     end;
   end;
@@ -559,6 +579,7 @@ cover "a buffer head waits for a network read" event[EVENT_READ_STALL];
 cover "a ready context waits for queue room" event[EVENT_ROOM_STALL];
 cover "the totals queue fills" event[EVENT_QUEUE_FULL];
 cover "a root beat issues" event[EVENT_ROOT_ISSUE];
+cover "a pick counts the held parent credits as room" event[EVENT_CREDIT_ROOM];
 
 ruleset x: Context do
   liveness "every context can be freed again"
