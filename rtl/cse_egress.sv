@@ -14,6 +14,7 @@ module cse_egress
   input  logic [OP_WIDTH-1:0]   op,
   input  logic                  credit_take,
   output logic                  has_credit,
+  output logic [CREDIT_WIDTH-1:0] credit_count,
   output logic                  credit_error,
 
   output logic                  tx_valid,
@@ -24,8 +25,6 @@ module cse_egress
   output logic [OP_WIDTH-1:0]   tx_op,
   input  logic                  tx_credit
 );
-
-  localparam int CREDIT_WIDTH = $clog2(CREDIT_MAX + 1);
 
   // Link register
   logic link_clk;
@@ -60,6 +59,7 @@ module cse_egress
   logic                    over;
 
   assign has_credit = credits != '0;
+  assign credit_count = credits;
   assign over = tx_credit && !credit_take && credits == CREDIT_WIDTH'(CREDIT_MAX);
 
   always_ff @(posedge clk) begin

@@ -2,7 +2,8 @@
 //
 // Totals of non-root contexts enter a 16-beat queue and leave on par_tx as
 // parent credits allow. An empty queue passes a total straight to the link
-// register when a credit is held. Offsets from the parent wait in an 8-slot
+// register when a credit is held, so the queue never grows while a credit is
+// held, and the scheduler counts the held credits as room. Offsets from the parent wait in an 8-slot
 // receive buffer for the scheduler's D1 stage.
 module cse_parent_link
   import cse_pkg::*;
@@ -19,6 +20,7 @@ module cse_parent_link
   input  logic [2:0]            push_op,
   output logic                  total_sent_valid,
   output logic [CTX_WIDTH-1:0]  total_sent_ctx,
+  output logic [CREDIT_WIDTH-1:0] credit_count,
   output logic                  credit_error,
 
   output logic                  offset_valid,
@@ -123,6 +125,7 @@ module cse_parent_link
     .op({1'b1, send_op}),
     .credit_take(send),
     .has_credit(has_credit),
+    .credit_count(credit_count),
     .credit_error(credit_error),
     .tx_valid(tx_valid),
     .tx_data(tx_data),

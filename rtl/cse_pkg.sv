@@ -19,6 +19,7 @@ package cse_pkg;
   localparam int PARENT_RX_SLOTS = 8;
   localparam int TOTALS_QUEUE_SLOTS = 16;
   localparam int CREDIT_MAX = 15;
+  localparam int CREDIT_WIDTH = $clog2(CREDIT_MAX + 1);
   localparam int CREDIT_START_DELAY = 12;
 
   // Pass-through bus

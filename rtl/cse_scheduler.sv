@@ -2,8 +2,8 @@
 //
 // The oldest ready context streams one beat position a cycle (every other
 // cycle with one lane) out of the partial banks. A non-root context starts only
-// when the totals queue has room for all of its beats, so the network never
-// waits once a stream has begun. Offset beats from the parent, and the beats
+// when the totals queue has room for all of its beats, counting each parent
+// credit held as a slot, so the network never waits once a stream has begun. Offset beats from the parent, and the beats
 // of root contexts, issue at D1 into a cycle without a network write on the
 // offset banks and only when every child holds a transmit credit.
 module cse_scheduler
@@ -33,6 +33,7 @@ module cse_scheduler
   output logic                                   early_offset_valid,
   output logic [CTX_WIDTH-1:0]                   early_offset_ctx,
   input  logic                                   total_sent_valid,
+  input  logic [CREDIT_WIDTH-1:0]                parent_credit_count,
 
   output logic                                   partial_read,
   input  logic [CHILDREN-1:0]                    partial_write,
@@ -75,7 +76,7 @@ module cse_scheduler
   output logic [CHILDREN-1:0][FLIT_WIDTH-1:0]    result_offset
 );
 
-  localparam int RESERVE_WIDTH = $clog2(TOTALS_QUEUE_SLOTS + 1);
+  localparam int RESERVE_WIDTH = $clog2(TOTALS_QUEUE_SLOTS + CREDIT_MAX + 1);
 
   // Stream register, the partial bank read address in U1
   logic                  stream_active;
@@ -116,7 +117,7 @@ module cse_scheduler
   logic                  candidate;
   logic [CTX_WIDTH-1:0]  candidate_ctx;
   logic [RESERVE_WIDTH-1:0] reserved;
-  logic [RESERVE_WIDTH:0]   needed;
+  logic signed [RESERVE_WIDTH+1:0] allowance;
   logic                  room;
 
   assign eligible = is_ready & ~stopped;
@@ -140,8 +141,16 @@ module cse_scheduler
     end
   end
 
-  assign needed = (RESERVE_WIDTH + 1)'(reserved) + (RESERVE_WIDTH + 1)'(length[candidate_ctx]) + 1'b1;
-  assign room = root[candidate_ctx] || needed <= (RESERVE_WIDTH + 1)'(TOTALS_QUEUE_SLOTS);
+  // Room for the totals of a pick
+  // A held parent credit sends a total in every cycle in which one is queued
+  // or pushed, so the queue grows only once the credits are used up. Each
+  // held credit therefore counts as a free slot, and reserved may exceed the
+  // queue depth by the credits held.
+  assign allowance = (RESERVE_WIDTH + 2)'(TOTALS_QUEUE_SLOTS)
+                   + (RESERVE_WIDTH + 2)'(parent_credit_count)
+                   - (RESERVE_WIDTH + 2)'(reserved);
+  assign room = root[candidate_ctx] || $signed((RESERVE_WIDTH + 2)'(length[candidate_ctx])) < allowance;
+
   // A bank write that lost its port to the current stream holds the pick
   // back one cycle, so it lands before the next stream can read its beat.
   logic                  write_held;

@@ -441,6 +441,7 @@ module cse_top
       .op({result_exclusive[i], result_op[i]}),
       .credit_take(child_credit_take),
       .has_credit(child_has_credit[i]),
+      .credit_count(),
       .credit_error(child_credit_error[i]),
       .tx_valid(child_tx_valid[i]),
       .tx_data(child_tx_data[i]),
@@ -481,6 +482,7 @@ module cse_top
   logic [CTX_WIDTH-1:0]                early_offset_ctx;
   logic                                total_sent_valid;
   logic [CTX_WIDTH-1:0]                total_sent_ctx;
+  logic [CREDIT_WIDTH-1:0]             parent_credit_count;
   logic                                parent_overflow;
   logic [CTX_WIDTH-1:0]                parent_overflow_ctx;
   logic                                parent_credit_error;
@@ -572,6 +574,7 @@ module cse_top
     .early_offset_valid(early_offset_valid),
     .early_offset_ctx(early_offset_ctx),
     .total_sent_valid(total_sent_valid),
+    .parent_credit_count(parent_credit_count),
     .partial_read(partial_read),
     .partial_write(head_accept),
     .partial_write_addr(head_addr),
@@ -647,6 +650,7 @@ module cse_top
     .push_op(write_op),
     .total_sent_valid(total_sent_valid),
     .total_sent_ctx(total_sent_ctx),
+    .credit_count(parent_credit_count),
     .credit_error(parent_credit_error),
     .offset_valid(parent_valid),
     .offset_data(parent_data),
