@@ -183,3 +183,103 @@ foreach port {clk axi_aclk} {
   }
 }
 puts "clock leaves: $gates_before clock gates copied to $gates_after leaf gates, $leaf_buffers leaf buffers, $bank_buffers bank buffers"
+
+# Sinks that left their leaf
+# Setup repair may move a register towards its logic after the leaves were cut, and one register
+# moved 135 um from its leaf gate and took 20 ps of extra insertion. Each register that now lies
+# farther from its leaf cell than a leaf's span moves to the nearest leaf of the same gate or clock
+# that has room, or gets a copy of its own at its place.
+proc leaf_source {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [list gate [[[$inst findITerm CLK] getNet] getName] [[[$inst findITerm ENA] getNet] getName] \
+      [[[$inst findITerm SE] getNet] getName]]
+  }
+  if {[string match clock_leaf_* [$inst getName]]} {
+    return [list buffer [[[$inst findITerm A] getNet] getName]]
+  }
+  return ""
+}
+
+proc leaf_output {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return [[$inst findITerm Y] getNet]
+}
+
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# A copy of a gate is named after the gate with _leaf_ and a number, which the equivalence
+# check reads to merge the copies back.
+proc new_leaf_name {leaf} {
+  set base [$leaf getName]
+  if {[regexp {^(.*)_leaf_\d+$} $base -> gate]} {
+    set base $gate
+  } elseif {[regexp {^(clock_leaf_\w+?)_\d+$} $base -> prefix]} {
+    set base $prefix
+  }
+  set tag [expr {[string match clock_leaf_* $base] ? "" : "_leaf"}]
+  for {set index 1000} {[$::block findInst "${base}${tag}_$index"] ne "NULL"} {incr index} {}
+  return "${base}${tag}_$index"
+}
+
+proc rehome_far_sinks {} {
+  set leaves [dict create]
+  foreach inst [$::block getInsts] {
+    set source [leaf_source $inst]
+    if {$source ne ""} {
+      dict lappend leaves $source $inst
+    }
+  }
+  set moved 0
+  set copies 0
+  dict for {source insts} $leaves {
+    foreach leaf $insts {
+      set net [leaf_output $leaf]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        set place [[$iterm getInst] getLocation]
+        if {[distance $place [$leaf getLocation]] <= $::span_limit} {
+          continue
+        }
+        set best ""
+        set best_distance $::span_limit
+        foreach other $insts {
+          set sinks [llength [[leaf_output $other] getITerms]]
+          set far [distance $place [$other getLocation]]
+          if {$other ne $leaf && $sinks <= $::clock_leaf_size && $far <= $best_distance} {
+            set best $other
+            set best_distance $far
+          }
+        }
+        if {$best eq ""} {
+          set best [odb::dbInst_create $::block [$leaf getMaster] [new_leaf_name $leaf]]
+          $best setLocation {*}$place
+          $best setPlacementStatus PLACED
+          set group [[$iterm getInst] getGroup]
+          if {$group ne "NULL"} {
+            $group addInst $best
+          }
+          foreach pin [expr {[lindex $source 0] eq "gate" ? {CLK ENA SE} : {A}}] {
+            [$best findITerm $pin] connect [[$leaf findITerm $pin] getNet]
+          }
+          set output [odb::dbNet_create $::block "[$best getName]_clock"]
+          $output setSigType CLOCK
+          [$best findITerm [expr {[lindex $source 0] eq "gate" ? "GCLK" : "Y"}]] connect $output
+          incr copies
+        }
+        $iterm disconnect
+        $iterm connect [leaf_output $best]
+        incr moved
+      }
+    }
+  }
+  return "$moved sinks moved to a nearer leaf, $copies new leaf cells"
+}

@@ -33,6 +33,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 puts "repair: [pull_into_fences] buffers moved into the bus bands"
 detailed_placement
+puts "clock leaves: [rehome_far_sinks]"
+detailed_placement
 check_placement -verbose
 global_connect
 source $flow_dir/supply_check.tcl
