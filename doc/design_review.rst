@@ -206,3 +206,55 @@ to R17 minor.
 One report was not a fault. The shift-mode port budgets (30% of 10 ns) seemed
 to conflict with the functional ones, but each limit names its modes, so only
 the shift entry applies in ``shift``.
+
+Review of the room rule
+-----------------------
+
+The room rule that counts held parent credits (*Mahogany-CSE design
+specification, Totals queue room*) was reviewed by someone who had no part in
+it, from the specification and the change alone. The review built a formal
+harness around the RTL's scheduler, prefix network and parent link, with every
+input from the context table, the parent credit and the reset left free in
+every cycle, so any mix of lengths, root picks, stops and ``CTX_CLEAR`` is
+included at both lane settings. It proved by k-induction that the queue never
+holds more than 16 and that totals leave in push order with none missing,
+also with a parent that over-grants. Two mutants of the rule (one slot more,
+and the credit count read a cycle late) overflowed the queue. No functional
+fault was found. The three findings below are in the documents, and all three
+are fixed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The safety argument stated that the queue holds at most reserved minus
+       credits totals. A total stored in the cycle in which a credit arrives
+       leaves one queued total, one reserved and one credit held.
+     - specification
+     - The argument now rests on reserved <= 16 + credits, which holds in
+       every cycle, and on the queue growing only in a cycle without credits.
+     - ``make formal`` (reserved <= 16 + credits, queue bound)
+   * - T2
+     - The five credits that a back-to-back stored scan needs assume an empty
+       queue, and the rule is the plain depth check only once the held
+       credits are used up.
+     - specification
+     - Both sentences now say so: five credits beyond the totals still queued.
+     - ``make formal`` (the pick behind a 16-beat scan), test=stored_burst
+   * - T3
+     - The pipeline description's example sent B's first totals with credits
+       that A's last five totals had already used.
+     - documentation
+     - With five credits held they all go to A, and B's 16 totals fill the
+       queue to exactly 16.
+     - ``make formal`` (a full queue with no credits is reachable)
+
+The review did not prove progress (deadlock freedom), which rests on the
+pipeline model and on reasoning, and it left undecided whether the one-lane
+case of exactly three credits is reachable. It ran no simulation.

@@ -314,9 +314,10 @@ engine holds five credits or more.
      - 16
      - B beat 0
 
-If the parent stops returning credits at cycle t, the credits held are used
-by A's beats 11 to 15 and then by B's first totals, and the rest of B's
-totals fill the queue to at most 16. B never waits once it has been picked, and the next
+If the parent stops returning credits at cycle t and the engine holds exactly
+five, they are used by A's beats 11 to 15, and B's 16 totals fill the queue
+to exactly 16. Each further credit held at cycle t sends one of B's totals
+and leaves one slot free. B never waits once it has been picked, and the next
 scan waits until the parent returns credits.
 
 Bypasses

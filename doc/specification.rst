@@ -256,25 +256,32 @@ pushes no totals and needs no room.
 
 Counting the held credits as free slots is safe because of the bypass. While
 the engine holds a credit, a total is sent in every cycle in which one is
-queued or pushed, so the queue cannot grow. It grows only once the credits are
-used up, and from then on every total that is not sent stays in the queue. A
-send lowers the reserved count and the credits together, and a credit that
-the parent returns only adds room, so in every cycle the queue holds at most
-reserved minus credits totals, which the rule keeps at 16 or fewer. The
-reserved count is at most 16 + 15 = 31 and needs five bits.
+queued or pushed, so the queue cannot grow. It grows only in a cycle in which
+no credit is held. A send lowers the reserved count and the credits together,
+a credit that the parent returns only raises the credits, and a pick is made
+only within the rule, so reserved <= 16 + credits holds in every cycle. In a
+cycle without credits that bound is 16, and the queue never holds more than
+the reserved totals, so it never holds more than 16. Note that the queue can
+hold more than reserved minus credits: a total stored in the cycle in which a
+credit arrives leaves one queued total, one reserved and one credit held. The
+reserved count is at most 16 + 15 = 31 and needs five bits. A formal proof of
+the RTL showed that it never exceeds 21 (Mahogany-CSE design review, room
+rule).
 
-When the parent withholds its credits at every cycle of the wait, the rule is
-the plain depth check: the credits already held are used up by the oldest
-totals, the queue fills to at most 16, and the next scan waits until the
-parent returns credits. No total is lost or reordered, because totals leave
+When the parent withholds its credits at every cycle of the wait, the credits
+already held are used up by the oldest totals, and from then on the rule is
+the plain depth check. The queue fills to at most 16, and the next scan waits
+until the parent returns credits. No total is lost or reordered, because totals leave
 the queue in order and the network pushes them in order. The engine still
 makes progress as long as the parent eventually returns a credit for every
 total it takes, which the link rules require.
 
 When the parent keeps credits in hand, stored scans follow each other with no
-gap. With two lanes, a pick in the cycle of the last beat of the scan before
-it finds that scan's last five totals still reserved, so it needs five
-credits held (three with one lane, where totals arrive every other cycle).
+gap. With two lanes, a 16-beat pick in the cycle of the last beat of a 16-beat
+scan before it finds that scan's last five totals still reserved, so it needs
+five credits held beyond the totals still in the queue (three with one lane,
+where totals arrive every other cycle). With an empty queue that is five
+credits.
 The rule depends only on the engine's own credit counter, so a parent that
 breaks the link rules can stop the engine but cannot overflow the queue.
 
