@@ -53,6 +53,8 @@ set_dont_use $hold_cells
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+lassign [regroup_band_repeaters] released joined
+puts "repair: $released repeaters left the bus bands, $joined joined them"
 puts "repair: [pull_into_fences] buffers moved into the bus bands"
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,7 @@
 # Buffers of the bus bands
 
-# Buffers join no group, and legalization keeps cells that are not in a band's group out of the
-# band. The tree builder left the leaf buffers of the bus bands some 90 um away in the middle
+# Port buffers join no group, and legalization keeps cells that are not in a band's group out of
+# the band. The tree builder left the leaf buffers of the bus bands some 90 um away in the middle
 # column, which gave 180 ps of clock slew there, and a buffer at a bus pin would be pushed past
 # the macro rows. A clock buffer whose loads all lie in one band, or a data buffer that joins only
 # that band's cells and ports, is put at the centre of those and joins the band's group. Buffers
@@ -130,4 +130,75 @@ proc pull_bus_outputs {} {
     }
   }
   return $moved
+}
+
+# Repeaters at the band edges
+# The placer's repair gives a new buffer its driver's group, and later repairs rebuild the bus hop
+# with the same instances, so an inverter made at a stage one register can end up in front of a
+# stage two register while still a member of the north band. Legalization then takes it back into
+# the north strip, 300 um from its load. A buffer or inverter that joins a band's cells to cells
+# outside it is therefore a member of the band exactly while the repair has placed it inside the
+# band, and is moved in or out of the group before each legalization.
+proc band_holding {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach group [[ord::get_db_block] getGroups] {
+    foreach region_box [[$group getRegion] getBoundaries] {
+      if {$x >= [$region_box xMin] && $x <= [$region_box xMax] && $y >= [$region_box yMin] && $y <= [$region_box yMax]} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+
+proc regroup_band_repeaters {} {
+  set released 0
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out_net [[$inst findITerm Y] getNet]
+    set in_net [[$inst findITerm A] getNet]
+    if {$out_net eq "NULL" || $in_net eq "NULL" || [$out_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set bands {}
+    set outside 0
+    foreach iterm [concat [$out_net getITerms] [$in_net getITerms]] {
+      set other [$iterm getInst]
+      if {$other eq $inst || ([$iterm getNet] eq $in_net && ![$iterm isOutputSignal])} {
+        continue
+      }
+      set group [$other getGroup]
+      if {$group eq "NULL"} {
+        set outside 1
+      } elseif {$group ni $bands} {
+        lappend bands $group
+      }
+    }
+    if {![llength $bands] || (!$outside && [llength $bands] == 1)} {
+      set own [$inst getGroup]
+      if {$own eq "NULL" || $own in $bands} {
+        continue
+      }
+    }
+
+    set target [band_holding $inst]
+    if {$target ni $bands} {
+      set target ""
+    }
+    set own [$inst getGroup]
+    if {$own ne "NULL" && $own ne $target} {
+      $own removeInst $inst
+      incr released
+    }
+    if {$target ne "" && $own ne $target} {
+      $target addInst $inst
+      incr joined
+    }
+  }
+  return [list $released $joined]
 }

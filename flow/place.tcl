@@ -31,6 +31,8 @@ puts "ports: [pull_bus_outputs] bus output cells moved to their registers"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+lassign [regroup_band_repeaters] released joined
+puts "repair: $released repeaters left the bus bands, $joined joined them"
 puts "repair: [pull_into_fences] buffers moved into the bus bands"
 detailed_placement
 puts "clock leaves: [rehome_far_sinks]"

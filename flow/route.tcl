@@ -51,6 +51,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+lassign [regroup_band_repeaters] released joined
+puts "repair: $released repeaters left the bus bands, $joined joined them"
 puts "repair: [pull_into_fences] buffers moved into the bus bands"
 detailed_placement
 check_placement -verbose
