@@ -1,29 +1,21 @@
 # Buffers of the bus bands
 
 # Port buffers join no group, and legalization keeps cells that are not in a band's group out of
-# the band. The tree builder left the leaf buffers of the bus bands some 90 um away in the middle
-# column, which gave 180 ps of clock slew there, and a buffer at a bus pin would be pushed past
-# the macro rows. A clock buffer whose loads all lie in one band, or a data buffer that joins only
-# that band's cells and ports, is put at the centre of those and joins the band's group. Buffers
+# the band, so a buffer at a bus pin would be pushed past the macro rows. A data buffer that joins
+# only one band's cells and ports is put at the centre of those and joins the band's group. Buffers
 # next to such buffers follow on the next pass. The repeaters of the bus hop, between the two
-# bands, stay where they are.
+# bands, stay where they are. Clock buffers are left where the tree scripts put them, because the
+# repeater halfway down a strip's feed, pulled to its one load, stood beside the strip's top branch
+# buffer and only added a stage.
 proc band_of_buffer {inst} {
   set out_net [[$inst findITerm Y] getNet]
   set in_net [[$inst findITerm A] getNet]
-  if {$out_net eq "NULL" || $in_net eq "NULL"} {
-    return {}
-  }
-  set clock [expr {[$out_net getSigType] eq "CLOCK"}]
-  if {$clock && [llength [$out_net getBTerms]]} {
+  if {$out_net eq "NULL" || $in_net eq "NULL" || [$out_net getSigType] eq "CLOCK"} {
     return {}
   }
   set group ""
   set places {}
-  set iterms [$out_net getITerms]
-  if {!$clock} {
-    lappend iterms {*}[$in_net getITerms]
-  }
-  foreach iterm $iterms {
+  foreach iterm [concat [$out_net getITerms] [$in_net getITerms]] {
     set other [$iterm getInst]
     if {$other eq $inst || ($iterm in [$in_net getITerms] && ![$iterm isOutputSignal])} {
       continue
@@ -38,11 +30,9 @@ proc band_of_buffer {inst} {
   if {$group eq ""} {
     return {}
   }
-  if {!$clock} {
-    foreach bterm [concat [$out_net getBTerms] [$in_net getBTerms]] {
-      set box [$bterm getBBox]
-      lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
+  foreach bterm [concat [$out_net getBTerms] [$in_net getBTerms]] {
+    set box [$bterm getBBox]
+    lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   return [list $group $places]
 }
