@@ -64,3 +64,11 @@ eco_02,eco round,2,82584,,15.1,0,1.7,,0,eco_02_new_base.rst
 eco_02,sign-off,2,82584,,17.3,0,8.1,,,eco_02_new_base.rst
 release_1_0_cse,release sign-off,2,82584,16955.9,46.7,0,8.1,,0,release_1_0.rst
 release_1_0_cse_eco,release sign-off,2,82584,16956,17.3,0,8.1,,0,release_1_0.rst
+place_10a,placement,2,82600,15311.0,-26.2,-214,,,,place_10_band_groups.rst
+place_10a,clock tree,2,82600,16552.5,16.6,0,8.4,,,place_10_band_groups.rst
+place_10a,global route,2,82600,16895.0,24.1,0,10.2,2,,place_10_band_groups.rst
+place_10a,detailed route,2,82600,16895.0,29.3,0,-11.4,,0,place_10_band_groups.rst
+place_10b,placement,2,82600,15311.0,-26.2,-214,,,,place_10_band_groups.rst
+place_10b,clock tree,2,82600,16496.1,7.8,0,8.3,,,place_10_band_groups.rst
+place_10b,global route,2,82600,16763.6,23.8,0,10.3,4,,place_10_band_groups.rst
+place_10b,detailed route,2,82600,16763.6,26.9,0,-12.7,,0,place_10_band_groups.rst
