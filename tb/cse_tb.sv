@@ -320,6 +320,13 @@ module cse_tb;
   bit parent_hold;
   int parent_delay_max;
 
+  // Parent credits held back, and what the engine held
+  bit parent_gate;
+  int parent_quota;
+  int parent_withheld;
+  int parent_credit_history [HISTORY];
+  int last_flit_cycle;
+
   // Bus source and reference
   int bus_mode;
   logic [511:0] bus_hist_data [4];
@@ -473,7 +480,11 @@ module cse_tb;
     grant_window = 0;
     downsweep_max_latency = 0;
     downsweep_uncontended = 0;
-    for (int k = 0; k < HISTORY; k++) upsweep_history[k] = 1;
+    for (int k = 0; k < HISTORY; k++) begin
+      upsweep_history[k] = 1;
+      parent_credit_history[k] = 0;
+    end
+    last_flit_cycle = 0;
     root_shadow = '0;
     for (int l = 0; l < n_links; l++) begin
       partner_rst[l] = 1;
@@ -494,6 +505,9 @@ module cse_tb;
     parent_auto = 1;
     parent_hold = 0;
     parent_delay_max = 0;
+    parent_gate = 0;
+    parent_quota = 0;
+    parent_withheld = 0;
     bus_mode = 1;
     feed_on = 0;
     feed_target = 0;
@@ -1039,14 +1053,30 @@ module cse_tb;
       `CHECK(engine_credit[l] > 0, ("engine sent on link %0d without a credit", l))
       engine_credit[l]--;
       results_total[l]++;
+      last_flit_cycle = cycle;
       if (l == PARENT) check_total(f);
       else check_result(l, f);
-      grant_push(l, cycle + partner_loop[l]);
+      if (l == PARENT && parent_gate) begin
+        if (parent_quota > 0) begin
+          parent_quota--;
+          grant_push(l, cycle + partner_loop[l]);
+        end else begin
+          parent_withheld++;
+        end
+      end else begin
+        grant_push(l, cycle + partner_loop[l]);
+      end
     end
+
+    // Taken before this edge's credit pulses, which the engine counts at this
+    // edge, and a total that it loads at this edge is seen one edge later, so
+    // this is what the engine held in the cycle that ends here.
+    parent_credit_history[cycle % HISTORY] = engine_credit[PARENT];
     for (int l = 0; l < n_links; l++) begin
       if (ch_tx_credit[l] && !partner_rst[l]) begin
         engine_credit[l]++;
         granted_total[l]++;
+        if (l == PARENT) last_flit_cycle = cycle;
       end
     end
   endtask
@@ -1747,24 +1777,11 @@ module cse_tb;
   // them needs only its own reads, and should enter the network right behind
   // the one before it once the credits come.
   task automatic test_stored_burst();
-    int waited;
-    bit drained;
     partner_slots[PARENT] = 0;
     power_up();
     for (int c = 0; c < 4; c++) start_scan(c, BEATS, 3'($urandom_range(5)), 8'($urandom));
-
-    waited = 0;
-    drained = 0;
-    while (!drained && waited < 2000) begin
-      @(negedge clk);
-      waited++;
-      drained = child_queues_empty();
-      for (int i = 0; i < n_children; i++) begin
-        if (child_credits[i] + child_credit_pending[i].size() != CHILD_RX_SLOTS) drained = 0;
-      end
-    end
+    wait_stored(2000, "stored burst");
     wait_cycles(20);
-    `CHECK(drained, ("stored burst: receive buffers still hold beats after %0d cycles", waited))
     `CHECK(totals_checked == 0, ("stored burst: %0d totals left before the parent granted a credit", totals_checked))
 
     inject_credits(PARENT, CREDIT_MAX);
@@ -1775,6 +1792,363 @@ module cse_tb;
     end
     $display("stored burst: first totals in cycles %0d, %0d, %0d and %0d", first_total_cycle[0], first_total_cycle[1], first_total_cycle[2], first_total_cycle[3]);
     expect_clean_registers("after the stored burst");
+  endtask
+
+  // Every beat sent so far has left the receive buffers
+  task automatic wait_stored(input int limit, input string what);
+    int waited;
+    bit drained;
+    waited = 0;
+    drained = 0;
+    while (!drained && waited < limit) begin
+      @(negedge clk);
+      waited++;
+      drained = child_queues_empty();
+      for (int i = 0; i < n_children; i++) begin
+        if (child_credits[i] + child_credit_pending[i].size() != CHILD_RX_SLOTS) drained = 0;
+      end
+    end
+    `CHECK(drained, ("%s: receive buffers still hold beats after %0d cycles", what, waited))
+  endtask
+
+  // Room for totals behind a parent that holds its credits back
+
+  // A stored scan that waits behind a stream is picked in the stream's last U1
+  // cycle, which comes this many cycles after the stream's first total is on
+  // par_tx, and the stream's last HANDOVER_RESERVED totals are then still
+  // reserved.
+  localparam int HANDOVER_AFTER_FIRST_TOTAL = (LANES == 2) ? 10 : 25;
+  localparam int HANDOVER_RESERVED = (LANES == 2) ? 5 : 3;
+
+  int chain_ctx [$];
+  int chain_length [$];
+  bit chain_root [$];
+  int chain_sent_base;
+  int chain_granted_base;
+  int room_exact_grants;
+  int room_exact_seen;
+  int room_short_grants;
+  int room_full_queues;
+  int room_largest_queue;
+
+  task automatic release_parent_credits(input int count);
+    for (int k = 0; k < count && parent_withheld > 0; k++) begin
+      parent_withheld--;
+      grant_push(PARENT, cycle + 1 + k);
+    end
+  endtask
+
+  task automatic wait_quiet(input int quiet, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while ((cycle - last_flit_cycle < quiet || partner_grant_due[PARENT].size() != 0) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    `CHECK(waited < limit, ("%s: links still busy after %0d cycles", what, limit))
+  endtask
+
+  // Every scan answered and every parent credit back with the engine
+  task automatic wait_parent_settled(input string what);
+    int waited;
+    wait_all_done(4000, what);
+    waited = 0;
+    while ((engine_credit[PARENT] != partner_slots[PARENT] || partner_grant_due[PARENT].size() != 0) && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    `CHECK(waited < 100, ("%s: the engine holds %0d of the parent's %0d credits", what, engine_credit[PARENT], partner_slots[PARENT]))
+  endtask
+
+  // Two stored 16-beat scans, the second ready one cycle after the first, so
+  // that it is picked in the first scan's last U1 cycle if there is room. The
+  // engine starts with every credit, and the parent returns the credits of the
+  // first scan's earliest totals only, so that the engine holds
+  // HANDOVER_RESERVED - 1 + early credits at the handover. The parent then
+  // returns the rest, or withholds them while a one-beat root scan behind the
+  // second one shows whether it entered.
+  task automatic room_handover(input int first, input int second, input int marker, input int early, input bit withhold);
+    int waited;
+    int handover;
+    int held;
+    int sent_base;
+    string what;
+    what = $sformatf("handover with %0d credits returned early%s", early, withhold ? " and the rest withheld" : "");
+    set_root(16'(1 << marker));
+    wait_parent_settled(what);
+    sent_base = results_total[PARENT];
+    parent_gate = 1;
+    parent_quota = early;
+    parent_withheld = 0;
+    prepare_random_scan(first, BEATS, 3'($urandom_range(5)), 8'($urandom), 0);
+    launch_scan(first, BEATS - 1);
+    prepare_random_scan(second, BEATS, 3'($urandom_range(5)), 8'($urandom), 0);
+    launch_scan(second, BEATS - 1);
+    wait_stored(400, what);
+    for (int i = 0; i < n_children; i++) push_beats(first, i, 1);
+    for (int i = 0; i < n_children; i++) push_beats(second, i, 1);
+
+    waited = 0;
+    while (first_total_cycle[first] < 0 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    `CHECK(waited < 400, ("%s: no total of the first scan", what))
+    handover = first_total_cycle[first] + HANDOVER_AFTER_FIRST_TOTAL;
+    while (cycle < handover - 1) @(negedge clk);
+
+    // Credits released here reach the engine at the end of the handover cycle
+    // at the earliest, too late for its pick.
+    if (withhold) begin
+      prepare_random_scan(marker, 1, 3'($urandom_range(5)), 8'($urandom), 1);
+      launch_scan(marker, 1);
+    end else begin
+      release_parent_credits(parent_withheld);
+      parent_gate = 0;
+    end
+    wait_cycles(2);
+    held = parent_credit_history[handover % HISTORY];
+    `CHECK(held == HANDOVER_RESERVED - 1 + early, ("%s: the engine held %0d credits at the handover, expected %0d", what, held, HANDOVER_RESERVED - 1 + early))
+
+    if (!withhold) begin
+      int gap;
+      waited = 0;
+      while (first_total_cycle[second] < 0 && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      gap = first_total_cycle[second] - first_total_cycle[first];
+      if (held >= HANDOVER_RESERVED) begin
+        `CHECK(gap == CROSSING_CYCLES, ("%s: with %0d credits held the second scan sent its first total %0d cycles after the first's, expected %0d", what, held, gap, CROSSING_CYCLES))
+      end else begin
+        `CHECK(gap > CROSSING_CYCLES, ("%s: with %0d credits held the second scan followed at once (%0d cycles), though %0d totals were reserved", what, held, gap, HANDOVER_RESERVED))
+      end
+      $display("room handover: %0d credits held, first totals %0d cycles apart", held, gap);
+    end else begin
+      bit entered;
+      int sent;
+      int want_sent;
+      int occupancy;
+      wait_quiet(100, 1000, what);
+      entered = !context_busy[marker] || totals_seen[second] > 0;
+      sent = results_total[PARENT] - sent_base;
+      want_sent = CREDIT_MAX + early;
+      if (want_sent > (entered ? 2 : 1) * BEATS) want_sent = (entered ? 2 : 1) * BEATS;
+      `CHECK(entered == (held >= HANDOVER_RESERVED), ("%s: with %0d credits held the second scan %s", what, held, entered ? "entered the network though its totals did not fit" : "did not enter the network, though its totals fit"))
+      `CHECK(sent == want_sent, ("%s: %0d totals left, expected %0d", what, sent, want_sent))
+      occupancy = (entered ? 2 : 1) * BEATS - sent;
+      `CHECK(occupancy <= TOTALS_QUEUE_SLOTS && (occupancy == 0 || engine_credit[PARENT] == 0), ("%s: %0d totals wait in the engine with %0d credits held", what, occupancy, engine_credit[PARENT]))
+      if (occupancy == TOTALS_QUEUE_SLOTS) room_full_queues++;
+      $display("room handover: %0d credits held, parent withholding, second scan %s, %0d totals queued", held, entered ? "entered" : "waits", occupancy);
+      release_parent_credits(parent_withheld);
+      parent_gate = 0;
+    end
+    wait_all_done(4000, what);
+  endtask
+
+  // Scans of the chain that the room rule lets in with this many credits
+  // granted since the chain began. Summed over the scans that entered,
+  // reserved + length <= 16 + credits becomes lengths <= 16 + credits granted.
+  function automatic int chain_entered(input int granted);
+    int lengths;
+    lengths = 0;
+    foreach (chain_ctx[k]) begin
+      if (!chain_root[k]) begin
+        lengths += chain_length[k];
+        if (lengths > TOTALS_QUEUE_SLOTS + granted) return k;
+      end
+    end
+    return chain_ctx.size();
+  endfunction
+
+  // Scans of the chain seen to have entered, by their own output or by the
+  // output of a scan behind them, since no scan passes an older one
+  function automatic int chain_seen();
+    int seen;
+    seen = 0;
+    foreach (chain_ctx[k]) begin
+      if (!context_busy[chain_ctx[k]] || totals_seen[chain_ctx[k]] > 0 || results_seen[chain_ctx[k]][0] > 0) seen = k + 1;
+    end
+    return seen;
+  endfunction
+
+  // With the links quiet nothing is left in the network, so every total that
+  // entered and has not left is in the totals queue.
+  task automatic chain_check(input string what);
+    int granted;
+    int sent;
+    int entered;
+    int seen;
+    int lengths_in;
+    int lengths_seen;
+    int want_sent;
+    int earlier;
+    int occupancy;
+    granted = CREDIT_MAX + granted_total[PARENT] - chain_granted_base;
+    sent = results_total[PARENT] - chain_sent_base;
+    entered = chain_entered(granted);
+    seen = chain_seen();
+    lengths_in = 0;
+    lengths_seen = 0;
+    foreach (chain_ctx[k]) begin
+      if (!chain_root[k] && k < entered) lengths_in += chain_length[k];
+      if (!chain_root[k] && k < seen) lengths_seen += chain_length[k];
+    end
+    want_sent = (granted < lengths_in) ? granted : lengths_in;
+    if (seen > entered) begin
+      int lengths;
+      lengths = lengths_in;
+      if (!chain_root[entered]) lengths += chain_length[entered];
+      `CHECK(0, ("%s: scan %0d of the chain (context %0d) entered the network with %0d credits granted, %0d short of its room", what, entered, chain_ctx[entered], granted, lengths - TOTALS_QUEUE_SLOTS - granted))
+    end
+    `CHECK(sent == want_sent, ("%s: %0d totals left on %0d credits granted, expected %0d", what, sent, granted, want_sent))
+    earlier = 0;
+    foreach (chain_ctx[k]) begin
+      int c;
+      int want;
+      c = chain_ctx[k];
+      if (k >= entered) break;
+      if (chain_root[k]) begin
+        `CHECK(!context_busy[c], ("%s: root scan %0d of the chain (context %0d) entered but has not finished", what, k, c))
+      end else begin
+        want = want_sent - earlier;
+        if (want < 0) want = 0;
+        if (want > chain_length[k]) want = chain_length[k];
+        `CHECK(totals_seen[c] == want, ("%s: scan %0d of the chain (context %0d) sent %0d totals, expected %0d", what, k, c, totals_seen[c], want))
+        earlier += chain_length[k];
+      end
+    end
+    occupancy = lengths_seen - sent;
+    `CHECK(occupancy <= TOTALS_QUEUE_SLOTS && (occupancy == 0 || engine_credit[PARENT] == 0), ("%s: %0d totals wait in the engine with %0d credits held", what, occupancy, engine_credit[PARENT]))
+    if (occupancy > room_largest_queue) room_largest_queue = occupancy;
+    if (occupancy == TOTALS_QUEUE_SLOTS) room_full_queues++;
+  endtask
+
+  // A chain of stored scans of one or 16 beats, root or not, on a parent that
+  // withholds every credit and grants them a few at a time: one short of the
+  // next scan's room and then the last one, or a small random number. The
+  // first chain is fixed, with a root scan behind every 16-beat one, and its
+  // grants always stop one short and then give exactly the room.
+  task automatic room_chain(input int count, input int round);
+    int order [CONTEXTS];
+    logic [15:0] roots;
+    string what;
+    what = $sformatf("chain %0d", round);
+    wait_parent_settled(what);
+    for (int c = 0; c < n_contexts; c++) order[c] = c;
+    for (int c = n_contexts - 1; c > 0; c--) begin
+      int other;
+      int swap;
+      other = $urandom_range(c);
+      swap = order[c];
+      order[c] = order[other];
+      order[other] = swap;
+    end
+    chain_ctx.delete();
+    chain_length.delete();
+    chain_root.delete();
+    roots = '0;
+    for (int k = 0; k < count; k++) begin
+      bit root;
+      int length;
+      if (round == 0) begin
+        root = (k > 1 && !chain_root[k - 1] && chain_length[k - 1] == BEATS);
+        length = (root || k % 4 == 3) ? 1 : BEATS;
+      end else begin
+        root = (k > 0 && !chain_root[k - 1] && $urandom_range(1) == 1);
+        length = (root || $urandom_range(2) == 0) ? 1 : BEATS;
+      end
+      chain_ctx.push_back(order[k]);
+      chain_length.push_back(length);
+      chain_root.push_back(root);
+      roots[order[k]] = root;
+    end
+    set_root(roots);
+    chain_sent_base = results_total[PARENT];
+    chain_granted_base = granted_total[PARENT];
+    parent_gate = 1;
+    parent_quota = 0;
+    parent_withheld = 0;
+
+    foreach (chain_ctx[k]) begin
+      prepare_random_scan(chain_ctx[k], chain_length[k], 3'($urandom_range(5)), 8'($urandom), chain_root[k]);
+      launch_scan(chain_ctx[k], BEATS);
+      wait_stored(600, what);
+    end
+    wait_quiet(100, 2000, what);
+
+    begin
+      bit short_last;
+      short_last = 0;
+      for (int step = 0; step < 40; step++) begin
+        int granted;
+        int entered;
+        int lengths;
+        int need;
+        int grant;
+        chain_check($sformatf("%s, step %0d", what, step));
+        granted = CREDIT_MAX + granted_total[PARENT] - chain_granted_base;
+        entered = chain_entered(granted);
+        if (entered == chain_ctx.size()) break;
+        lengths = 0;
+        for (int k = 0; k <= entered; k++) if (!chain_root[k]) lengths += chain_length[k];
+        need = lengths - TOTALS_QUEUE_SLOTS - granted;
+        if (short_last || round == 0 && need == 1) grant = need;
+        else if (need > 1 && (round == 0 || $urandom_range(1) == 1)) grant = need - 1;
+        else grant = $urandom_range(5, 1);
+        if (grant > parent_withheld) grant = parent_withheld;
+        `CHECK(grant > 0, ("%s: the parent holds no credit to grant, %0d needed", what, need))
+        short_last = (grant == need - 1);
+        if (short_last) room_short_grants++;
+        release_parent_credits(grant);
+        wait_quiet(100, 2000, what);
+
+        // A scan let in at exactly its room shows only by the output of the
+        // scans behind it.
+        if (grant == need) begin
+          room_exact_grants++;
+          if (chain_seen() > entered) room_exact_seen++;
+        end
+      end
+    end
+    chain_check($sformatf("%s, last step", what));
+    release_parent_credits(parent_withheld);
+    parent_gate = 0;
+    wait_all_done(6000, what);
+  endtask
+
+  task automatic test_room_credits();
+    power_up();
+    room_exact_grants = 0;
+    room_exact_seen = 0;
+    room_short_grants = 0;
+    room_full_queues = 0;
+    room_largest_queue = 0;
+
+    // The pick behind a stream, with credits just short of its room, exactly
+    // its room and one more
+    for (int round = 0; round < 2; round++) begin
+      for (int early = 0; early < 3; early++) begin
+        for (int withhold = 0; withhold < 2; withhold++) begin
+          int first;
+          int second;
+          int marker;
+          first = $urandom_range(CONTEXTS - 3);
+          second = first + 1 + $urandom_range(CONTEXTS - 3 - first);
+          marker = second + 1 + $urandom_range(CONTEXTS - 2 - second);
+          room_handover(first, second, marker, early, withhold);
+        end
+      end
+    end
+
+    for (int round = 0; round < 6; round++) room_chain((round == 0) ? 10 : $urandom_range(12, 4), round);
+    set_root(16'h0);
+    $display("room credits: %0d grants of exactly the room (%0d seen to let a scan in), %0d one credit short, %0d full queues, largest %0d",
+      room_exact_grants, room_exact_seen, room_short_grants, room_full_queues, room_largest_queue);
+    `CHECK(room_exact_seen > 0 && room_short_grants > 0, ("room credits: %0d grants of exactly the room seen to let a scan in, %0d one credit short", room_exact_seen, room_short_grants))
+    `CHECK(room_full_queues > 0, ("room credits: the totals queue never filled"))
+    expect_clean_registers("after the room cases");
+    expect_reg(ADDR_CTX_BUSY, 32'h0, "after the room cases");
   endtask
 
   task automatic send_offsets(input int c, input int gap_min, input int gap_max);
@@ -2647,6 +3021,7 @@ module cse_tb;
           "axi": test_axi();
           "cases": test_cases();
           "stored_burst": test_stored_burst();
+          "room_credits": test_room_credits();
           default: `CHECK(0, ("unknown test %s", tests[n]))
         endcase
         check_links_at_rest();
