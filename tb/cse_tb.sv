@@ -2125,19 +2125,18 @@ module cse_tb;
     room_full_queues = 0;
     room_largest_queue = 0;
 
-    // The pick behind a stream, with credits just short of its room, exactly
-    // its room and one more
-    for (int round = 0; round < 2; round++) begin
-      for (int early = 0; early < 3; early++) begin
-        for (int withhold = 0; withhold < 2; withhold++) begin
-          int first;
-          int second;
-          int marker;
-          first = $urandom_range(CONTEXTS - 3);
-          second = first + 1 + $urandom_range(CONTEXTS - 3 - first);
-          marker = second + 1 + $urandom_range(CONTEXTS - 2 - second);
-          room_handover(first, second, marker, early, withhold);
-        end
+    // The pick behind a stream, with credits one short of its room, exactly
+    // its room and up to nine more, so that every bit of the credit count
+    // takes part
+    for (int early = 0; early < 10; early++) begin
+      for (int withhold = 0; withhold < 2; withhold++) begin
+        int first;
+        int second;
+        int marker;
+        first = $urandom_range(CONTEXTS - 3);
+        second = first + 1 + $urandom_range(CONTEXTS - 3 - first);
+        marker = second + 1 + $urandom_range(CONTEXTS - 2 - second);
+        room_handover(first, second, marker, early, withhold);
       end
     end
 
