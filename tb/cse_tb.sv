@@ -2027,8 +2027,9 @@ module cse_tb;
   // A chain of stored scans of one or 16 beats, root or not, on a parent that
   // withholds every credit and grants them a few at a time: one short of the
   // next scan's room and then the last one, or a small random number. The
-  // first chain is fixed, with a root scan behind every 16-beat one, and its
-  // grants always stop one short and then give exactly the room.
+  // first chain is fixed, with a root scan behind every 16-beat one after the
+  // first, and its grants always stop one short and then give exactly the
+  // room.
   task automatic room_chain(input int count, input int round);
     int order [CONTEXTS];
     logic [15:0] roots;
