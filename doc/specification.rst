@@ -290,7 +290,9 @@ A totals queue of 21 slots would also remove the gap at two lanes, and one of
 That costs five more 140-bit slots and a wider read multiplexer. Counting the
 credits costs a four-bit connection from the parent link's credit counter to
 the scheduler and a seven-bit comparison, and leaves the queue as it is, so we
-chose it.
+chose it. It adds no register. Synthesized alone for area, the scheduler came
+to 4,034 cells with the new rule and 4,094 with the old one. In the whole block the difference is lost among the
+synthesis's other choices (82,445 cells against 82,600 at release 1.0).
 
 Contexts
 --------

@@ -88,7 +88,7 @@ loads all lie in one band, and a repeater's one load is the strip's top branch b
 beside that buffer, so the centre buffer drove the 156 um feed alone (29.6 ps of wire) and the
 repeater added 35 ps. The release layout is the same: its 297.9 ps sink is
 ``u_bus_pipe.stage2_data[432]``, under the south strip's repeater at (123, 5). The pull now leaves
-clock buffers where the tree scripts put them (commit f977799), and the latest leaves of each top
+clock buffers where the tree scripts put them (commit ac8d92e), and the latest leaves of each top
 branch now lie within 5 ps of one another:
 
 .. list-table::
@@ -133,8 +133,8 @@ fill at the route stage.
 
    * - Figure
      - Release 1.0
-     - A: regrouped (c7490e2)
-     - B: A and repeaters halfway (f977799)
+     - A: regrouped (217e21e)
+     - B: A and repeaters halfway (ac8d92e)
    * - placed WNS, TNS at SS
      - -210.8, -1,049 ps
      - -26.2, -214 ps
