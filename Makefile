@@ -78,6 +78,7 @@ include flow/flow.mk
 
 # Architecture model
 include model/model.mk
+include formal/formal.mk
 
 # The project's own checks read the routed design
 CHECK_NETLIST := $(LAYOUT_DIR)/final.v
