@@ -6,7 +6,9 @@ shared state. Eight children fill a context, the scheduler streams it
 through the network, the parent answers its totals, and software may stop
 and clear it at any time. We checked it in two small Murphi models
 before relying on the scheduler's RTL. Both are in ``model/murphi`` and run
-with ``make model`` (outside CI), which takes under two minutes.
+with ``make model`` (outside CI), which takes under two minutes. The room rule
+of the totals queue is also proved on the RTL itself (see Formal proof of the
+room rule below).
 
 The models are explicit-state and exhaustive at their size. The size is the
 smallest at which requests collide: two children, two contexts and two-beat
@@ -304,3 +306,189 @@ A stopped scan never sends its results, so the child rule "a child may start
 on a context again only after it has received every result beat" leaves the
 children of a stopped scan with no way back. The software steps that the
 message model needed belong in the interface and the integration notes.
+
+Formal proof of the room rule
+-----------------------------
+
+The pipeline model checks the room rule on a two-slot queue. We also proved
+it on the RTL, with the queue's 16 slots and the credit counter's 15. The
+harness ``formal/room.sv`` instantiates ``cse_scheduler``,
+``cse_prefix_network`` and ``cse_parent_link`` (with its ``cse_egress`` and
+``cse_ingress``) and wires them as ``cse_top`` does. Everything that the
+context table, the children and the parent drive is a free input in every
+cycle, so any sequence of ready, stopped and root contexts, scan lengths and
+parent credits is covered. Reset is asserted in the first cycle and is free
+after it. Each total pushed into the queue carries its sequence number in
+place of its data, which shows a lost or reordered total on ``par_tx``.
+``make formal`` (outside CI) runs every task with SymbiYosys, four at a time,
+and needs Yosys with its slang front end, Yices and ABC beside it.
+
+What is proved
+~~~~~~~~~~~~~~
+
+The first three assertions are the goals. The others are the lemmas that make
+the induction close, and each is a result in its own right.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Holds in every cycle
+   * - ``queue_depth``
+     - the totals queue holds at most 16 totals
+   * - ``queue_store``
+     - no total is stored into a full queue
+   * - ``send_order``
+     - ``par_tx`` carries the totals in the order in which they were pushed,
+       with none missing
+   * - ``reserved_totals``
+     - ``reserved`` equals the totals in the queue plus those still to come
+       out of U1 to U5
+   * - ``reserved_room``
+     - ``reserved`` is at most 16 plus the credits held
+   * - ``reserved_bound``
+     - ``reserved`` is at most 21
+   * - ``queue_credits``
+     - while the queue holds a total, the engine holds at most one credit
+   * - ``gapless_reserved``, ``gapless_credits``
+     - a 16-beat pick in the last beat of a 16-beat stream, with the queue
+       empty, finds ``reserved`` at 5 (3 with one lane) and at least as many
+       credits held
+   * - ``stream_beat``, ``queue_count``, ``queue_pointers`` and 16 slot checks
+     - the stream's beat never passes its length, and the queue's count, its
+       pointers and every queued total agree with the sequence numbers
+
+Each proof holds at ``LANES`` = 2 and 1, for a parent that keeps to the link
+rules (it never takes the engine past 15 credits) and for one that grants
+past 15, when the counter stays at 15 (Mahogany-CSE interface, Credits).
+
+A proof over inputs that are not really free can pass with nothing
+happening, so cover tasks in the proofs' own setting show a stored pick, a
+pick that only the held credits let in, a total stored in the queue and one
+sent on the bypass. Two deeper states are covered with only context 0 ever
+ready, which narrows the inputs, so a state reached there is reachable with
+all of them. The first is the gapless pick with exactly 5 credits (3 with one
+lane), which makes that bound exact, and the second is a full queue with no
+credit held.
+
+Two mutants of ``cse_scheduler`` must fail on ``queue_store``:
+``mutant_depth`` counts 17 slots plus the credits, and ``mutant_late`` reads
+the credit count of the cycle before. They are checked against the goals
+alone, so that each fails on a goal rather than on a lemma, and with only
+context 0 ready. Both are ``sed`` edits of the RTL made at run time, and the
+target stops if an edit no longer matches.
+
+Abstractions
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Modelled as
+   * - data widths
+     - ``FLIT_WIDTH`` = 8 and ``ELEMENT_WIDTH`` = 4, in a copy of the package
+       made at run time, since no control decision reads the data
+   * - totals
+     - 8-bit sequence numbers in place of the network's totals
+   * - context table, children, parent
+     - free inputs, which allow more than the context table can do
+   * - clock gates
+     - the ungated clock
+   * - scan mode
+     - ``test_enable`` low
+
+The clock gate stand-in is sound because only data registers sit on gated
+clocks in these modules, and of those the checks read only the link
+register's data, with ``tx_valid``, in the cycle after its load. In that cycle
+the gated and the ungated register hold the same value. We checked this with
+Yosys at both lane settings, using a stand-in that gates. The link register's
+data is the only register on a gated clock in the input cone of any
+assertion, assumption or cover.
+
+Tasks and results
+~~~~~~~~~~~~~~~~~
+
+The proofs (k-induction) and the covers run on Yices. The mutants run on
+ABC's ``bmc3``, which reaches their counterexamples several times sooner.
+Every solver is single-threaded and takes one of ``FORMAL_JOBS`` job slots.
+These are from one ``make formal`` run with ``FORMAL_JOBS`` = 4, which took
+105 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Setting
+     - Engine
+     - Result
+     - Time
+   * - ``prove_rules_lanes2``
+     - two lanes, parent within the link rules
+     - ``smtbmc yices``, depth 8
+     - proved, 28 assertions
+     - 5 s
+   * - ``prove_rules_lanes1``
+     - one lane, parent within the link rules
+     - ``smtbmc yices``, depth 8
+     - proved, 28 assertions
+     - 5 s
+   * - ``prove_free_lanes2``
+     - two lanes, over-granting parent
+     - ``smtbmc yices``, depth 8
+     - proved, 28 assertions
+     - 5 s
+   * - ``prove_free_lanes1``
+     - one lane, over-granting parent
+     - ``smtbmc yices``, depth 8
+     - proved, 28 assertions
+     - 6 s
+   * - ``cover_lanes2``
+     - two lanes, as ``prove_rules_lanes2``
+     - ``smtbmc yices``, depth 12
+     - all four reached, by step 6
+     - 3 s
+   * - ``cover_lanes1``
+     - one lane, as ``prove_rules_lanes1``
+     - ``smtbmc yices``, depth 12
+     - all four reached, by step 7
+     - 2 s
+   * - ``reach_lanes2``
+     - two lanes, context 0 only
+     - ``smtbmc yices``, depth 48
+     - gapless pick with 5 credits at step 17, full queue with no credit at
+       step 22
+     - 4 s
+   * - ``reach_lanes1``
+     - one lane, context 0 only
+     - ``smtbmc yices``, depth 48
+     - gapless pick with 3 credits at step 33, full queue with no credit at
+       step 38
+     - 7 s
+   * - ``mutant_depth``
+     - 17 slots plus the credits, goals only
+     - ``abc bmc3``, depth 30
+     - fails ``queue_store`` at step 22
+     - 61 s
+   * - ``mutant_late``
+     - credit count one cycle late, goals only
+     - ``abc bmc3``, depth 30
+     - fails ``queue_store`` at step 23
+     - 105 s
+
+A task that fails, times out (``FORMAL_TIMEOUT``, 300 s each), ends
+undecided or, for a mutant, passes or fails on another assertion, fails the
+target.
+
+What the proof leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Liveness. No run shows that a waiting pick is ever made or that the engine
+  cannot deadlock. Progress rests on the pipeline model at its size and on
+  the argument in the specification (Totals queue room).
+- The full data width and the arithmetic, which the reference model and the
+  testbench cover.
+- The context table, the downsweep and the offset path, whose outputs or
+  inputs are free here.
+- Whether ``reserved`` ever reaches 21. The bound is proved, but no cover
+  shows it reached.

@@ -122,6 +122,7 @@ Open (known limits of release 1.0, in `doc/release_notes.rst`):
 | `make signoff` | both revisions from the RTL up with their views, each judged by its whole sign-off (writing `runs/signoff.csv`), its own checks (`make own-checks`, `make own-checks-eco`) and the equivalence of its routed netlist (`make equiv-final`, `make equiv-eco`); it fails if any of the six fails. `SIGNOFF_FLAGS=--release` makes both whole runs release runs |
 | `make signoff-eco` | the ECO revision's whole sign-off alone |
 | `make model` | the two Murphi protocol models (outside CI) |
+| `make formal` | the formal proofs of the totals queue room rule on the RTL, with their covers and mutants, in `build/formal/` (outside CI) |
 | `make bench TEST=NAME SEED=N`, `make bench-lanes1` | one testbench run in the simulator, at two lanes or one |
 | `make clock-picture` | the picture of the clock tree's upper nets |
 
@@ -142,7 +143,7 @@ never committed.
 - `doc/interface.rst`: the ports, registers and link rules, fully enough to
   verify from
 - `doc/pipeline.rst`: the upsweep and downsweep pipelines and bank port rules
-- `doc/model_checking.rst`: the protocol models and what they found
+- `doc/model_checking.rst`: the protocol models, the formal proof of the room rule, and what they found
 - `doc/design_review.rst`: the review findings and the test or run for each
 - `doc/integration.rst`: what chip integration needs, the hand-off views of
   both revisions among it
