@@ -94,9 +94,17 @@ $(ECO_VIEW_DIR)/cse_top_%.lib: $(ECO_DEF) $(ECO_VIEW_SDC) flow/views.tcl
 
 $(ECO_VIEW_DIR)/cse_top.lef: $(ECO_VIEW_DIR)/cse_top_slow.lib
 
+# Stand-alone SDC for each mode and corner, with clk at 940 ps
+ECO_HANDOFF_SDCS := $(call handoff_sdcs,$(ECO_VIEW_DIR))
+
+$(ECO_HANDOFF_SDCS): $(ECO_VIEW_DIR)/cse_%.sdc: $(ECO_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/handoff_sdc.tcl
+	@mkdir -p $(ECO_VIEW_DIR)
+	$(call handoff_sdc,$(ECO_DIR),$*,VIEW_PERIOD_PS=$(ECO_PERIOD_PS))
+	@grep '^handoff sdc:' $(basename $@).log
+
 ECO_VIEWS := $(ECO_VIEW_DIR)/cse_top.odb $(ECO_VIEW_DIR)/cse_top.gds $(ECO_VIEW_DIR)/cse_top.lef \
   $(foreach corner,slow typical fast,$(ECO_VIEW_DIR)/cse_top_$(corner).lib) \
-  $(ECO_VIEW_DIR)/cse_top.v $(ECO_VIEW_DIR)/cse_top.spef $(ECO_VIEW_DIR)/cse_func.sdc $(ECO_VIEW_DIR)/cse_shift.sdc \
+  $(ECO_VIEW_DIR)/cse_top.v $(ECO_VIEW_DIR)/cse_top.spef $(ECO_HANDOFF_SDCS) \
   $(ECO_VIEW_DIR)/slvt_cells.csv $(ECO_VIEW_DIR)/eco_cells.csv
 
 $(ECO_VIEW_DIR)/cse_top.odb: $(ECO_DEF)
@@ -119,12 +127,6 @@ $(ECO_VIEW_DIR)/cse_top.v: $(ECO_DEF)
 $(ECO_VIEW_DIR)/cse_top.spef: $(ECO_DEF)
 	@mkdir -p $(ECO_VIEW_DIR)
 	cp $(ECO_DIR)/final.spef $@
-$(ECO_VIEW_DIR)/cse_func.sdc: $(FUNC_SDC)
-	@mkdir -p $(ECO_VIEW_DIR)
-	{ echo "set CLK_PERIOD_PS $(ECO_PERIOD_PS)"; cat $<; } > $@
-$(ECO_VIEW_DIR)/cse_shift.sdc: $(SHIFT_SDC)
-	@mkdir -p $(ECO_VIEW_DIR)
-	cp $< $@
 
 .PHONY: eco-views
 eco-views: $(ECO_VIEWS)

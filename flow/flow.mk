@@ -172,7 +172,7 @@ clock-picture: $(ROUTE_DEF)
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/clock_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1
 	convert $(LAYOUT_DIR)/clock_full.png -resize 640x -colors 32 $(LAYOUT_DIR)/clock_tree.png
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, and SDC for each mode and corner
 # The views are written from an SDC without the port driving cells, because the timing model
 # would otherwise count the driver of the clock port into every arc.
 VIEW_DIR := $(LAYOUT_DIR)/views
@@ -194,9 +194,34 @@ $(VIEW_DIR)/cse_top_%.lib: $(FINAL_DEF) $(VIEW_SDC) flow/views.tcl
 
 $(VIEW_DIR)/cse_top.lef: $(VIEW_DIR)/cse_top_slow.lib
 
+# Stand-alone SDC for each mode and corner
+# The port delays name the register nearest the mean clock arrival, which is another register at
+# each corner, so each corner gets a file of its own. The files are written by OpenROAD, the timer
+# of sign-off, because the layout tool's timer picks other registers.
+HANDOFF_CORNERS := slow typical fast
+VIEW_THREADS := 4
+handoff_sdcs = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(1)/cse_$(mode)_$(corner).sdc))
+
+# $(call handoff_sdc,LAYOUT,MODE_CORNER,SETTINGS) writes $@ from LAYOUT/final.v and final.spef.
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+handoff_sdc = LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(view_libs_$(call handoff_corner,$(2)))" \
+  HANDOFF_NETLIST=$(1)/final.v HANDOFF_SPEF=$(1)/final.spef \
+  HANDOFF_CONSTRAINTS=constraints/cse_$(call handoff_mode,$(2)).sdc HANDOFF_MODE=$(call handoff_mode,$(2)) \
+  HANDOFF_CORNER=$(call handoff_corner,$(2)) HANDOFF_SDC=$@ $(3) \
+  openroad -no_splash -exit -threads $(VIEW_THREADS) flow/handoff_sdc.tcl > $(basename $@).log 2>&1 \
+  || { tail -n 30 $(basename $@).log; exit 1; }
+
+VIEW_HANDOFF_SDCS := $(call handoff_sdcs,$(VIEW_DIR))
+
+$(VIEW_HANDOFF_SDCS): $(VIEW_DIR)/cse_%.sdc: $(FINAL_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/handoff_sdc.tcl
+	@mkdir -p $(VIEW_DIR)
+	$(call handoff_sdc,$(LAYOUT_DIR),$*)
+	@grep '^handoff sdc:' $(basename $@).log
+
 VIEWS := $(VIEW_DIR)/cse_top.odb $(VIEW_DIR)/cse_top.gds $(VIEW_DIR)/cse_top.lef \
   $(foreach corner,slow typical fast,$(VIEW_DIR)/cse_top_$(corner).lib) \
-  $(VIEW_DIR)/cse_top.v $(VIEW_DIR)/cse_top.spef $(VIEW_DIR)/cse_func.sdc $(VIEW_DIR)/cse_shift.sdc \
+  $(VIEW_DIR)/cse_top.v $(VIEW_DIR)/cse_top.spef $(VIEW_HANDOFF_SDCS) \
   $(VIEW_DIR)/slvt_cells.csv
 
 $(VIEW_DIR)/cse_top.odb: $(FINAL_DEF)
@@ -215,9 +240,6 @@ $(VIEW_DIR)/cse_top.v: $(FINAL_DEF)
 $(VIEW_DIR)/cse_top.spef: $(FINAL_DEF)
 	@mkdir -p $(VIEW_DIR)
 	cp $(LAYOUT_DIR)/final.spef $@
-$(VIEW_DIR)/cse_%.sdc: constraints/cse_%.sdc
-	@mkdir -p $(VIEW_DIR)
-	cp $< $@
 
 .PHONY: views
 views: $(VIEWS)
