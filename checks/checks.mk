@@ -25,9 +25,10 @@ OWN_CHECKS := check-xcheck-rtl check-xcheck-netlist check-xcheck-layout check-xc
   check-slvt check-slvt-cases \
   check-clock-tree check-clock-tree-case \
   check-scan-shift check-scan-shift-case \
-  check-downsweep check-downsweep-cases
+  check-downsweep check-downsweep-cases \
+  check-handoff-sdc check-handoff-sdc-case
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) check-handoff-sdc-eco
 
 # Kit cell models
 # The kit ships its models under RVT names only, so they are copied under the LVT and SLVT names
@@ -137,6 +138,41 @@ check-downsweep-cases:
 	@mkdir -p $(DOWNSWEEP_DIR)
 	$(call expect_failure,$(PYTHON) checks/downsweep_bound.py tests/cases/checks_downsweep_over.log --limits $(CHECK_LIMITS),$(DOWNSWEEP_DIR)/over.log,DOWNSWEEP FAIL)
 	$(call expect_failure,$(PYTHON) checks/downsweep_bound.py tests/cases/checks_downsweep_missing.log --limits $(CHECK_LIMITS),$(DOWNSWEEP_DIR)/missing.log,no .FIGURE downsweep_cycles. line)
+
+# Hand-off SDC against the constraints, every mode at every corner, one session a side
+# The ECO twin runs the same check on the ECO layout's views with clk at 940 ps.
+HANDOFF_LAYOUT_DIR ?= $(LAYOUT_DIR)
+HANDOFF_VIEW_DIR ?= $(VIEW_DIR)
+HANDOFF_VARS ?=
+SIGNOFF_SDC_PROCS := /opt/signoff/sdc.tcl
+HANDOFF_CHECK = $(PYTHON) checks/handoff_sdc.py --lef $(LAYOUT_LEFS) --signoff-procs $(SIGNOFF_SDC_PROCS) \
+  --threads 1 --jobs $(CHECK_THREADS) $(foreach var,$(HANDOFF_VARS),--var $(var))
+HANDOFF_NETLIST_ARGS = --netlist $(HANDOFF_LAYOUT_DIR)/final.v --spef $(HANDOFF_LAYOUT_DIR)/final.spef
+handoff_corner_args = $(foreach corner,$(1),--corner $(corner) $(view_libs_$(corner)))
+
+check-handoff-sdc: $(call handoff_sdcs,$(HANDOFF_VIEW_DIR))
+	$(call require,$(HANDOFF_LAYOUT_DIR)/final.v $(HANDOFF_LAYOUT_DIR)/final.spef)
+	$(HANDOFF_CHECK) $(HANDOFF_NETLIST_ARGS) $(call handoff_corner_args,$(HANDOFF_CORNERS)) \
+	  --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC) --handoff '$(HANDOFF_VIEW_DIR)/cse_{mode}_{corner}.sdc' \
+	  --work $(CHECKS_DIR)/handoff_sdc
+
+check-handoff-sdc-eco:
+	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_LAYOUT_DIR=$(ECO_DIR) HANDOFF_VIEW_DIR=$(ECO_VIEW_DIR) \
+	  HANDOFF_VARS=CLK_PERIOD_PS=$(ECO_PERIOD_PS) CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+# Copies of the slow functional file, one with an output delay 10 ps longer and one that sources
+# a file, at the slow corner
+HANDOFF_CASE_DIR := $(CHECKS_DIR)/handoff_sdc_case
+
+check-handoff-sdc-case: $(HANDOFF_VIEW_DIR)/cse_func_slow.sdc
+	$(call require,$(HANDOFF_LAYOUT_DIR)/final.v $(HANDOFF_LAYOUT_DIR)/final.spef)
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	$(PYTHON) tests/cases/checks_handoff_sdc_faults.py $< $(HANDOFF_CASE_DIR)/delay/cse_func_slow.sdc \
+	  $(HANDOFF_CASE_DIR)/source/cse_func_slow.sdc
+	$(call expect_failure,$(HANDOFF_CHECK) $(HANDOFF_NETLIST_ARGS) $(call handoff_corner_args,slow) --mode func $(FUNC_SDC) \
+	  --handoff '$(HANDOFF_CASE_DIR)/delay/cse_{mode}_{corner}.sdc' --work $(HANDOFF_CASE_DIR)/delay,$(HANDOFF_CASE_DIR)/delay.log,output setup at bus_out_valid)
+	$(call expect_failure,$(HANDOFF_CHECK) $(HANDOFF_NETLIST_ARGS) $(call handoff_corner_args,slow) --mode func $(FUNC_SDC) \
+	  --handoff '$(HANDOFF_CASE_DIR)/source/cse_{mode}_{corner}.sdc' --work $(HANDOFF_CASE_DIR)/source,$(HANDOFF_CASE_DIR)/source.log,holds .source.)
 
 # Every check and case, each run even when an earlier one fails
 own-checks:
