@@ -97,6 +97,15 @@ In ``shift`` both clocks run at 100 MHz and ``scan_en`` is held high. In
 functional operation ``scan_en`` must be low. There are 16 chains on
 ``scan_in[15:0]`` and ``scan_out[15:0]``.
 
+The constraints of the two modes are ``constraints/cse_func.sdc`` and
+``constraints/cse_shift.sdc``, and the flow and sign-off read these files.
+They derive the port budgets from the period, read the period of the ECO
+revision from a Tcl variable, and take the reference of every port delay from
+the clock trees through SDC procedures of the sign-off command, so they can
+only be read where that command is installed. The chip gets stand-alone copies
+written from them, which neither the flow nor sign-off reads (Hand-off
+constraints, below).
+
 Resets and link partners
 ------------------------
 
@@ -216,9 +225,11 @@ views of release 1.0 are those of the layouts that its release run judged
      - ``cse_top.spef``
      - parasitics of the routed block from the flow's extraction
    * - SDC
-     - ``cse_func.sdc``, ``cse_shift.sdc``
-     - one file per mode; the ECO revision's ``cse_func.sdc`` sets the period
-       to 940 ps in its first line
+     - ``cse_func_slow.sdc``, ``cse_func_typical.sdc``, ``cse_func_fast.sdc``,
+       ``cse_shift_slow.sdc``, ``cse_shift_typical.sdc``, ``cse_shift_fast.sdc``
+     - the constraints of each mode for the corner of the same name, with
+       literal values, at 980 ps for the base and 940 ps for the ECO revision
+       (Hand-off constraints, below)
    * - SLVT cell list
      - ``slvt_cells.csv``
      - every SLVT standard cell of the layout with its master
@@ -232,6 +243,59 @@ The ECO revision's scripts and records go with it: ``eco/round.tcl`` and
 ``eco/settings.tcl`` (the round on the routed base), ``eco/eco.mk`` (its
 targets), ``signoff/cse_eco.toml`` (its sign-off configuration) and the round
 records in ``runs/`` (ECO 1 on an earlier base, ECO 2 on the released base).
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+Each hand-off SDC holds what the timer holds after it has read the mode's
+constraints on the routed block: both clocks with their period and waveform,
+the clock uncertainty, the derates, the driving cells and loads, every port
+delay, the case analysis on ``scan_en`` and the bounds and false paths of the
+resets. Every value is a literal in ps or fF. The file sources nothing and has
+no variables, expressions or conditions, so any SDC reader takes it alone.
+
+``make views`` and ``make eco-views`` write the files with OpenROAD, the timer
+that sign-off runs, in one session for each mode and corner. The session loads
+the corner's Liberty files with the routed netlist and SPEF of the views,
+reads the mode's constraints as sign-off reads them and saves them with
+``write_sdc`` (``flow/handoff_sdc.tcl``). The layout-only margins
+``INPUT_HOLD_PAD_PS`` and ``BANK_HOLD_PAD_PS`` are then at their sign-off value
+of 0, and the ECO revision's files get ``CLK_PERIOD_PS`` at 940. The script
+adds the waveforms, which ``write_sdc`` leaves out where they are the default,
+and a line ``set_units -time ps -capacitance fF``.
+
+The port budgets count from the mean clock arrival at the registers, and the
+SDC names the register nearest that mean as the reference pin of each port
+delay. At every corner a different register is nearest, so each corner has a
+file of its own, which must be used with that corner's Liberty view and the
+handed-off SPEF. The files of one mode differ only in these reference pins. In
+the base revision's functional mode, for example, the ``clk`` ports count from
+``u_prefix_network.stage_1[961]`` at SS and from
+``u_prefix_network.stage_1[878]`` at FF. Timed at FF with the SS file, 21,547
+endpoints moved, by up to 3.1 ps. The register names from
+synthesis contain ``$``, which stands inside braces and is not substituted.
+Sign-off extracts its own parasitics, so its sessions can name other
+registers.
+
+The exceptions keep their written reasons. Each case analysis, false path,
+path bound and derate has the comment that stands above it in
+``constraints/`` right above it in the hand-off file, word for word. An
+integrator reviews an exception where it stands and may not have this
+repository, so the reason goes with the line rather than into a pointer to a
+section of ``constraints/``.
+
+``make check-handoff-sdc`` and ``make check-handoff-sdc-eco`` prove that the
+hand-off files time the block as the constraints do. At each corner and in each
+mode the check loads the routed netlist and SPEF once with the constraints and
+once with the hand-off file, and compares the worst slack, the total negative
+slack and the counts of failing and timed endpoints of every path group, and
+the slack of every endpoint, for setup and hold. It fails on any difference
+above 0.001 ps, on a missing or unreadable file or session, and on a hand-off
+line that sources a file, uses ``expr`` or ``info``, or has a ``$`` outside
+braces. ``make check-handoff-sdc-case`` gives it a copy with one output delay
+10 ps longer and a copy that sources a file, and passes only when both fail. On
+the layouts of release 1.0 every endpoint of both revisions had the same slack
+under both files at all three corners.
 
 What differs between the revisions
 ----------------------------------
