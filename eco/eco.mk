@@ -56,7 +56,8 @@ check-eco-touched-cases:
 eco: eco-gds equiv-eco check-slvt-eco check-eco-touched
 
 # The project's own checks on the ECO layout: the four-state reset check and the scan shift on its
-# netlist, the clock tree check on its trees (the base's), its SLVT share and the instances touched
+# netlist, the clock tree check on its trees (the base's), its SLVT share, the instances touched and
+# its hand-off SDC
 ECO_CHECKS_DIR := build/checks_eco
 ECO_OWN_CHECKS := check-xcheck-layout check-scan-shift check-scan-shift-case check-clock-tree
 
@@ -68,7 +69,7 @@ own-checks-eco: $(ECO_DEF)
 	      CLOCK_TREE_DEF=$(ECO_DEF) CHECKS_DIR=$(ECO_CHECKS_DIR); then echo "own-checks-eco: $$check pass"; \
 	  else echo "own-checks-eco: $$check FAIL"; failed=$$((failed + 1)); fi; \
 	done; \
-	for check in check-slvt-eco check-eco-touched check-eco-touched-cases; do \
+	for check in check-slvt-eco check-eco-touched check-eco-touched-cases check-handoff-sdc-eco; do \
 	  if $(MAKE) --no-print-directory $$check; then echo "own-checks-eco: $$check pass"; \
 	  else echo "own-checks-eco: $$check FAIL"; failed=$$((failed + 1)); fi; \
 	done; \
