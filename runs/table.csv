@@ -72,3 +72,8 @@ place_10b,placement,2,82600,15311.0,-26.2,-214,,,,place_10_band_groups.rst
 place_10b,clock tree,2,82600,16496.1,7.8,0,8.3,,,place_10_band_groups.rst
 place_10b,global route,2,82600,16763.6,23.8,0,10.3,4,,place_10_band_groups.rst
 place_10b,detailed route,2,82600,16763.6,26.9,0,-12.7,,0,place_10_band_groups.rst
+route_04,placement,2,82445,15313.5,-10.2,-51,,,,route_04_room_rule_layout.rst
+route_04,clock tree,2,82445,16425.2,5.4,0,10.0,,,route_04_room_rule_layout.rst
+route_04,global route,2,82445,16558.9,24.1,0,10.3,3,,route_04_room_rule_layout.rst
+route_04,detailed route,2,82445,16558.9,31.7,0,-8.2,,0,route_04_room_rule_layout.rst
+route_04,eco round,2,82445,,15.3,0,2.4,,0,route_04_room_rule_layout.rst
