@@ -1,12 +1,116 @@
-Mahogany-CSE release 1.0
-========================
+Mahogany-CSE release notes
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the scheduler and closes both revisions again
+from the new synthesis. Its layouts are signed off in whole runs (sign-off 5,
+runs/signoff_05_whole.rst), and its release run from a clean checkout, which
+will tag the commit ``release-1.1``, has not been made yet. Release 1.0 stays
+buildable from its tag.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- The room rule. Release 1.0 let a non-root scan enter the network only when
+  the totals queue had room for all its totals, counting the totals of earlier
+  scans still in the network. A stored 16-beat scan behind another therefore
+  waited until the last totals of that scan had left, 5 cycles after its last
+  beat was read, so stored scans started 21 cycles apart instead of 16, and
+  one lane ran at 37 cycles a scan instead of 32. The engine now also counts
+  each parent credit it holds as a free slot, because a held credit sends a
+  total in every cycle in which one is queued or pushed (*Mahogany-CSE design
+  specification, Totals queue room*). Stored scans now follow each other 16
+  cycles apart when the parent holds five credits beyond the queued totals,
+  and the queue still never overflows, whatever the parent does with its
+  credits. The change adds no register.
+- Its checks. The pipeline model checks the new rule (``make model``), a
+  formal proof on the RTL shows the queue bound and the order of totals at
+  both lane settings (``make formal``), a review by someone with no part in
+  the change found three faults in the documents, all fixed, and the
+  testbench's ``stored_burst`` now passes and is a sign-off run, with the new
+  run ``room_credits`` beside it.
+- The layout. The clock tree's scripts changed where the new layout failed
+  the clock tree check: a register that placement repair moves away from its
+  leaf is moved to a nearer leaf, and the trunk repeaters of the strips stay
+  halfway up. Repair inverters of the bus hop leave or join a band's group as
+  they are placed, so the placed timing predicts the routed one again
+  (-10.2 ps at SS against -210.8 ps).
+- The hand-off SDC. Each revision now hands off a stand-alone SDC for each
+  mode and corner, written by the timer from the constraints, with every
+  value literal and each exception's reason beside it (*Mahogany-CSE
+  integration notes, Hand-off constraints*).
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, 0.98 ns
+     - ECO revision, 0.94 ns
+   * - sign-off verdict (sign-off 5, whole runs)
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 29 passed
+   * - setup slack at SS, TT, FF
+     - +37.2, +155.5, +211.2 ps
+     - +13.8, +137.9, +192.2 ps
+   * - hold slack at SS, TT, FF
+     - +27.7, +14.4, +3.4 ps
+     - +31.1, +18.8, +9.5 ps
+   * - static drop, VDD and VSS (estimates)
+     - 1.18%, 1.17%
+     - 1.23%, 1.22%
+   * - power at TT, workload run (estimate)
+     - 136.2 mW
+     - 140.5 mW
+   * - SLVT share of the standard cells
+     - 1.25%
+     - 1.96%
+   * - instances touched by the ECO
+     - not applicable
+     - 788 (0.73%)
+   * - clk tree at SS, earliest to latest pin
+     - 255.2 to 295.5 ps
+     - 255.2 to 295.5 ps
+   * - hold cells
+     - 9,493
+     - 9,497
+
+Known limits
+~~~~~~~~~~~~
+
+- The thinnest hold margin is 3.4 ps at FF, on the input path from
+  ``scan_in[0]`` into the first flop of chain 0. The chains follow a snake
+  that starts in the south strip, so that flop is a bus stage two register,
+  clocked 32 ps after the register that the port delays refer to. Release 1.0
+  had 16.4 ps on the same kind of path and 8.1 ps on a scan link. The chip's
+  flat timing should check the block's hold paths again.
+- The SRAM macro has a typical-only Liberty view and no layout, so every path
+  through a bank, the power and the static drop are estimates, and DRC and
+  LVS treat it as a black box.
+- The simulator always lets a synchronizer take two edges, so the three-edge
+  case is stood in for by moving the testbench's checks.
+- Sign-off's ``rtl`` check proves 20,155 of 20,447 registers' next states of
+  the base against the RTL and leaves 292 in the context table and the
+  scheduler to random runs. The project's two-part equivalence proves them
+  only through the outputs, bank pins and clock gate pins they drive
+  (runs/signoff_05_whole.rst, Compare points).
+- Progress of the room rule (no deadlock) rests on the pipeline model, not on
+  the formal proof of the RTL.
+- Nothing is left in signoff/pending for either revision.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit b2eff1b of this repository, tagged ``release-1.0``. Its
 figures come from one ``make signoff SIGNOFF_FLAGS=--release`` of a clean
 checkout of that commit with an empty build folder (runs/release_1_0.rst).
 
 What the release contains
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The RTL of ``cse_top`` (``rtl/``), frozen at commit bdb1d4a, with
   ``LANES`` = 2, and its simulation model of the SRAM macro (``sim/``).
@@ -36,7 +140,7 @@ What the release contains
   of runs.
 
 Results
--------
+~~~~~~~
 
 Both revisions signed off in the release run, each in a whole release run of
 sign-off that ran every check with nothing open, and the project's own checks
@@ -75,7 +179,7 @@ layouts.
      - 257.1 to 297.8 ps
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The SRAM macro ``fakeram_256x128`` has a typical-only Liberty view and no
   layout. Its own delays are derated by 10% in place of 5% at every corner, so

@@ -560,7 +560,10 @@ because the slots of a receive buffer and the context table's entries spread
 their registers over the same areas. The free registers get a leaf buffer per
 cluster (161), and each bank a buffer at its clock pin, which lies at the
 bank's end next to a bus strip. A leaf with 28 sinks carries about 13 fF of pins
-and 12 to 15 fF of wire.
+and 12 to 15 fF of wire. The placement's setup repair can still move a register
+after the leaves are cut, so once the placement is legal every register that
+lies farther from its leaf than 40 um is moved to the nearest leaf of the same
+gate or clock, or gets a copy of its own (run route_04, one register).
 
 Trunk and branches. ``clk`` enters at its pin in the middle of the south edge,
 where a root buffer takes it from the port, and the trunk runs up the middle
@@ -572,8 +575,11 @@ into 1, 2 and 4 parts. Every buffer stands at the centre of what it drives, so
 every leaf sits behind the root, a centre buffer and three branch buffers. The
 feeds of the strips are 150 um long and get a repeater halfway, because a wire
 that long is slow mostly by its resistance, which the fast corner does not
-shorten, so the strips' leaves sit behind one buffer more. The wires above the
-leaves are routed on M5 to M7.
+shorten, so the strips' leaves sit behind one buffer more. The band pull that
+keeps the bus bands' buffers in their groups leaves every clock buffer where
+these scripts put it, because it had taken each repeater to its one load and
+made the strips' leaves the latest (run place_10). The wires above the leaves
+are routed on M5 to M7.
 
 Balance. Each leaf is then stepped down in size while its sinks lie more than
 6 ps ahead of the arrival that nine leaves in ten reach, and back up while they
@@ -596,19 +602,19 @@ the 28% that the requirements allow.
 
    * - Figure, slow corner, at the register and bank clock pins
      - Bound
-     - Routed layout (commit f03121a)
+     - Routed layout of release 1.1 (run route_04)
    * - ``clk`` insertion delay, latest pin
      - 300 ps
-     - 297.9 ps
+     - 295.5 ps
    * - ``clk`` skew
      - 49 ps
-     - 40.7 ps
+     - 40.3 ps
    * - ``axi_clk`` insertion delay, latest pin
      - 300 ps
-     - 281.7 ps
+     - 277.7 ps
    * - mean of ``clk`` minus mean of ``axi_clk``
      - within 30 ps
-     - 2.2 ps
+     - 7.2 ps
 
 The insertion bound keeps the 5% derate of the tree under 15 ps, the skew bound
 is 5% of the base period, and the offset bound is the 30 ps that sign-off allows
@@ -971,10 +977,12 @@ functional constraints, which sign-off leaves at 0.
   at every corner, their clock comes down the strips' long wires, and sign-off
   read them 32 ps worse than the global routes that hold is repaired on.
 
-On the layout of commit f03121a the repair put in 11,852 hold buffers and delay
-cells: 5,526 at bank inputs, 565 behind inputs, 241 on scan links, 27 at
-outputs and 5,493 on other paths. Sign-off 4 read 8.1 ps of hold at FF on that
-layout, on a scan link between two leaves.
+On the layout of release 1.1 (run route_04) the repair put in 9,493 hold
+buffers and delay cells: 3,953 at bank inputs, 597 behind inputs, 252 on scan
+links, one at an output and 4,690 on other paths, against 11,852 at release
+1.0. Sign-off 5 read 3.4 ps of hold at FF on that layout, on the input path
+from ``scan_in[0]`` to the first flop of chain 0, a bus stage two register in
+the south strip, and 9.5 ps at worst on a scan link (8.1 ps at release 1.0).
 
 Timing ECO
 ----------
@@ -1002,4 +1010,6 @@ designed clock tree, whose own cells are SLVT, the round swaps 881 cells,
 resizes one and adds one hold buffer (883 instances, 0.78% of the base's
 113,383 logic instances, 1.98% SLVT) for +15.1 ps. In release 1.0 its whole
 sign-off at 0.94 ns passed with +17.3 ps of setup at SS and +8.1 ps of hold at
-FF (runs/release_1_0.rst).
+FF (runs/release_1_0.rst). On the base of release 1.1 the round changes 788
+instances (0.73% of 108,276 logic instances, 1.96% SLVT) for +15.3 ps on the
+flow's extraction, and sign-off 5 read +13.8 ps of setup at SS and +9.5 ps of hold at FF (runs/signoff_05_whole.rst).

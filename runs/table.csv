@@ -77,3 +77,5 @@ route_04,clock tree,2,82445,16425.2,5.4,0,10.0,,,route_04_room_rule_layout.rst
 route_04,global route,2,82445,16558.9,24.1,0,10.3,3,,route_04_room_rule_layout.rst
 route_04,detailed route,2,82445,16558.9,31.7,0,-8.2,,0,route_04_room_rule_layout.rst
 route_04,eco round,2,82445,,15.3,0,2.4,,0,route_04_room_rule_layout.rst
+signoff_05_cse,sign-off,2,82445,16559,37.2,0,3.4,,0,signoff_05_whole.rst
+signoff_05_cse_eco,sign-off,2,82445,16559,13.8,0,9.5,,0,signoff_05_whole.rst

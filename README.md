@@ -11,105 +11,108 @@ block in two fixed pipeline stages. The block is one flat ASAP7 level, `cse`
 (top module `cse_top`), with sixteen 256x128 SRAM macros, delivered in two
 revisions of one layout: the base at 980 ps and the ECO revision at 940 ps.
 
-<img src="doc/routed.png" width="280" alt="Routed layout of the released base">
+<img src="doc/routed.png" width="280" alt="Routed layout of the release 1.1 base">
 
-The routed base of release 1.0 (`make routed-picture`). The placement is in
-`doc/layout.png` (`make layout-picture`) and the clock tree's trunk and branches
-in `doc/clock_tree.png` (`make clock-picture`). All three were drawn from the
-layout of commit f03121a, which the release run rebuilt byte for byte in its
-DEF.
+The routed base of the release 1.1 layout (`make routed-picture`). The
+placement is in `doc/layout.png` (`make layout-picture`) and the clock tree's
+trunk and branches in `doc/clock_tree.png` (`make clock-picture`). All three
+were drawn from the layout that commit cd4c6a7 builds, whose layout files have
+not changed since.
 
 ## Targets and results
 
-Release 1.0 is commit b2eff1b (tag `release-1.0`). Every figure below comes
-from its release run: one `make signoff SIGNOFF_FLAGS=--release` of a clean
-checkout of that commit with an empty build folder, which built both
-revisions from the RTL to GDS and their views, ran the whole release sign-off
-of each, and the project's own checks and equivalence on both layouts
-(`runs/release_1_0.rst`), unless the source column names another run. Later
-commits change documents and records only.
+Release 1.0 is commit b2eff1b (tag `release-1.0`), the shipped baseline. Its
+figures are in `doc/release_notes.rst`. Release 1.1 fixes the gap between
+stored scans that release 1.0 listed, by a room rule that counts the parent
+credits the engine holds, and closes both revisions again from the new
+synthesis. The figures below are those of release 1.1's layouts, from the
+whole sign-off runs of both revisions (sign-off 5, `runs/signoff_05_whole.rst`,
+which wrote `runs/signoff.csv`) and the project's own checks on the same
+layouts, unless the source column names another run. Release 1.1's release run
+from a clean checkout has not been made yet.
 
 | Target (specification) | Base, 980 ps | ECO revision, 940 ps | Source |
 |---|---|---|---|
-| Whole sign-off, every check, nothing open | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | release runs |
-| Setup slack >= 0 at SS, 0.63 V, 100 C, 5% OCV | +46.7 ps (TNS 0); +174.3 ps at TT, +235.0 ps at FF | +17.3 ps (TNS 0); +153.0 ps at TT, +215.8 ps at FF | release runs, `slack` |
-| Hold >= 0 at SS and FF | +28.2 ps at SS, +17.0 ps at TT, +8.1 ps at FF | +28.2, +17.0, +8.1 ps | release runs, `slack` |
-| ECO: at most 5% of instances; outline, pins, macros, clock trees and bus stages kept | not applicable | 883 touched (0.78%): 881 SLVT swaps, 1 resize, 1 hold buffer; `frozen` passes | `make own-checks-eco`, release run |
-| Equivalence of the routed netlist with the frozen RTL | EQUIVALENT (two parts around the clock gate copies) | EQUIVALENT (two parts) | `make equiv-final`, `make equiv-eco` |
-| `axi_clk` = `clk` / 2, synchronous; shift at 100 MHz | as constrained; `sdc`, `constrained` and `clocks` pass | as the base | release runs |
-| Setup uncertainty 3%, hold 8 ps; port budgets 45/50/55-45/40% | as constrained; `sdc` passes | as the base | release runs |
-| Port skew at SS at most 5% of the period | clk 20.9 ps (at most 49) | clk 20.9 ps (at most 47) | release runs, `clocks` |
-| Die area at most 81,299.3 um2 (outline fixed at RTL freeze) | 250.506 x 324.54 um (core 246.186 x 320.22 um) | the base's | release runs, `goals` |
-| Signals on M1 to M7, M8 and M9 for power | no violation, open or short; no signal above M7 | as the base | release runs, `routing` |
-| Static IR drop at most 3% per rail, 5 mW per SRAM | 1.02% VDD, 1.03% VSS (estimate: the SRAM view is typical only) | 1.06% VDD, 1.07% VSS (estimate) | release runs, `ir` |
-| Power at TT, workload run (no limit) | 136.7 mW (estimate) | 141.1 mW (estimate) | release runs, `power` |
-| SLVT at most 28% of cells | 1.21% (the clock tree's cells) | 1.98% | `make check-slvt`, `make check-slvt-eco` |
-| Clock trees at SS: insertion at most 300 ps, skew at most 49 ps, trees within 30 ps in mean | clk 257.3 to 297.9 ps (skew 40.7), axi_clk 275.3 to 281.7 ps, means 2.2 ps apart | clk 257.1 to 297.8 ps (skew 40.6), axi_clk 275.3 to 281.7 ps, 2.1 ps apart | `make check-clock-tree` on each layout |
-| Four-state reset check and scan shift through all 16 chains | pass on the RTL, synthesized and routed netlists; shift passes | pass on the routed netlist; shift passes | own checks |
+| Whole sign-off, every check, nothing open | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | sign-off 5 |
+| Setup slack >= 0 at SS, 0.63 V, 100 C, 5% OCV | +37.2 ps (TNS 0); +155.5 ps at TT, +211.2 ps at FF | +13.8 ps (TNS 0); +137.9 ps at TT, +192.2 ps at FF | sign-off 5, `slack` |
+| Hold >= 0 at SS and FF | +27.7 ps at SS, +14.4 ps at TT, +3.4 ps at FF (scan_in[0] into the first flop of chain 0) | +31.1, +18.8, +9.5 ps | sign-off 5, `slack` |
+| ECO: at most 5% of instances; outline, pins, macros, clock trees and bus stages kept | not applicable | 788 touched (0.73%): 766 SLVT swaps, 6 cells resized or added; `frozen` passes | `make own-checks-eco`, sign-off 5 |
+| Equivalence of the routed netlist with the RTL | EQUIVALENT (two parts around the clock gate copies) | EQUIVALENT (two parts) | `make equiv-final`, `make equiv-eco` |
+| `axi_clk` = `clk` / 2, synchronous; shift at 100 MHz | as constrained; `sdc`, `constrained` and `clocks` pass | as the base | sign-off 5 |
+| Setup uncertainty 3%, hold 8 ps; port budgets 45/50/55-45/40% | as constrained; `sdc` passes | as the base | sign-off 5 |
+| Port skew at SS at most 5% of the period | clk 24.2 ps (at most 49) | clk 24.2 ps (at most 47) | sign-off 5, `clocks` |
+| Die area at most 81,299.3 um2 (outline fixed at RTL freeze) | 250.506 x 324.54 um (core 246.186 x 320.22 um) | the base's | sign-off 5, `goals` |
+| Signals on M1 to M7, M8 and M9 for power | no violation, open or short; no signal above M7 | as the base | sign-off 5, `routing` |
+| Static IR drop at most 3% per rail, 5 mW per SRAM | 1.18% VDD, 1.17% VSS (estimate: the SRAM view is typical only) | 1.23% VDD, 1.22% VSS (estimate) | sign-off 5, `ir` |
+| Power at TT, workload run (no limit) | 136.2 mW (estimate) | 140.5 mW (estimate) | sign-off 5, `power` |
+| SLVT at most 28% of cells | 1.25% (the clock tree's cells) | 1.96% | `make check-slvt`, `make check-slvt-eco` |
+| Clock trees at SS: insertion at most 300 ps, skew at most 49 ps, trees within 30 ps in mean | clk 255.2 to 295.5 ps (skew 40.3), axi_clk 265.0 to 277.7 ps, means 7.2 ps apart | clk 255.2 to 295.5 ps (skew 40.3), axi_clk 265.0 to 277.7 ps, 7.2 ps apart | `make check-clock-tree` on each layout |
+| Four-state reset check, scan shift through all 16 chains, stand-alone hand-off SDC | pass on the RTL, synthesized and routed netlists; shift and SDC checks pass | pass on the routed netlist; shift and SDC checks pass | `make own-checks`, `make own-checks-eco` |
 | Downsweep at most 5 cycles pin to pin | 4 cycles | the same RTL | `make check-downsweep`, bench |
-| Stored scan crosses the network in 16 cycles (`bench_scan_cycles` <= 16) | 16 cycles; sustained 32 cycles per 16-beat scan; stored scans that follow each other start 21 cycles apart (the failing run `stored_burst`) | the same RTL | release runs, `runs/lanes1_sustained_rate.rst` |
-| About 50,000 cells (planned size 100,000 in the limits) | 82,584 after synthesis, `LANES` = 2 | the same netlist | release runs, `size` |
-| Placed WNS at SS within 5% of the period (-49 ps) | -210.8 ps (missed: a repair inverter of the bus hop belongs to the north band's group; the route stage repairs the path) | not applicable | release run's placement log, `runs/cts_03_designed_tree.rst` |
-| Hold buffers under half of the previous layout's 24,009 | 11,852 (241 on scan links, 565 behind inputs, 5,526 at bank pins, 27 at outputs, 5,493 on other paths) | 11,853 (5,494 on other paths) | `scripts/hold_buffers.py` on the release run's layouts |
+| Stored scan crosses the network in 16 cycles (`bench_scan_cycles` <= 16) | 16 cycles; sustained 32 cycles per 16-beat scan at either lane setting; stored scans follow each other 16 cycles apart (`stored_burst`, a sign-off run) | the same RTL | sign-off 5, `runs/bench_room_rule.rst` |
+| About 50,000 cells (planned size 100,000 in the limits) | 82,445 after synthesis, `LANES` = 2 | the same netlist | `make synth`, `size` |
+| Placed WNS at SS within 5% of the period (-49 ps) | -10.2 ps | not applicable | `runs/route_04_room_rule_layout.rst` |
+| Hold buffers under half of the earlier layout's 24,009 | 9,493 (252 on scan links, 597 behind inputs, 3,953 at bank pins, 1 at outputs, 4,690 on other paths) | 9,497 (the base's and 4 added by the round) | `scripts/hold_buffers.py` |
 
 ## Status
 
-**Release 1.0 (commit b2eff1b) is signed off in both revisions.** One `make
-signoff SIGNOFF_FLAGS=--release` of a clean checkout of that commit with an
-empty build folder exited 0 after 3 h 19 min on 2026-12-26
-(`runs/release_1_0.rst`):
+**Release 1.0 (commit b2eff1b) is signed off in both revisions** and stays the
+shipped baseline (`runs/release_1_0.rst`). To build it, check out the tag
+(`git checkout release-1.0`) in a clean clone with its own build folder and run
+`make signoff SIGNOFF_FLAGS=--release`, or `make gds eco` for the layouts alone.
 
-- base at 980 ps: SIGNOFF PASS, 28 checks passed, none failed (lock, frozen,
-  antenna, rebuilt, levels and faults not applicable), as a release run,
-- ECO revision at 940 ps: SIGNOFF PASS, 29 checks passed, none failed (lock,
-  antenna, rebuilt, levels and faults not applicable), as a release run,
-- `make own-checks`, `make own-checks-eco`, `make equiv-final` and
-  `make equiv-eco`: all passed.
+**Release 1.1 is built and signed off in whole runs, and its release run is
+still to come.** On the layouts of this commit's flow (sign-off 5):
 
-Its layouts equal, byte for byte in their DEF, those of runs signoff_04 and
-eco_02, whose figures are the ones in `runs/signoff.csv` that both release
-runs compared theirs with. The lock check is not applicable in a checkout
-without the lock beside it; in the working checkout `signoff run --only lock`
-passed on both configurations. signoff/pending is empty.
+- base at 980 ps: SIGNOFF PASS, 28 checks passed, none failed,
+- ECO revision at 940 ps: SIGNOFF PASS, 29 checks passed, none failed (frozen included),
+- `make own-checks`, `make own-checks-eco`, `make equiv-final`,
+  `make equiv-eco`, `make model` and `make formal`: all passed.
 
-Closed:
+signoff/pending is empty. The lock check passed on both configurations.
 
-- the specification, interface, pipeline description, two Murphi models of
-  the context protocol (`make model`) and a Python reference model with
-  generated directed cases,
-- the RTL at full size with `LANES` = 2, frozen at commit bdb1d4a, with the
-  outline of 246.186 by 320.22 um (die 250.506 by 324.54 um) at 45.97%
-  starting utilization,
-- the testbench of twelve sign-off runs, all passing, with 100% of lines and
-  99.6% of branches covered and every drawn mutant caught; resets release at
-  several places in the clock period, and a scratch build with the credit wait
-  set back to 8 fails every run,
-- synthesis at both lane settings (82,600 cells at the kept two lanes); the
-  bench passes all twelve runs with one lane,
-- floorplan, power grid to M9, scan (16 chains with lockup latches, stitched
-  leaf by leaf), placement, the designed clock trees (`flow/clock_leaves.tcl`,
-  `flow/clock_trunk.tcl`, `flow/clock_balance.tcl`), routing with 11,852 hold
-  buffers and GDS, from a clean checkout in under 3 minutes on 8 threads,
-- the timing ECO to 940 ps (`make eco`, one round of 883 changed instances),
-- the hand-off views of both revisions (`make views`, `make eco-views`;
-  *Mahogany-CSE integration notes, Hand-off views*),
-- the traced cause of the one-lane rate of 37 cycles: the totals queue's room
-  check (`runs/lanes1_sustained_rate.rst`),
-- CI (`make ci`), which passed on a clean clone of the release commit b2eff1b
-  in 635 s beside the release run, and on one of commit 3b7c2cd, which changes
-  documents only, in 487 s.
+Closed for release 1.1:
 
-Open (known limits of release 1.0, in `doc/release_notes.rst`):
+- the room rule that counts held parent credits, in the specification and
+  the pipeline description, checked in the pipeline model (`make model`),
+  proved on the RTL by k-induction at both lane settings (`make formal`), and
+  reviewed by someone with no part in it, whose three findings are fixed
+  (*Mahogany-CSE design review, Review of the room rule*),
+- the RTL change in the scheduler, parent link and egress, with no register
+  added,
+- the testbench: `stored_burst` passes at both lane settings and is a sign-off
+  run, the new run `room_credits` covers the model's counterexample, every
+  drawn mutant of the sign-off's draw is caught, and coverage stays at 100% of
+  lines and 99.6% of branches (`runs/bench_room_rule.rst`),
+- both revisions closed again from the new synthesis with the same outline,
+  floorplan, pins, macros and limits; the clock tree's scripts changed where
+  its own check failed (`runs/route_04_room_rule_layout.rst`), and the placed
+  timing is within 5% of the period again (`runs/place_10_band_groups.rst`),
+- the timing ECO to 940 ps on the new base (788 instances, 0.73%),
+- stand-alone hand-off SDC files for each revision, mode and corner, written
+  by the timer and checked against the constraints endpoint by endpoint
+  (*Mahogany-CSE integration notes, Hand-off constraints*),
+- CI (`make ci`), which passed on a clean clone of commit ed3c6cc in 607 s.
 
-- stored scans that follow each other start 21 cycles apart with two lanes,
-  against the 16 cycles of a crossing; the RTL was left as frozen, and the run
-  `stored_burst` fails, outside the sign-off runs,
-- the placed WNS of -210.8 ps, from a repair buffer kept in a band's group,
-- the clock tree's insertion of 297.9 ps leaves 2.1 ps under its bound,
+Open:
+
+- the release run of release 1.1 from a clean checkout, its record and the
+  tag `release-1.1`,
+- the thinnest hold margin is now 3.4 ps at FF (8.1 ps at release 1.0), on
+  the input path from `scan_in[0]` into the first flop of chain 0, a bus stage
+  two register in the south strip whose clock arrives 32 ps after the port's
+  reference register (sign-off 5); the scan links themselves read 9.5 ps at
+  worst,
+- sign-off's `rtl` check proves 20,155 of 20,447 registers' next states
+  against the RTL and leaves 292 to its random runs; the project's two-part
+  equivalence proves them only through the outputs and bank pins they drive
+  (`runs/signoff_05_whole.rst`, *Compare points*),
 - the SRAM macro has a typical-only timing view and no GDS: its paths, power
   and the IR drop are estimates, and it is a black box in DRC and LVS,
 - the simulator always lets a synchronizer take two edges, so the bench stands
-  in for the three-edge case by moving its checks, not by simulating it.
+  in for the three-edge case by moving its checks, not by simulating it,
+- mutant draws with other seeds than the sign-off's leave survivors outside
+  the new logic (`runs/bench_room_rule.rst`).
 
 ## Using the repository
 
@@ -119,6 +122,7 @@ Open (known limits of release 1.0, in `doc/release_notes.rst`):
 | `make gds` | synthesis to the routed database, its DEF and the merged GDS in `build/cse/` |
 | `make eco` | the timing ECO round to 940 ps on the routed base, its GDS, its equivalence with the RTL, its SLVT share and the instances it touched, in `build/eco/` |
 | `make views`, `make eco-views` | each revision's hand-off views, in `build/cse/views/` and `build/eco/views/` |
+| `make check-handoff-sdc`, `make check-handoff-sdc-eco` | the hand-off SDC of each mode and corner timed against the constraints, endpoint by endpoint |
 | `make signoff` | both revisions from the RTL up with their views, each judged by its whole sign-off (writing `runs/signoff.csv`), its own checks (`make own-checks`, `make own-checks-eco`) and the equivalence of its routed netlist (`make equiv-final`, `make equiv-eco`); it fails if any of the six fails. `SIGNOFF_FLAGS=--release` makes both whole runs release runs |
 | `make signoff-eco` | the ECO revision's whole sign-off alone |
 | `make model` | the two Murphi protocol models (outside CI) |
@@ -137,7 +141,7 @@ never committed.
 
 ## Documents
 
-- `doc/release_notes.rst`: what release 1.0 contains and its known limits
+- `doc/release_notes.rst`: what releases 1.0 and 1.1 contain and their known limits
 - `doc/specification.rst`: the design specification (scan semantics,
   contexts, pipelines, clocks, resets, floorplan, power grid and budgets)
 - `doc/interface.rst`: the ports, registers and link rules, fully enough to
