@@ -5,6 +5,13 @@
 # over the die, and the flops of a leaf a finer snake in the same direction. The order is cut into
 # chains of equal length. Inside a chain the clk flops come first and the axi_clk flops after them,
 # behind one lockup latch, so a chain changes clock domain at most once.
+#
+# The snake starts in the lowest strip above the south edge's, runs it backwards and then turns
+# down into the south edge's strip, which holds the south bus band. The band's leaves sit behind
+# one clock buffer more and are clocked about 30 ps after the mean at the fast corner, while the
+# scan inputs' budget counts from a register at the mean. A band flop at the head of chain 0 left
+# scan_in[0] with almost no hold. Behind a core flop the band's first link is a register path,
+# which hold repair reads well.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -70,8 +77,8 @@ foreach inst [$block getInsts] {
   dict lappend leaves [[$inst findITerm CLK] getNet] [list $x $y [$inst getName] $clock $first_stage]
 }
 
-# Leaves along the coarse snake, flops along the fine one
-set order {}
+# Leaf centres by strip
+set centres {}
 dict for {net members} $leaves {
   set sum_x 0
   set sum_y 0
@@ -81,20 +88,36 @@ dict for {net members} $leaves {
   }
   set x [expr {$sum_x / [llength $members]}]
   set y [expr {$sum_y / [llength $members]}]
-  set row [expr {int($y / ($scan_leaf_strip * $dbu))}]
-  lappend order [list $row [expr {$row % 2 ? -$x : $x}] $net]
+  lappend centres [list [expr {int($y / ($scan_leaf_strip * $dbu))}] $x $net]
+}
+set rows [lsort -integer -unique [lsearch -all -inline -index 0 -subindices $centres *]]
+set south_row [lindex $rows 0]
+set lead_row [lindex $rows 1]
+
+# Leaves along the coarse snake, flops along the fine one
+set order {}
+foreach centre $centres {
+  lassign $centre row x net
+  if {$row == $lead_row} {
+    set rank [expr {$south_row - 1}]
+    set odd [expr {($south_row + 1) % 2}]
+  } else {
+    set rank $row
+    set odd [expr {$row % 2}]
+  }
+  lappend order [list $rank [expr {$odd ? -$x : $x}] $net $odd]
 }
 set order [lsort -integer -index 1 $order]
 set order [lsort -integer -index 0 $order]
 set flops {}
 foreach leaf $order {
-  lassign $leaf leaf_row along net
+  lassign $leaf rank along net odd
   set members {}
   foreach member [dict get $leaves $net] {
     lassign $member x y
     set row [expr {int($y / ($scan_flop_strip * $dbu))}]
-    set direction [expr {($leaf_row + $row) % 2 ? -1 : 1}]
-    lappend members [list [expr {$leaf_row % 2 ? -$row : $row}] [expr {$direction * $x}] {*}[lrange $member 2 end]]
+    set direction [expr {($odd + $row) % 2 ? -1 : 1}]
+    lappend members [list [expr {$odd ? -$row : $row}] [expr {$direction * $x}] {*}[lrange $member 2 end]]
   }
   set members [lsort -integer -index 1 $members]
   lappend flops {*}[lsort -integer -index 0 $members]
@@ -132,6 +155,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   lappend chains $ordered
 }
+
+# Chain heads in the bus bands
+set band_heads 0
+foreach ordered $chains {
+  if {[[$block findInst [lindex $ordered 0 2]] getGroup] ne "NULL"} {
+    incr band_heads
+  }
+}
+puts "scan chains: $band_heads chains begin in a bus band"
 
 proc output_net {block iterm name} {
   set net [$iterm getNet]
