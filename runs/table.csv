@@ -79,3 +79,7 @@ route_04,detailed route,2,82445,16558.9,31.7,0,-8.2,,0,route_04_room_rule_layout
 route_04,eco round,2,82445,,15.3,0,2.4,,0,route_04_room_rule_layout.rst
 signoff_05_cse,sign-off,2,82445,16559,37.2,0,3.4,,0,signoff_05_whole.rst
 signoff_05_cse_eco,sign-off,2,82445,16559,13.8,0,9.5,,0,signoff_05_whole.rst
+place_11,placement,2,82445,15312.1,-10.2,-51,,,,place_11_chain_heads.rst
+place_11,clock tree,2,82445,16370.0,3.4,0,10.0,,,place_11_chain_heads.rst
+place_11,global route,2,82445,16579.0,25.4,0,10.1,6,,place_11_chain_heads.rst
+place_11,detailed route,2,82445,16579.0,25.2,0,-13.4,,0,place_11_chain_heads.rst
