@@ -61,8 +61,14 @@ shipped baseline (`runs/release_1_0.rst`). To build it, check out the tag
 (`git checkout release-1.0`) in a clean clone with its own build folder and run
 `make signoff SIGNOFF_FLAGS=--release`, or `make gds eco` for the layouts alone.
 
-**Release 1.1 is built and signed off in whole runs, and its release run is
-still to come.** On the layouts of this commit's flow (sign-off 5):
+**Release 1.1 is not yet signed off as released.** The figures above and
+below come from the layouts that the flow of commits cd4c6a7 to ff2462d
+builds (sign-off 5). Commit c5bcf19 then moved chain 0's head out of the south
+strip (`runs/place_11_chain_heads.rst`), so this commit's flow builds a new
+layout, on which sign-off's slack check alone has run so far (36 of 36 items
+passed, `scan_in[0]` hold at FF +44.8 ps, worst hold +8.6 ps). Its whole runs,
+then the release run from a clean checkout, are next. On the layouts of
+sign-off 5:
 
 - base at 980 ps: SIGNOFF PASS, 28 checks passed, none failed,
 - ECO revision at 940 ps: SIGNOFF PASS, 29 checks passed, none failed (frozen included),
@@ -98,11 +104,11 @@ Open:
 
 - the release run of release 1.1 from a clean checkout, its record and the
   tag `release-1.1`,
-- the thinnest hold margin is now 3.4 ps at FF (8.1 ps at release 1.0), on
-  the input path from `scan_in[0]` into the first flop of chain 0, a bus stage
-  two register in the south strip whose clock arrives 32 ps after the port's
-  reference register (sign-off 5); the scan links themselves read 9.5 ps at
-  worst,
+- whole sign-off runs of both revisions on the layout of commit c5bcf19's
+  flow: sign-off 5 read the base's thinnest hold at 3.4 ps at FF (8.1 ps at
+  release 1.0), on the input path from `scan_in[0]` into the first flop of
+  chain 0, a bus stage two register in the south strip; the fix that moves
+  that head to a core flop has passed sign-off's slack check only,
 - sign-off's `rtl` check proves 20,155 of 20,447 registers' next states
   against the RTL and leaves 292 to its random runs; the project's two-part
   equivalence proves them only through the outputs and bank pins they drive
