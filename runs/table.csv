@@ -83,3 +83,6 @@ place_11,placement,2,82445,15312.1,-10.2,-51,,,,place_11_chain_heads.rst
 place_11,clock tree,2,82445,16370.0,3.4,0,10.0,,,place_11_chain_heads.rst
 place_11,global route,2,82445,16579.0,25.4,0,10.1,6,,place_11_chain_heads.rst
 place_11,detailed route,2,82445,16579.0,25.2,0,-13.4,,0,place_11_chain_heads.rst
+place_11,eco round,2,82445,,15.1,0,3.6,,0,signoff_06_whole.rst
+signoff_06_cse,sign-off,2,82445,16579,33.5,0,8.6,,0,signoff_06_whole.rst
+signoff_06_cse_eco,sign-off,2,82445,16579,10.7,0,8.6,,0,signoff_06_whole.rst
