@@ -73,7 +73,8 @@ inside the block are balanced to each other. There are no asynchronous clocks.
 The trees take the clock from each pin to the registers and banks in about
 280 ps at the slow corner. The chip's clock planning should use the figures
 below, which the project's clock tree check read on the routed base layout of
-release 1.1 (run route_04); on the ECO layout it read the same. The tree's cells are SLVT, so flat timing of the block needs
+release 1.1 (run place_11, judged by sign-off 6); on the ECO layout it read
+0.1 ps less for ``clk`` and the same for ``axi_clk``. The tree's cells are SLVT, so flat timing of the block needs
 the kit's SLVT views besides the LVT ones.
 
 .. list-table::
@@ -84,13 +85,13 @@ the kit's SLVT views besides the LVT ones.
      - Mean
      - Latest pin
    * - ``clk``
-     - 255.2 ps
-     - 282.1 ps
-     - 295.5 ps
+     - 258.1 ps
+     - 284.6 ps
+     - 297.0 ps
    * - ``axi_clk``
-     - 265.0 ps
-     - 274.9 ps
-     - 277.7 ps
+     - 264.3 ps
+     - 274.0 ps
+     - 277.1 ps
 
 In ``shift`` both clocks run at 100 MHz and ``scan_en`` is held high. In
 functional operation ``scan_en`` must be low. There are 16 chains on
@@ -179,11 +180,11 @@ the chip's budget must leave that share to the block.
    * - SRAM macros
      - 16 at about 5 mW each (estimate from the typical model)
    * - block power at sign-off, typical corner, workload run
-     - 136.2 mW for the base, 140.5 mW for the ECO revision (sign-off 5,
+     - 136.2 mW for the base, 140.6 mW for the ECO revision (sign-off 6,
        estimates)
    * - static drop at sign-off
      - 1.18% on VDD and 1.17% on VSS for the base, 1.23% and 1.22% for the ECO
-       revision (sign-off 5, estimates)
+       revision (sign-off 6, estimates)
 
 Hand-off views
 --------------
@@ -192,8 +193,8 @@ The Makefile builds every view from a clean checkout, for both revisions:
 ``make views`` writes the base revision's into ``build/cse/views/`` and
 ``make eco-views`` the ECO revision's into ``build/eco/views/``. ``make
 signoff`` builds both sets before it runs the two whole sign-offs. The views of
-release 1.1 are those of the layouts that sign-off 5 judged
-(runs/signoff_05_whole.rst): the base's by the run of ``signoff/cse.toml`` at
+release 1.1 are those of the layouts that sign-off 6 judged
+(runs/signoff_06_whole.rst): the base's by the run of ``signoff/cse.toml`` at
 0.98 ns, the ECO revision's by the run of ``signoff/cse_eco.toml`` at 0.94 ns.
 Release 1.1's release run from a clean checkout is still to come. The views of
 release 1.0 come from its tag (runs/release_1_0.rst).
@@ -243,7 +244,8 @@ release 1.0 come from its tag (runs/release_1_0.rst).
 The ECO revision's scripts and records go with it: ``eco/round.tcl`` and
 ``eco/settings.tcl`` (the round on the routed base), ``eco/eco.mk`` (its
 targets), ``signoff/cse_eco.toml`` (its sign-off configuration) and the round
-records in ``runs/`` (ECO 1 on an earlier base, ECO 2 on the released base).
+records in ``runs/`` (ECO 1 on an earlier base, ECO 2 on the base of release
+1.0, and the ECO round of sign-off 6 on the base of release 1.1).
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -295,7 +297,7 @@ above 0.001 ps, on a missing or unreadable file or session, and on a hand-off
 line that sources a file, uses ``expr`` or ``info``, or has a ``$`` outside
 braces. ``make check-handoff-sdc-case`` gives it a copy with one output delay
 10 ps longer and a copy that sources a file, and passes only when both fail. On
-the layouts of release 1.0, and again on those of release 1.1 (sign-off 5),
+the layouts of release 1.0, and again on those of release 1.1 (sign-off 6),
 every endpoint of both revisions had the same slack under both files at all
 three corners.
 
@@ -306,8 +308,8 @@ The two revisions share the outline, pins and pin order, macros, clock trees,
 scan chains and bus stages; sign-off's ``frozen`` check holds the ECO layout to
 the base's ports, logic, clock tree, pins, pin order and outline. The ECO
 revision differs only in the threshold and size of the cells on its late paths
-(788 of 108,276 logic instances in release 1.1: 768 swapped or resized, most of
-them to SLVT, 16 moved and 4 added), in 11 nets routed again and in the fill
+(1,934 of 109,244 logic instances in release 1.1: 1,930 swapped to SLVT and
+4 resized or added, none moved), in 7 nets routed again and in the fill
 beside the changed cells. It is timed at 0.94 ns, the base at 0.98 ns. The chip may use either
 one; a chip clocked at 0.94 ns needs the ECO revision.
 
@@ -320,10 +322,20 @@ The views of both revisions come from the Makefile (``make views`` and
 - The SRAM macro has only a typical timing view and no layout, so every path
   through it, the power and the drop are estimates, and the GDS holds an empty
   cell for it.
-- Hold at the fast corner is the thinnest margin, 3.4 ps in the base
-  (sign-off 5) on the input path from ``scan_in[0]`` into the first flop of
-  chain 0, so the chip's flat timing should check the block's hold paths
-  again.
-- The ECO revision's worst setup path at the slow corner, +13.8 ps, runs from g_child[3].u_partial_bank.u_macro/rd_out[9] to u_prefix_network.stage_1[249]$_DFF_P_/D (sign-off 5), a bank read, and so rests on the SRAM's typical-only view.
-- The ``clk`` tree's latest pin, 295.5 ps at the slow corner, is 4.5 ps under
+- Hold at the fast corner is the thinnest margin, 8.6 ps in the base
+  (sign-off 6) on a scan link in chain 12, so the chip's flat timing should
+  check the block's hold paths again.
+- The hand-off SDC refers each port delay to a register's clock pin. Sign-off's
+  timer checks an output's hold against that register's early clock arrival,
+  and the layout tool's timer against its late one, which reads every output's
+  hold at the fast corner about 28 ps lower (run record of sign-off 6, *Hold
+  cells on the bus outputs*). The outputs' worst hold at the fast corner is
+  36.6 ps on sign-off's timer (``ch2_tx_beat[2]``, sign-off 6); a timer of
+  the second kind would read about 9 ps there if the difference is the same
+  (it was read on bus outputs only).
+- The ECO revision's worst setup path at the slow corner, +10.7 ps, runs from
+  ``g_child[3].u_partial_bank.u_macro/rd_out[1]`` to
+  ``u_prefix_network.stage_1[236]$_DFF_P_/D`` (sign-off 6), a bank read, and so
+  rests on the SRAM's typical-only view.
+- The ``clk`` tree's latest pin, 297.0 ps at the slow corner, is 3.0 ps under
   the specification's bound of 300 ps.

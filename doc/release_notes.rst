@@ -5,8 +5,8 @@ Release 1.1
 -----------
 
 Release 1.1 changes one rule of the scheduler and closes both revisions again
-from the new synthesis. Its layouts are signed off in whole runs (sign-off 5,
-runs/signoff_05_whole.rst), and its release run from a clean checkout, which
+from the new synthesis. Its layouts are signed off in whole runs (sign-off 6,
+runs/signoff_06_whole.rst), and its release run from a clean checkout, which
 will tag the commit ``release-1.1``, has not been made yet. Release 1.0 stays
 buildable from its tag.
 
@@ -36,7 +36,10 @@ What changed and why
   leaf is moved to a nearer leaf, and the trunk repeaters of the strips stay
   halfway up. Repair inverters of the bus hop leave or join a band's group as
   they are placed, so the placed timing predicts the routed one again
-  (-10.2 ps at SS against -210.8 ps).
+  (-10.2 ps at SS against -210.8 ps). The scan chains now start above the
+  south strip, so no chain begins at a bus stage register: in the first
+  layout of release 1.1 (sign-off 5) the input from ``scan_in[0]`` into such
+  a register held only 3.4 ps of hold at FF, and it now holds 44.8 ps.
 - The hand-off SDC. Each revision now hands off a stand-alone SDC for each
   mode and corner, written by the timer from the constraints, with every
   value literal and each exception's reason beside it (*Mahogany-CSE
@@ -51,53 +54,57 @@ Results
    * - Figure
      - Base, 0.98 ns
      - ECO revision, 0.94 ns
-   * - sign-off verdict (sign-off 5, whole runs)
+   * - sign-off verdict (sign-off 6, whole runs)
      - SIGNOFF PASS, 28 checks passed
      - SIGNOFF PASS, 29 passed
    * - setup slack at SS, TT, FF
-     - +37.2, +155.5, +211.2 ps
-     - +13.8, +137.9, +192.2 ps
+     - +33.5, +147.1, +203.4 ps
+     - +10.7, +128.4, +184.8 ps
    * - hold slack at SS, TT, FF
-     - +27.7, +14.4, +3.4 ps
-     - +31.1, +18.8, +9.5 ps
+     - +30.7, +17.9, +8.6 ps
+     - +30.7, +17.9, +8.6 ps
    * - static drop, VDD and VSS (estimates)
      - 1.18%, 1.17%
      - 1.23%, 1.22%
    * - power at TT, workload run (estimate)
      - 136.2 mW
-     - 140.5 mW
+     - 140.6 mW
    * - SLVT share of the standard cells
-     - 1.25%
-     - 1.96%
+     - 1.24%
+     - 3.01%
    * - instances touched by the ECO
      - not applicable
-     - 788 (0.73%)
+     - 1,934 (1.77%)
    * - clk tree at SS, earliest to latest pin
-     - 255.2 to 295.5 ps
-     - 255.2 to 295.5 ps
+     - 258.1 to 297.0 ps
+     - 258.0 to 296.9 ps
    * - hold cells
-     - 9,493
-     - 9,497
+     - 9,611
+     - 9,615
 
 Known limits
 ~~~~~~~~~~~~
 
-- The thinnest hold margin is 3.4 ps at FF, on the input path from
-  ``scan_in[0]`` into the first flop of chain 0. The chains follow a snake
-  that starts in the south strip, so that flop is a bus stage two register,
-  clocked 32 ps after the register that the port delays refer to. Release 1.0
-  had 16.4 ps on the same kind of path and 8.1 ps on a scan link. The chip's
-  flat timing should check the block's hold paths again.
+- The thinnest hold margin is 8.6 ps at FF in the base, on a scan link in
+  chain 12 (8.1 ps on a scan link at release 1.0). The chip's flat timing
+  should check the block's hold paths again.
+- The layout tool's timer checks an output's hold against the late clock
+  arrival of the register that the port delays refer to, and sign-off's
+  timer against its early arrival, so the layout reads every output's hold
+  at FF about 28 ps below sign-off. The flow therefore put 162 hold cells on
+  84 bus output nets that sign-off does not need. They cost area, not timing,
+  and stay in the layout (runs/signoff_06_whole.rst, Hold cells on the bus
+  outputs).
 - The SRAM macro has a typical-only Liberty view and no layout, so every path
   through a bank, the power and the static drop are estimates, and DRC and
   LVS treat it as a black box.
 - The simulator always lets a synchronizer take two edges, so the three-edge
   case is stood in for by moving the testbench's checks.
-- Sign-off's ``rtl`` check proves 20,155 of 20,447 registers' next states of
-  the base against the RTL and leaves 292 in the context table and the
+- Sign-off's ``rtl`` check proves 20,160 of 20,447 registers' next states of
+  the base against the RTL and leaves 287 in the context table and the
   scheduler to random runs. The project's two-part equivalence proves them
   only through the outputs, bank pins and clock gate pins they drive
-  (runs/signoff_05_whole.rst, Compare points).
+  (runs/signoff_06_whole.rst, Compare points).
 - Progress of the room rule (no deadlock) rests on the pipeline model, not on
   the formal proof of the RTL.
 - Nothing is left in signoff/pending for either revision.

@@ -977,12 +977,21 @@ functional constraints, which sign-off leaves at 0.
   at every corner, their clock comes down the strips' long wires, and sign-off
   read them 32 ps worse than the global routes that hold is repaired on.
 
-On the layout of release 1.1 (run route_04) the repair put in 9,493 hold
-buffers and delay cells: 3,953 at bank inputs, 597 behind inputs, 252 on scan
-links, one at an output and 4,690 on other paths, against 11,852 at release
-1.0. Sign-off 5 read 3.4 ps of hold at FF on that layout, on the input path
-from ``scan_in[0]`` to the first flop of chain 0, a bus stage two register in
-the south strip, and 9.5 ps at worst on a scan link (8.1 ps at release 1.0).
+Outputs get no pad. The layout tool's timer checks an output's hold against
+the late reading of the register that the port budget names, and sign-off's
+timer against its early reading, so the layout reads every output's hold at FF
+about 28 ps below sign-off, and its repair can add hold cells that sign-off
+does not need (run record of sign-off 6, *Hold cells on the bus outputs*).
+
+On the layout of release 1.1 (run place_11) the repair put in 9,611 hold
+buffers and delay cells: 3,945 at bank inputs, 636 behind inputs, 254 on scan
+links, 162 at outputs (on 84 bus output nets, for the reason above) and 4,614
+on other paths, against 11,852 at release 1.0. The scan chains start above the
+south strip, so that no chain begins at a bus stage register (run place_11).
+Sign-off 6 read 8.6 ps of hold at FF on that layout, on a scan link in chain
+12, against 8.1 ps on a scan link at release 1.0. The input from
+``scan_in[0]``, which was the thinnest at 3.4 ps when chain 0 began at a bus
+stage register (sign-off 5), reads 44.8 ps (run place_11).
 
 Timing ECO
 ----------
@@ -991,8 +1000,9 @@ The 0.94 ns revision is made by scripted rounds on the routed base database.
 The RTL, floorplan, macros, pins, clock tree and bus stages stay frozen. A round
 may resize cells, swap their threshold voltage, insert buffers and move cells,
 and all rounds together may touch at most 5% of the instances. The project's
-check (``checks/eco_touched.py``) counts them against the base's 113,383 logic
-instances, leaving out fill, tap and decap cells, so at most about 5,660. Each round is proved equivalent to the
+check (``checks/eco_touched.py``) counts them against the base's logic
+instances, leaving out fill, tap and decap cells: 109,244 in release 1.1, so at
+most about 5,460. Each round is proved equivalent to the
 frozen RTL and signed off with the same limits in its own configuration. Its
 record gives the instances touched so far and the SLVT share, which must stay
 at or under 28%.
@@ -1010,6 +1020,7 @@ designed clock tree, whose own cells are SLVT, the round swaps 881 cells,
 resizes one and adds one hold buffer (883 instances, 0.78% of the base's
 113,383 logic instances, 1.98% SLVT) for +15.1 ps. In release 1.0 its whole
 sign-off at 0.94 ns passed with +17.3 ps of setup at SS and +8.1 ps of hold at
-FF (runs/release_1_0.rst). On the base of release 1.1 the round changes 788
-instances (0.73% of 108,276 logic instances, 1.96% SLVT) for +15.3 ps on the
-flow's extraction, and sign-off 5 read +13.8 ps of setup at SS and +9.5 ps of hold at FF (runs/signoff_05_whole.rst).
+FF (runs/release_1_0.rst). On the base of release 1.1 (run place_11) the round changes 1,934
+instances (1.77% of 109,244 logic instances, 3.01% SLVT) for +15.1 ps on the
+flow's extraction, and sign-off 6 read +10.7 ps of setup at SS and +8.6 ps of hold at FF (run
+record of sign-off 6).

@@ -16,8 +16,8 @@ revisions of one layout: the base at 980 ps and the ECO revision at 940 ps.
 The routed base of the release 1.1 layout (`make routed-picture`). The
 placement is in `doc/layout.png` (`make layout-picture`) and the clock tree's
 trunk and branches in `doc/clock_tree.png` (`make clock-picture`). All three
-were drawn from the layout that commit cd4c6a7 builds, whose layout files have
-not changed since.
+were drawn from the layout that commit c5bcf19 builds (run place_11), whose
+layout files have not changed since.
 
 ## Targets and results
 
@@ -26,33 +26,33 @@ figures are in `doc/release_notes.rst`. Release 1.1 fixes the gap between
 stored scans that release 1.0 listed, by a room rule that counts the parent
 credits the engine holds, and closes both revisions again from the new
 synthesis. The figures below are those of release 1.1's layouts, from the
-whole sign-off runs of both revisions (sign-off 5, `runs/signoff_05_whole.rst`,
+whole sign-off runs of both revisions (sign-off 6, `runs/signoff_06_whole.rst`,
 which wrote `runs/signoff.csv`) and the project's own checks on the same
 layouts, unless the source column names another run. Release 1.1's release run
 from a clean checkout has not been made yet.
 
 | Target (specification) | Base, 980 ps | ECO revision, 940 ps | Source |
 |---|---|---|---|
-| Whole sign-off, every check, nothing open | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | sign-off 5 |
-| Setup slack >= 0 at SS, 0.63 V, 100 C, 5% OCV | +37.2 ps (TNS 0); +155.5 ps at TT, +211.2 ps at FF | +13.8 ps (TNS 0); +137.9 ps at TT, +192.2 ps at FF | sign-off 5, `slack` |
-| Hold >= 0 at SS and FF | +27.7 ps at SS, +14.4 ps at TT, +3.4 ps at FF (scan_in[0] into the first flop of chain 0) | +31.1, +18.8, +9.5 ps | sign-off 5, `slack` |
-| ECO: at most 5% of instances; outline, pins, macros, clock trees and bus stages kept | not applicable | 788 touched (0.73%): 766 SLVT swaps, 6 cells resized or added; `frozen` passes | `make own-checks-eco`, sign-off 5 |
+| Whole sign-off, every check, nothing open | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | sign-off 6 |
+| Setup slack >= 0 at SS, 0.63 V, 100 C, 5% OCV | +33.5 ps (TNS 0); +147.1 ps at TT, +203.4 ps at FF | +10.7 ps (TNS 0); +128.4 ps at TT, +184.8 ps at FF | sign-off 6, `slack` |
+| Hold >= 0 at SS and FF | +30.7 ps at SS, +17.9 ps at TT, +8.6 ps at FF (a scan link in chain 12) | +30.7, +17.9, +8.6 ps (the base's paths) | sign-off 6, `slack` |
+| ECO: at most 5% of instances; outline, pins, macros, clock trees and bus stages kept | not applicable | 1,934 touched (1.77%): 1,930 SLVT swaps, 4 cells resized or added; `frozen` passes | `make own-checks-eco`, sign-off 6 |
 | Equivalence of the routed netlist with the RTL | EQUIVALENT (two parts around the clock gate copies) | EQUIVALENT (two parts) | `make equiv-final`, `make equiv-eco` |
-| `axi_clk` = `clk` / 2, synchronous; shift at 100 MHz | as constrained; `sdc`, `constrained` and `clocks` pass | as the base | sign-off 5 |
-| Setup uncertainty 3%, hold 8 ps; port budgets 45/50/55-45/40% | as constrained; `sdc` passes | as the base | sign-off 5 |
-| Port skew at SS at most 5% of the period | clk 24.2 ps (at most 49) | clk 24.2 ps (at most 47) | sign-off 5, `clocks` |
-| Die area at most 81,299.3 um2 (outline fixed at RTL freeze) | 250.506 x 324.54 um (core 246.186 x 320.22 um) | the base's | sign-off 5, `goals` |
-| Signals on M1 to M7, M8 and M9 for power | no violation, open or short; no signal above M7 | as the base | sign-off 5, `routing` |
-| Static IR drop at most 3% per rail, 5 mW per SRAM | 1.18% VDD, 1.17% VSS (estimate: the SRAM view is typical only) | 1.23% VDD, 1.22% VSS (estimate) | sign-off 5, `ir` |
-| Power at TT, workload run (no limit) | 136.2 mW (estimate) | 140.5 mW (estimate) | sign-off 5, `power` |
-| SLVT at most 28% of cells | 1.25% (the clock tree's cells) | 1.96% | `make check-slvt`, `make check-slvt-eco` |
-| Clock trees at SS: insertion at most 300 ps, skew at most 49 ps, trees within 30 ps in mean | clk 255.2 to 295.5 ps (skew 40.3), axi_clk 265.0 to 277.7 ps, means 7.2 ps apart | clk 255.2 to 295.5 ps (skew 40.3), axi_clk 265.0 to 277.7 ps, 7.2 ps apart | `make check-clock-tree` on each layout |
+| `axi_clk` = `clk` / 2, synchronous; shift at 100 MHz | as constrained; `sdc`, `constrained` and `clocks` pass | as the base | sign-off 6 |
+| Setup uncertainty 3%, hold 8 ps; port budgets 45/50/55-45/40% | as constrained; `sdc` passes | as the base | sign-off 6 |
+| Port skew at SS at most 5% of the period | clk 23.8 ps (at most 49) | clk 23.8 ps (at most 47) | sign-off 6, `clocks` |
+| Die area at most 81,299.3 um2 (outline fixed at RTL freeze) | 250.506 x 324.54 um (core 246.186 x 320.22 um) | the base's | sign-off 6, `goals` |
+| Signals on M1 to M7, M8 and M9 for power | no violation, open or short; no signal above M7 | as the base | sign-off 6, `routing` |
+| Static IR drop at most 3% per rail, 5 mW per SRAM | 1.18% VDD, 1.17% VSS (estimate: the SRAM view is typical only) | 1.23% VDD, 1.22% VSS (estimate) | sign-off 6, `ir` |
+| Power at TT, workload run (no limit) | 136.2 mW (estimate) | 140.6 mW (estimate) | sign-off 6, `power` |
+| SLVT at most 28% of cells | 1.24% (the clock tree's cells) | 3.01% | `make check-slvt`, `make check-slvt-eco` |
+| Clock trees at SS: insertion at most 300 ps, skew at most 49 ps, trees within 30 ps in mean | clk 258.1 to 297.0 ps (skew 38.9), axi_clk 264.3 to 277.1 ps, means 10.6 ps apart | clk 258.0 to 296.9 ps (skew 38.9), axi_clk 264.3 to 277.1 ps, 10.5 ps apart | `make check-clock-tree` on each layout |
 | Four-state reset check, scan shift through all 16 chains, stand-alone hand-off SDC | pass on the RTL, synthesized and routed netlists; shift and SDC checks pass | pass on the routed netlist; shift and SDC checks pass | `make own-checks`, `make own-checks-eco` |
 | Downsweep at most 5 cycles pin to pin | 4 cycles | the same RTL | `make check-downsweep`, bench |
-| Stored scan crosses the network in 16 cycles (`bench_scan_cycles` <= 16) | 16 cycles; sustained 32 cycles per 16-beat scan at either lane setting; stored scans follow each other 16 cycles apart (`stored_burst`, a sign-off run) | the same RTL | sign-off 5, `runs/bench_room_rule.rst` |
+| Stored scan crosses the network in 16 cycles (`bench_scan_cycles` <= 16) | 16 cycles; sustained 32 cycles per 16-beat scan at either lane setting; stored scans follow each other 16 cycles apart (`stored_burst`, a sign-off run) | the same RTL | sign-off 6, `runs/bench_room_rule.rst` |
 | About 50,000 cells (planned size 100,000 in the limits) | 82,445 after synthesis, `LANES` = 2 | the same netlist | `make synth`, `size` |
-| Placed WNS at SS within 5% of the period (-49 ps) | -10.2 ps | not applicable | `runs/route_04_room_rule_layout.rst` |
-| Hold buffers under half of the earlier layout's 24,009 | 9,493 (252 on scan links, 597 behind inputs, 3,953 at bank pins, 1 at outputs, 4,690 on other paths) | 9,497 (the base's and 4 added by the round) | `scripts/hold_buffers.py` |
+| Placed WNS at SS within 5% of the period (-49 ps) | -10.2 ps | not applicable | `runs/place_11_chain_heads.rst` |
+| Hold buffers under half of the earlier layout's 24,009 | 9,611 (254 on scan links, 636 behind inputs, 3,945 at bank pins, 162 at bus outputs, 4,614 on other paths) | 9,615 (the base's and 4 added by the round) | `scripts/hold_buffers.py` |
 
 ## Status
 
@@ -61,19 +61,18 @@ shipped baseline (`runs/release_1_0.rst`). To build it, check out the tag
 (`git checkout release-1.0`) in a clean clone with its own build folder and run
 `make signoff SIGNOFF_FLAGS=--release`, or `make gds eco` for the layouts alone.
 
-**Release 1.1 is not yet signed off as released.** The figures above and
-below come from the layouts that the flow of commits cd4c6a7 to ff2462d
-builds (sign-off 5). Commit c5bcf19 then moved chain 0's head out of the south
-strip (`runs/place_11_chain_heads.rst`), so this commit's flow builds a new
-layout, on which sign-off's slack check alone has run so far (36 of 36 items
-passed, `scan_in[0]` hold at FF +44.8 ps, worst hold +8.6 ps). Its whole runs,
-then the release run from a clean checkout, are next. On the layouts of
-sign-off 5:
+**Release 1.1 is not yet released.** Its layouts are those that the flow
+of commit c5bcf19 and later builds (run place_11, in which chain 0 begins at a
+core flop), and the figures above and below come from their whole sign-off
+runs (sign-off 6) and the own checks on them, made at commit 90e5144; no
+commit since has changed a file that the layouts are built from. The release run from a clean checkout, which will
+tag the commit `release-1.1`, is next. On the layouts of sign-off 6:
 
 - base at 980 ps: SIGNOFF PASS, 28 checks passed, none failed,
 - ECO revision at 940 ps: SIGNOFF PASS, 29 checks passed, none failed (frozen included),
-- `make own-checks`, `make own-checks-eco`, `make equiv-final`,
-  `make equiv-eco`, `make model` and `make formal`: all passed.
+- `make own-checks`, `make own-checks-eco`, `make equiv-final` and
+  `make equiv-eco`: all passed; `make model` and `make formal` passed on the
+  RTL of release 1.1 (their RTL and models have not changed since).
 
 signoff/pending is empty. The lock check passed on both configurations.
 
@@ -94,25 +93,28 @@ Closed for release 1.1:
   floorplan, pins, macros and limits; the clock tree's scripts changed where
   its own check failed (`runs/route_04_room_rule_layout.rst`), and the placed
   timing is within 5% of the period again (`runs/place_10_band_groups.rst`),
-- the timing ECO to 940 ps on the new base (788 instances, 0.73%),
+- the thin hold that sign-off 5 read at FF, 3.4 ps on the input path from
+  `scan_in[0]` into a bus stage register that began chain 0: the chains now
+  start above the south strip, that path reads 44.8 ps, and the thinnest hold
+  is a scan link at 8.6 ps (`runs/place_11_chain_heads.rst`, sign-off 6),
+- the timing ECO to 940 ps on the new base (1,934 instances, 1.77%),
 - stand-alone hand-off SDC files for each revision, mode and corner, written
   by the timer and checked against the constraints endpoint by endpoint
   (*Mahogany-CSE integration notes, Hand-off constraints*),
-- CI (`make ci`), which passed on a clean clone of commit ed3c6cc in 607 s.
+- CI (`make ci`), which passed on a clean clone of commit 90e5144 in 729 s.
 
 Open:
 
 - the release run of release 1.1 from a clean checkout, its record and the
   tag `release-1.1`,
-- whole sign-off runs of both revisions on the layout of commit c5bcf19's
-  flow: sign-off 5 read the base's thinnest hold at 3.4 ps at FF (8.1 ps at
-  release 1.0), on the input path from `scan_in[0]` into the first flop of
-  chain 0, a bus stage two register in the south strip; the fix that moves
-  that head to a core flop has passed sign-off's slack check only,
-- sign-off's `rtl` check proves 20,155 of 20,447 registers' next states
-  against the RTL and leaves 292 to its random runs; the project's two-part
+- sign-off's `rtl` check proves 20,160 of 20,447 registers' next states
+  against the RTL and leaves 287 to its random runs; the project's two-part
   equivalence proves them only through the outputs and bank pins they drive
-  (`runs/signoff_05_whole.rst`, *Compare points*),
+  (`runs/signoff_06_whole.rst`, *Compare points*),
+- the layout tool's timer reads every output's hold at FF about 28 ps below
+  sign-off's, so the flow put 162 hold cells on 84 bus output nets that
+  sign-off does not need; they stay in the layout (`runs/signoff_06_whole.rst`,
+  *Hold cells on the bus outputs*),
 - the SRAM macro has a typical-only timing view and no GDS: its paths, power
   and the IR drop are estimates, and it is a black box in DRC and LVS,
 - the simulator always lets a synchronizer take two edges, so the bench stands
