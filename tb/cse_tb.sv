@@ -1794,6 +1794,51 @@ module cse_tb;
     expect_clean_registers("after the stored burst");
   endtask
 
+  // Stored scans enter in the order in which they turned ready. A 16-beat scan
+  // with no parent credit fills the totals queue, so the one-beat scans behind
+  // it are stored until credits come. Every child grants 15 credits, so each
+  // child transmit counter rests at its maximum.
+  task automatic age_round(input int order [$], input string what);
+    int totals_before;
+    power_up();
+    totals_before = totals_checked;
+    start_scan(order[0], BEATS, 3'($urandom_range(5)), 8'($urandom));
+    for (int k = 1; k < order.size(); k++) start_scan(order[k], 1, 3'($urandom_range(5)), 8'($urandom));
+    wait_stored(2000, what);
+    wait_cycles(20);
+    `CHECK(totals_checked == totals_before, ("%s: %0d totals left before the parent granted a credit", what, totals_checked - totals_before))
+
+    inject_credits(PARENT, CREDIT_MAX);
+    wait_all_done(4000, what);
+    for (int k = 1; k < order.size(); k++) begin
+      `CHECK(first_total_cycle[order[k]] > first_total_cycle[order[k-1]],
+        ("%s: context %0d, ready after context %0d, sent its total in cycle %0d, before cycle %0d", what, order[k], order[k-1], first_total_cycle[order[k]], first_total_cycle[order[k-1]]))
+    end
+    expect_clean_registers(what);
+  endtask
+
+  task automatic test_age_order();
+    int order [$];
+    for (int i = 0; i < n_children; i++) partner_slots[i] = CREDIT_MAX;
+    partner_slots[PARENT] = 0;
+
+    // Rising and falling orders from two starts, then shuffled
+    for (int round = 0; round < 10; round++) begin
+      order = {};
+      for (int k = 0; k < n_contexts; k++) begin
+        case (round)
+          0: order.push_back(k);
+          1: order.push_back((k + 8) % CONTEXTS);
+          2: order.push_back(CONTEXTS - 1 - k);
+          3: order.push_back((CONTEXTS + 7 - k) % CONTEXTS);
+          default: order.push_back(k);
+        endcase
+      end
+      if (round > 3) order.shuffle();
+      age_round(order, $sformatf("age order round %0d", round));
+    end
+  endtask
+
   // Every beat sent so far has left the receive buffers
   task automatic wait_stored(input int limit, input string what);
     int waited;
@@ -2347,6 +2392,33 @@ module cse_tb;
     expect_error(9'h004, 9'h000, ERR_LENGTH, 6, 8, 16'h0100, "contribution longer than the first");
     clear_errors(16'h0100, "after the second length error");
 
+    // Length on every context
+    for (int c = 0; c < n_contexts; c++) begin
+      push_raw(0, c, 0, 0, {1'b0, OP_SUM});
+      push_raw(0, c, 1, 1, {1'b0, OP_SUM});
+    end
+    wait_cycles(60);
+    for (int c = 0; c < n_contexts; c++) begin
+      for (int b = 0; b < 3; b++) push_raw(1, c, b, b == 2, {1'b0, OP_SUM});
+    end
+    wait_cycles(80);
+    expect_error(9'h004, 9'h000, ERR_LENGTH, 1, 0, 16'hffff, "contributions longer than the first on every context");
+    clear_errors(16'hffff, "after the length errors on every context");
+
+    // First beats of one cycle on a free context. The lowest child sets the
+    // op, and every higher child that differs is an op mismatch.
+    for (int j = 0; j < n_children - 1; j++) begin
+      logic [31:0] first;
+      for (int i = j; i < n_children; i++) push_raw(i, j + 2, 0, 0, {1'b0, (i == j) ? OP_MIN : OP_MAX});
+      wait_cycles(30);
+      expect_reg(ADDR_ERR_STATUS, 32'h002, $sformatf("first beats of one cycle from child %0d up", j));
+      expect_reg(ADDR_CTX_STOPPED, 32'(1 << (j + 2)), $sformatf("first beats of one cycle from child %0d up", j));
+      reg_read(ADDR_ERR_FIRST, first);
+      `CHECK(first[31] && first[19:16] == 4'(ERR_OP_MISMATCH) && first[11:8] > 4'(j) && first[3:0] == 4'(j + 2),
+        ("first beats of one cycle from child %0d up: ERR_FIRST %h", j, first))
+      clear_errors(16'(1 << (j + 2)), "after the first beats of one cycle");
+    end
+
     // Order
     push_raw(3, 10, 0, 0, {1'b1, OP_SUM});
     push_raw(3, 10, 2, 1, {1'b1, OP_SUM});
@@ -2677,7 +2749,9 @@ module cse_tb;
     logic [31:0] value;
     int status;
     int edge_phase [3];
+    int slverr_reads;
     power_up();
+    slverr_reads = 0;
 
     // A core reset in each cycle of an access, at every place in the clock
     // period, then at the places next to a rising edge
@@ -2704,12 +2778,38 @@ module cse_tb;
       if (!is_write && status == RESP_OKAY) begin
         `CHECK(value == ID_VALUE, ("ID read across a core reset gave %h", value))
       end
+      if (!is_write && status == RESP_SLVERR) begin
+        slverr_reads++;
+        `CHECK(value == 32'h0, ("ID read ended with SLVERR by a core reset at offset %0d gave %h", offset, value))
+      end
       wait_cycles(30);
       reg_read(ADDR_ROOT, value);
       `CHECK(value == 32'h0 || value == 32'h1234 && is_write && status == RESP_OKAY, ("ROOT %h after a core reset at offset %0d", value, offset))
       expect_reg(ADDR_ID, ID_VALUE, "ID after a core reset");
       reg_write(ADDR_ROOT, 32'h0);
     end
+
+    // Reads in every cycle next to a core reset, after a read that left the
+    // ID in the read data register. A read taken as the core enters reset is
+    // answered at once, and its data must not be the previous read's.
+    for (int offset = 0; offset < 12; offset++) begin
+      for (int round = 0; round < 2; round++) begin
+        expect_reg(ADDR_ID, ID_VALUE, "ID before a read across a core reset");
+        fork
+          axi_read(ADDR_ID, value, status);
+          begin
+            wait_cycles(offset);
+            core_reset(8, 7, (round == 0) ? PHASE_BEFORE_CLK : PHASE_FALLING);
+          end
+        join
+        `CHECK(status == RESP_OKAY && value == ID_VALUE || status == RESP_SLVERR && value == 32'h0,
+          ("ID read across a core reset at offset %0d: response %0d, data %h", offset, status, value))
+        if (status == RESP_SLVERR) slverr_reads++;
+        wait_cycles(30);
+      end
+    end
+    $display("reset access: %0d reads ended with SLVERR by a core reset", slverr_reads);
+    `CHECK(slverr_reads > 0, ("no read across a core reset ended with SLVERR"))
 
     // A register port reset in each cycle of an access, placed the same way
     for (int step = 0; step < 32; step++) begin
@@ -3022,6 +3122,7 @@ module cse_tb;
           "cases": test_cases();
           "stored_burst": test_stored_burst();
           "room_credits": test_room_credits();
+          "age_order": test_age_order();
           default: `CHECK(0, ("unknown test %s", tests[n]))
         endcase
         check_links_at_rest();
