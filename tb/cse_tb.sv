@@ -1822,20 +1822,70 @@ module cse_tb;
     for (int i = 0; i < n_children; i++) partner_slots[i] = CREDIT_MAX;
     partner_slots[PARENT] = 0;
 
-    // Rising and falling orders from two starts, then shuffled
-    for (int round = 0; round < 10; round++) begin
+    // Rising and falling orders from two starts
+    for (int round = 0; round < 4; round++) begin
       order = {};
       for (int k = 0; k < n_contexts; k++) begin
         case (round)
           0: order.push_back(k);
           1: order.push_back((k + 8) % CONTEXTS);
           2: order.push_back(CONTEXTS - 1 - k);
-          3: order.push_back((CONTEXTS + 7 - k) % CONTEXTS);
-          default: order.push_back(k);
+          default: order.push_back((CONTEXTS + 7 - k) % CONTEXTS);
         endcase
       end
-      if (round > 3) order.shuffle();
       age_round(order, $sformatf("age order round %0d", round));
+    end
+
+    // Every pair j < c once as an older j followed directly by c. Only then
+    // does the order rest on that one bit of the age matrix, because the
+    // higher number wins between two contexts that do not beat each other.
+    begin
+      bit covered [CONTEXTS][CONTEXTS];
+      int left;
+      int round;
+      left = 0;
+      for (int j = 0; j < n_contexts; j++) begin
+        for (int c = 0; c < n_contexts; c++) begin
+          covered[j][c] = (c <= j);
+          if (c > j) left++;
+        end
+      end
+      round = 4;
+      while (left > 0) begin
+        bit used [CONTEXTS];
+        int blocker;
+        int fewest;
+        blocker = 0;
+        fewest = CONTEXTS;
+        for (int k = 0; k < n_contexts; k++) begin
+          int open;
+          open = 0;
+          for (int m = 0; m < n_contexts; m++) if (!covered[k < m ? k : m][k < m ? m : k] && k != m) open++;
+          if (open < fewest) begin
+            fewest = open;
+            blocker = k;
+          end
+          used[k] = 0;
+        end
+        order = {};
+        order.push_back(blocker);
+        used[blocker] = 1;
+        for (int j = 0; j < n_contexts; j++) begin
+          for (int c = j + 1; c < n_contexts; c++) begin
+            if (!covered[j][c] && !used[j] && !used[c]) begin
+              order.push_back(j);
+              order.push_back(c);
+              used[j] = 1;
+              used[c] = 1;
+              covered[j][c] = 1;
+              left--;
+            end
+          end
+        end
+        age_round(order, $sformatf("age order round %0d", round));
+        round++;
+      end
+      $display("age order: %0d rounds", round);
     end
   endtask
 
@@ -2407,9 +2457,14 @@ module cse_tb;
 
     // First beats of one cycle on a free context. The lowest child sets the
     // op, and every higher child that differs is an op mismatch.
-    for (int j = 0; j < n_children - 1; j++) begin
+    // Each op of the lowest child differs from the others' OP_SUM in one bit.
+    for (int step = 0; step < 3 * (n_children - 1); step++) begin
       logic [31:0] first;
-      for (int i = j; i < n_children; i++) push_raw(i, j + 2, 0, 0, {1'b0, (i == j) ? OP_MIN : OP_MAX});
+      logic [2:0] lowest_op;
+      int j;
+      j = step % (n_children - 1);
+      lowest_op = (step < n_children - 1) ? OP_MIN : (step < 2 * (n_children - 1)) ? OP_MAX : OP_OR;
+      for (int i = j; i < n_children; i++) push_raw(i, j + 2, 0, 0, {1'b0, (i == j) ? lowest_op : OP_SUM});
       wait_cycles(30);
       expect_reg(ADDR_ERR_STATUS, 32'h002, $sformatf("first beats of one cycle from child %0d up", j));
       expect_reg(ADDR_CTX_STOPPED, 32'(1 << (j + 2)), $sformatf("first beats of one cycle from child %0d up", j));
