@@ -1836,6 +1836,14 @@ module cse_tb;
       age_round(order, $sformatf("age order round %0d", round));
     end
 
+    // Shuffled orders
+    for (int round = 4; round < 10; round++) begin
+      order = {};
+      for (int k = 0; k < n_contexts; k++) order.push_back(k);
+      order.shuffle();
+      age_round(order, $sformatf("age order round %0d", round));
+    end
+
     // Every pair j < c once as an older j followed directly by c. Only then
     // does the order rest on that one bit of the age matrix, because the
     // higher number wins between two contexts that do not beat each other.
@@ -1850,7 +1858,7 @@ module cse_tb;
           if (c > j) left++;
         end
       end
-      round = 4;
+      round = 10;
       while (left > 0) begin
         bit used [CONTEXTS];
         int blocker;
