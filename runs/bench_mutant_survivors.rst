@@ -12,8 +12,8 @@ failed the control bar:
 We went through each one against *Mahogany-CSE interface* and *Mahogany-CSE pipeline* and asked
 what it changes at the pins. Seven of them break a rule that the bench did not exercise, and we
 added a check for each. Every check fails a scratch copy of the RTL with the mutant's change,
-and the draws with ``--seed 3`` caught five of the seven (29 on commit f1299a2, and 8, 101, 103
-and 107 on commit b626c78), while 99 and 104 still survive. Three survivors
+and the draw with ``--seed 3`` on commit f864a35 catches five of the seven (8, 29, 101, 103 and
+107), while 99 and 104 still survive. Three survivors
 cannot change anything at the pins, for the reasons given below. The RTL, the sign-off
 configuration and the draw were not changed.
 
@@ -210,8 +210,8 @@ Sign-off mutants
      - 75 %, 15 of 20
    * - commit f864a35
      - 100 %, 30 of 30 and 20 of 20, bench 16 of 16, lines 100 %, branches 99.593 %
-     - not run
-     - not run
+     - 100 %, 30 of 30
+     - 75 %, 15 of 20
 
 .. code-block:: text
 
@@ -219,6 +219,11 @@ Sign-off mutants
    pass all: 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent)
    pass control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
    survivors 29, 92, 93, 99, 104 and 109
+
+   seed 3, commit f864a35:
+   pass all: 100 % (at least 85), 30 of 30 caught (3 others proved equivalent)
+   pass control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+   survivors 92, 93, 99, 104 and 109
 
 The default draw on commit f1299a2 reported
 
@@ -237,9 +242,8 @@ Survivors 104 and 99 still survive the draw with ``--seed 3``. Our scratch copie
 including 104 on a single pair, fail the bench, so the draw's change must act on something other
 than what we copied, and we did not find out what. The scratch copy of 99 on one pair of children
 also changed the error itself and not only its kind, so it was not a faithful copy, and it
-passed. Survivor 29 was caught on commit f1299a2 and survived on b626c78. The shuffled rounds that
-caught it are back in f864a35, but the seed 3 draw was not run again on that commit for lack of
-time. Survivors 92, 93 and 109 cannot be seen at the pins, for the reasons above, and no formal
+passed. Survivor 29 was caught on commit f1299a2, survived on b626c78, and is caught again on f864a35,
+where the shuffled rounds are back. Survivors 92, 93 and 109 cannot be seen at the pins, for the reasons above, and no formal
 proof of that was run.
 
 The scratch copies were run at two lanes only. The whole bench passes on the real RTL at both lane
