@@ -64,12 +64,12 @@ While the core is in reset:
 - every ``*_tx_valid`` is low and received ``*_tx_credit`` pulses are ignored,
 - the register port holds ``axi_awready``, ``axi_wready`` and ``axi_arready``
   low, and an access that was accepted before the core reset asserted
-  completes with SLVERR,
+  completes with SLVERR (a read then returns 0),
 - the pass-through bus keeps running (its stages are not reset).
 
 The register port's ready outputs are low from the fourth ``clk`` edge after
 ``rst_n`` falls until the internal core reset releases, and an access accepted
-in between completes with SLVERR. All ready and valid outputs of the register
+in between completes with SLVERR and, if it is a read, returns 0. All ready and valid outputs of the register
 port are low from the third ``axi_aclk`` edge after ``axi_aresetn`` falls.
 
 A core reset clears every context, every credit counter, every buffer, the

@@ -120,7 +120,15 @@ Open:
 - the simulator always lets a synchronizer take two edges, so the bench stands
   in for the three-edge case by moving its checks, not by simulating it,
 - mutant draws with other seeds than the sign-off's leave survivors outside
-  the new logic (`runs/bench_room_rule.rst`).
+  the new logic. After sign-off 6 the testbench gained the run `age_order`
+  (chained behind `stored_burst`) and checks in `errors` and `reset_access`,
+  and the draw with seed 3 went from failing the control bar (12 of 20) to
+  passing both (30 of 30 and 15 of 20); of its five survivors, three are
+  argued to be invisible at the pins and two (99 and 104) are misses whose
+  cause was not found (`runs/bench_mutant_survivors.rst`). The default draw,
+  the bench and coverage of sign-off passed on the new testbench in a run of
+  those checks alone; draws 2, 4 and 5 were not run again. Sign-off 6 ran the
+  testbench of commit e99cbe6.
 
 ## Using the repository
 
