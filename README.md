@@ -101,7 +101,7 @@ Closed for release 1.1:
 - stand-alone hand-off SDC files for each revision, mode and corner, written
   by the timer and checked against the constraints endpoint by endpoint
   (*Mahogany-CSE integration notes, Hand-off constraints*),
-- CI (`make ci`), which passed on a clean clone of commit 90e5144 in 729 s.
+- CI (`make ci`), which passed on a clean clone of commit 3e5be3b in 609 s.
 
 Open:
 
