@@ -2482,6 +2482,51 @@ module cse_tb;
       clear_errors(16'(1 << (j + 2)), "after the first beats of one cycle");
     end
 
+    // Op mismatch between two first beats of one cycle, for every pair j < i
+    // Only j and i send, so child i is checked against child j alone. On the
+    // gathering context a third child set the op earlier and j repeats it.
+    begin
+      int pair;
+      pair = 0;
+      for (int i = 1; i < n_children; i++) begin
+        for (int j = 0; j < i; j++) begin
+          logic [2:0] reference_op;
+          logic [2:0] other_op;
+          int earlier;
+          int free_ctx;
+          int gathering_ctx;
+          reference_op = ((pair / 3) % 2 == 1) ? OP_MIN : OP_SUM;
+          other_op = reference_op ^ 3'(1 << (pair % 3));
+          free_ctx = pair % CONTEXTS;
+          gathering_ctx = (pair + 8) % CONTEXTS;
+          earlier = (i + 1) % n_children;
+          if (earlier == j) earlier = (earlier + 1) % n_children;
+
+          push_raw(j, free_ctx, 0, 0, {1'b0, reference_op});
+          push_raw(i, free_ctx, 0, 0, {1'b0, other_op});
+          wait_cycles(10);
+          expect_error(9'h002, 9'h000, ERR_OP_MISMATCH, i, free_ctx, 16'(1 << free_ctx),
+            $sformatf("first beats of children %0d and %0d on a free context", j, i));
+          reg_write(ADDR_ERR_STATUS, 32'h1ff);
+          reg_write(ADDR_CTX_CLEAR, 32'(1 << free_ctx));
+
+          push_raw(earlier, gathering_ctx, 0, 0, {1'b0, reference_op});
+          wait_cycles(6);
+          push_raw(j, gathering_ctx, 0, 0, {1'b0, reference_op});
+          push_raw(i, gathering_ctx, 0, 0, {1'b0, other_op});
+          wait_cycles(10);
+          expect_error(9'h002, 9'h000, ERR_OP_MISMATCH, i, gathering_ctx, 16'(1 << gathering_ctx),
+            $sformatf("first beats of children %0d and %0d after child %0d", j, i, earlier));
+          reg_write(ADDR_ERR_STATUS, 32'h1ff);
+          reg_write(ADDR_CTX_CLEAR, 32'(1 << gathering_ctx));
+          pair++;
+        end
+      end
+      wait_cycles(4);
+      expect_clean_registers("after the first beats of two children");
+      expect_reg(ADDR_CTX_BUSY, 32'h0, "after the first beats of two children");
+    end
+
     // Order
     push_raw(3, 10, 0, 0, {1'b1, OP_SUM});
     push_raw(3, 10, 2, 1, {1'b1, OP_SUM});
