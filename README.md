@@ -122,13 +122,15 @@ Open:
 - mutant draws with other seeds than the sign-off's leave survivors outside
   the new logic. After sign-off 6 the testbench gained the run `age_order`
   (chained behind `stored_burst`) and checks in `errors` and `reset_access`,
-  and the draw with seed 3 went from failing the control bar (12 of 20) to
-  passing both (30 of 30 and 15 of 20); of its five survivors, three are
-  argued to be invisible at the pins and two (99 and 104) are misses whose
-  cause was not found (`runs/bench_mutant_survivors.rst`). The default draw,
-  the bench and coverage of sign-off passed on the new testbench in a run of
-  those checks alone; draws 2, 4 and 5 were not run again. Sign-off 6 ran the
-  testbench of commit e99cbe6.
+  and later a check of every pair of children sending first beats with
+  different ops in one cycle (commit a112509). The draw with seed 3 went from
+  failing the control bar (12 of 20) to passing both (30 of 30 and 16 of 20).
+  Its four survivors (92, 93, 104 and 109) are argued to be invisible at the
+  pins, with a scratch simulation that agrees and no formal proof
+  (`runs/bench_mutant_survivors.rst`). The default draw, the bench and
+  coverage of sign-off passed on commit a112509 in a run of those checks
+  alone; draws 2, 4 and 5 were not run again. Sign-off 6 ran the testbench of
+  commit e99cbe6.
 
 ## Using the repository
 
