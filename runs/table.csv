@@ -86,3 +86,5 @@ place_11,detailed route,2,82445,16579.0,25.2,0,-13.4,,0,place_11_chain_heads.rst
 place_11,eco round,2,82445,,15.1,0,3.6,,0,signoff_06_whole.rst
 signoff_06_cse,sign-off,2,82445,16579,33.5,0,8.6,,0,signoff_06_whole.rst
 signoff_06_cse_eco,sign-off,2,82445,16579,10.7,0,8.6,,0,signoff_06_whole.rst
+release_1_1_cse,release sign-off,2,82445,16579,33.5,0,8.6,,0,release_1_1.rst
+release_1_1_cse_eco,release sign-off,2,82445,16579,10.7,0,8.6,,0,release_1_1.rst
