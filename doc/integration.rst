@@ -193,11 +193,12 @@ The Makefile builds every view from a clean checkout, for both revisions:
 ``make views`` writes the base revision's into ``build/cse/views/`` and
 ``make eco-views`` the ECO revision's into ``build/eco/views/``. ``make
 signoff`` builds both sets before it runs the two whole sign-offs. The views of
-release 1.1 are those of the layouts that sign-off 6 judged
-(runs/signoff_06_whole.rst): the base's by the run of ``signoff/cse.toml`` at
-0.98 ns, the ECO revision's by the run of ``signoff/cse_eco.toml`` at 0.94 ns.
-Release 1.1's release run from a clean checkout is still to come. The views of
-release 1.0 come from its tag (runs/release_1_0.rst).
+release 1.1 come from its tag, commit 6ee2260, and were built and judged by
+its release run from a clean checkout (runs/release_1_1.rst): the base's by the
+run of ``signoff/cse.toml`` at 0.98 ns, the ECO revision's by the run of
+``signoff/cse_eco.toml`` at 0.94 ns. Their layouts are those that sign-off 6
+judged (runs/signoff_06_whole.rst), byte for byte. The views of release 1.0
+come from its tag (runs/release_1_0.rst).
 
 .. list-table::
    :header-rows: 1

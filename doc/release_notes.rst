@@ -4,11 +4,13 @@ Mahogany-CSE release notes
 Release 1.1
 -----------
 
-Release 1.1 changes one rule of the scheduler and closes both revisions again
-from the new synthesis. Its layouts are signed off in whole runs (sign-off 6,
-runs/signoff_06_whole.rst), and its release run from a clean checkout, which
-will tag the commit ``release-1.1``, has not been made yet. Release 1.0 stays
-buildable from its tag.
+Release 1.1 is commit 6ee2260 of this repository, tagged ``release-1.1``. It
+changes one rule of the scheduler and closes both revisions again from the new
+synthesis. Its figures come from one ``make signoff SIGNOFF_FLAGS=--release``
+of a clean checkout of that commit with an empty build folder
+(runs/release_1_1.rst), which built the layouts of sign-off 6
+(runs/signoff_06_whole.rst) byte for byte and matched their record. Release
+1.0 stays buildable from its tag.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -54,9 +56,12 @@ Results
    * - Figure
      - Base, 0.98 ns
      - ECO revision, 0.94 ns
-   * - sign-off verdict (sign-off 6, whole runs)
+   * - sign-off verdict (release run)
      - SIGNOFF PASS, 28 checks passed
-     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed, frozen included
+   * - own checks and equivalence with the RTL (release run)
+     - all passed
+     - all passed
    * - setup slack at SS, TT, FF
      - +33.5, +147.1, +203.4 ps
      - +10.7, +128.4, +184.8 ps

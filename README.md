@@ -21,60 +21,66 @@ layout files have not changed since.
 
 ## Targets and results
 
-Release 1.0 is commit b2eff1b (tag `release-1.0`), the shipped baseline. Its
-figures are in `doc/release_notes.rst`. Release 1.1 fixes the gap between
+Release 1.1 is commit 6ee2260 (tag `release-1.1`). It fixes the gap between
 stored scans that release 1.0 listed, by a room rule that counts the parent
 credits the engine holds, and closes both revisions again from the new
-synthesis. The figures below are those of release 1.1's layouts, from the
-whole sign-off runs of both revisions (sign-off 6, `runs/signoff_06_whole.rst`,
-which wrote `runs/signoff.csv`) and the project's own checks on the same
-layouts, unless the source column names another run. Release 1.1's release run
-from a clean checkout has not been made yet.
+synthesis. The figures below come from its release run, one
+`make signoff SIGNOFF_FLAGS=--release` of a clean checkout of that commit
+with an empty build folder (`runs/release_1_1.rst`), unless the source column
+names another run. That run built the same layouts, byte for byte, as the
+whole sign-off runs that wrote the record in `runs/signoff.csv` (sign-off 6,
+`runs/signoff_06_whole.rst`), and its figures matched the record. Release 1.0
+is commit b2eff1b (tag `release-1.0`), and its figures are in
+`doc/release_notes.rst`.
 
 | Target (specification) | Base, 980 ps | ECO revision, 940 ps | Source |
 |---|---|---|---|
-| Whole sign-off, every check, nothing open | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | sign-off 6 |
-| Setup slack >= 0 at SS, 0.63 V, 100 C, 5% OCV | +33.5 ps (TNS 0); +147.1 ps at TT, +203.4 ps at FF | +10.7 ps (TNS 0); +128.4 ps at TT, +184.8 ps at FF | sign-off 6, `slack` |
-| Hold >= 0 at SS and FF | +30.7 ps at SS, +17.9 ps at TT, +8.6 ps at FF (a scan link in chain 12) | +30.7, +17.9, +8.6 ps (the base's paths) | sign-off 6, `slack` |
-| ECO: at most 5% of instances; outline, pins, macros, clock trees and bus stages kept | not applicable | 1,934 touched (1.77%): 1,930 SLVT swaps, 4 cells resized or added; `frozen` passes | `make own-checks-eco`, sign-off 6 |
-| Equivalence of the routed netlist with the RTL | EQUIVALENT (two parts around the clock gate copies) | EQUIVALENT (two parts) | `make equiv-final`, `make equiv-eco` |
-| `axi_clk` = `clk` / 2, synchronous; shift at 100 MHz | as constrained; `sdc`, `constrained` and `clocks` pass | as the base | sign-off 6 |
-| Setup uncertainty 3%, hold 8 ps; port budgets 45/50/55-45/40% | as constrained; `sdc` passes | as the base | sign-off 6 |
-| Port skew at SS at most 5% of the period | clk 23.8 ps (at most 49) | clk 23.8 ps (at most 47) | sign-off 6, `clocks` |
-| Die area at most 81,299.3 um2 (outline fixed at RTL freeze) | 250.506 x 324.54 um (core 246.186 x 320.22 um) | the base's | sign-off 6, `goals` |
-| Signals on M1 to M7, M8 and M9 for power | no violation, open or short; no signal above M7 | as the base | sign-off 6, `routing` |
-| Static IR drop at most 3% per rail, 5 mW per SRAM | 1.18% VDD, 1.17% VSS (estimate: the SRAM view is typical only) | 1.23% VDD, 1.22% VSS (estimate) | sign-off 6, `ir` |
-| Power at TT, workload run (no limit) | 136.2 mW (estimate) | 140.6 mW (estimate) | sign-off 6, `power` |
-| SLVT at most 28% of cells | 1.24% (the clock tree's cells) | 3.01% | `make check-slvt`, `make check-slvt-eco` |
-| Clock trees at SS: insertion at most 300 ps, skew at most 49 ps, trees within 30 ps in mean | clk 258.1 to 297.0 ps (skew 38.9), axi_clk 264.3 to 277.1 ps, means 10.6 ps apart | clk 258.0 to 296.9 ps (skew 38.9), axi_clk 264.3 to 277.1 ps, 10.5 ps apart | `make check-clock-tree` on each layout |
-| Four-state reset check, scan shift through all 16 chains, stand-alone hand-off SDC | pass on the RTL, synthesized and routed netlists; shift and SDC checks pass | pass on the routed netlist; shift and SDC checks pass | `make own-checks`, `make own-checks-eco` |
+| Whole sign-off, every check, nothing open | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | release run |
+| Setup slack >= 0 at SS, 0.63 V, 100 C, 5% OCV | +33.5 ps (TNS 0); +147.1 ps at TT, +203.4 ps at FF | +10.7 ps (TNS 0); +128.4 ps at TT, +184.8 ps at FF | release run, `slack` |
+| Hold >= 0 at SS and FF | +30.7 ps at SS, +17.9 ps at TT, +8.6 ps at FF (a scan link in chain 12) | +30.7, +17.9, +8.6 ps (the base's paths) | release run, `slack` |
+| ECO: at most 5% of instances; outline, pins, macros, clock trees and bus stages kept | not applicable | 1,934 touched (1.77%): 1,930 SLVT swaps, 4 cells resized or added; `frozen` passes | release run, `frozen` and `make own-checks-eco` |
+| Equivalence of the routed netlist with the RTL | EQUIVALENT (two parts around the clock gate copies) | EQUIVALENT (two parts) | release run (`make equiv-final`, `make equiv-eco`) |
+| `axi_clk` = `clk` / 2, synchronous; shift at 100 MHz | as constrained; `sdc`, `constrained` and `clocks` pass | as the base | release run |
+| Setup uncertainty 3%, hold 8 ps; port budgets 45/50/55-45/40% | as constrained; `sdc` passes | as the base | release run |
+| Port skew at SS at most 5% of the period | clk 23.8 ps (at most 49) | clk 23.8 ps (at most 47) | release run, `clocks` |
+| Die area at most 81,299.3 um2 (outline fixed at RTL freeze) | 250.506 x 324.54 um (core 246.186 x 320.22 um) | the base's | release run, `goals` |
+| Signals on M1 to M7, M8 and M9 for power | no violation, open or short; no signal above M7 | as the base | release run, `routing` |
+| Static IR drop at most 3% per rail, 5 mW per SRAM | 1.18% VDD, 1.17% VSS (estimate: the SRAM view is typical only) | 1.23% VDD, 1.22% VSS (estimate) | release run, `ir` |
+| Power at TT, workload run (no limit) | 136.2 mW (estimate) | 140.6 mW (estimate) | release run, `power` |
+| SLVT at most 28% of cells | 1.24% (the clock tree's cells) | 3.01% | release run (`make check-slvt`, `make check-slvt-eco`) |
+| Clock trees at SS: insertion at most 300 ps, skew at most 49 ps, trees within 30 ps in mean | clk 258.1 to 297.0 ps (skew 38.9), axi_clk 264.3 to 277.1 ps, means 10.6 ps apart | clk 258.0 to 296.9 ps (skew 38.9), axi_clk 264.3 to 277.1 ps, 10.5 ps apart | release run (`make check-clock-tree` on each layout) |
+| Four-state reset check, scan shift through all 16 chains, stand-alone hand-off SDC | pass on the RTL, synthesized and routed netlists; shift and SDC checks pass | pass on the routed netlist; shift and SDC checks pass | release run (`make own-checks`, `make own-checks-eco`) |
 | Downsweep at most 5 cycles pin to pin | 4 cycles | the same RTL | `make check-downsweep`, bench |
-| Stored scan crosses the network in 16 cycles (`bench_scan_cycles` <= 16) | 16 cycles; sustained 32 cycles per 16-beat scan at either lane setting; stored scans follow each other 16 cycles apart (`stored_burst`, a sign-off run) | the same RTL | sign-off 6, `runs/bench_room_rule.rst` |
+| Stored scan crosses the network in 16 cycles (`bench_scan_cycles` <= 16) | 16 cycles; sustained 32 cycles per 16-beat scan at either lane setting; stored scans follow each other 16 cycles apart (`stored_burst`, a sign-off run) | the same RTL | release run, `runs/bench_room_rule.rst` |
 | About 50,000 cells (planned size 100,000 in the limits) | 82,445 after synthesis, `LANES` = 2 | the same netlist | `make synth`, `size` |
 | Placed WNS at SS within 5% of the period (-49 ps) | -10.2 ps | not applicable | `runs/place_11_chain_heads.rst` |
-| Hold buffers under half of the earlier layout's 24,009 | 9,611 (254 on scan links, 636 behind inputs, 3,945 at bank pins, 162 at bus outputs, 4,614 on other paths) | 9,615 (the base's and 4 added by the round) | `scripts/hold_buffers.py` |
+| Hold buffers under half of the earlier layout's 24,009 | 9,611 (254 on scan links, 636 behind inputs, 3,945 at bank pins, 162 at bus outputs, 4,614 on other paths) | 9,615 (the base's and 4 added by the round) | `scripts/hold_buffers.py` on the release run's layouts |
 
 ## Status
 
-**Release 1.0 (commit b2eff1b) is signed off in both revisions** and stays the
-shipped baseline (`runs/release_1_0.rst`). To build it, check out the tag
-(`git checkout release-1.0`) in a clean clone with its own build folder and run
-`make signoff SIGNOFF_FLAGS=--release`, or `make gds eco` for the layouts alone.
-
-**Release 1.1 is not yet released.** Its layouts are those that the flow
-of commit c5bcf19 and later builds (run place_11, in which chain 0 begins at a
-core flop), and the figures above and below come from their whole sign-off
-runs (sign-off 6) and the own checks on them, made at commit 90e5144; no
-commit since has changed a file that the layouts are built from. The release run from a clean checkout, which will
-tag the commit `release-1.1`, is next. On the layouts of sign-off 6:
+**Release 1.1 (commit 6ee2260, tag `release-1.1`) is signed off in both
+revisions.** Its release run, `make signoff SIGNOFF_FLAGS=--release` in a
+clean checkout of that commit with an empty build folder and the layout tools
+at 8 threads, exited 0 after 4 h 46 min (`runs/release_1_1.rst`):
 
 - base at 980 ps: SIGNOFF PASS, 28 checks passed, none failed,
 - ECO revision at 940 ps: SIGNOFF PASS, 29 checks passed, none failed (frozen included),
 - `make own-checks`, `make own-checks-eco`, `make equiv-final` and
-  `make equiv-eco`: all passed; `make model` and `make formal` passed on the
-  RTL of release 1.1 (their RTL and models have not changed since).
+  `make equiv-eco`: all passed. `make model` and `make formal` passed on the
+  RTL of release 1.1 before the layouts were built, and were not part of the
+  release run.
 
-signoff/pending is empty. The lock check passed on both configurations.
+Its layouts are those that the flow of commit c5bcf19 and later builds (run
+place_11, in which chain 0 begins at a core flop). Commits after 6ee2260 change
+the testbench and the documents only, so main builds the same layouts.
+signoff/pending is empty. The lock check, which needs the lock beside the
+checkout, passed on both configurations in the working checkout on the day of
+the release run (`signoff run --only lock`).
+
+**Release 1.0 (commit b2eff1b) is signed off in both revisions**
+(`runs/release_1_0.rst`). To build it, check out the tag
+(`git checkout release-1.0`) in a clean clone with its own build folder and run
+`make signoff SIGNOFF_FLAGS=--release`, or `make gds eco` for the layouts alone.
 
 Closed for release 1.1:
 
@@ -101,16 +107,16 @@ Closed for release 1.1:
 - stand-alone hand-off SDC files for each revision, mode and corner, written
   by the timer and checked against the constraints endpoint by endpoint
   (*Mahogany-CSE integration notes, Hand-off constraints*),
-- CI (`make ci`), which passed on a clean clone of commit 3e5be3b in 609 s.
+- CI (`make ci`), which passed on a clean clone of commit 3e5be3b in 609 s,
+- the release run from a clean checkout of commit 6ee2260, its record
+  (`runs/release_1_1.rst`) and the tag `release-1.1`.
 
 Open:
 
-- the release run of release 1.1 from a clean checkout, its record and the
-  tag `release-1.1`,
 - sign-off's `rtl` check proves 20,160 of 20,447 registers' next states
   against the RTL and leaves 287 to its random runs; the project's two-part
   equivalence proves them only through the outputs and bank pins they drive
-  (`runs/signoff_06_whole.rst`, *Compare points*),
+  (`runs/release_1_1.rst` and `runs/signoff_06_whole.rst`, *Compare points*),
 - the layout tool's timer reads every output's hold at FF about 28 ps below
   sign-off's, so the flow put 162 hold cells on 84 bus output nets that
   sign-off does not need; they stay in the layout (`runs/signoff_06_whole.rst`,
