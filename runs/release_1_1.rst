@@ -46,7 +46,7 @@ The builds took 22 min, from the start to the last view:
 Sign-off of the base at 980 ps
 ------------------------------
 
-The base's release run took 114 minutes (07:38:09 to 09:31:52), about 53 of them in the timing
+The base's release run took 114 minutes (07:38:09 to 09:31:52). Its longest part was the timing
 audit behind exceptions, constrained, clocks and sdc, which ended 5,369 s in:
 
 .. code-block:: text
@@ -103,7 +103,7 @@ outline):
    power: 140.6 mW on the run test=workload, mode func, corner TT
 
 The worst setup path at SS is a bank read into the network's first stage, which rests on the
-macro's typical-only view. The hold paths are the base's, path for path.
+macro's typical-only view. The worst hold path at each corner is the base's, with the same slack.
 
 Own checks and equivalence
 --------------------------
@@ -185,9 +185,10 @@ lower-numbered children on that context in the same cycle: 249 bits of the conte
 (``arrival_reg``, ``length_reg``, ``op_reg``, ``root_reg``, ``state_reg``, ``stopped_reg``,
 ``done_reg``, ``length_valid_reg``), the 16 bits of the error capture, and the scheduler's
 ``held``, ``partial_ce`` and ``partial_we`` (22 bits). The undecided bits grow with the child
-number, which fits a proof that runs out of effort on the longest chains of comparisons. The
-check's own comparison of the routed netlist with the synthesized one (``equiv``) proved every
-register, so the open part lies between the RTL and the synthesized logic of that cone.
+number, which fits a proof that runs out of effort on the longest chains of comparisons. At
+sign-off 5 the check's own comparison of the routed netlist with the synthesized one
+(``equiv``) proved every register, so the open part lies between the RTL and the synthesized
+logic of that cone; ``equiv`` passed again in both release runs.
 
 The project's two-part equivalence (``make equiv-final``, ``make equiv-eco``) proves each
 routed netlist against the RTL at the block's outputs, the 16 banks' pins and the clock gates'
@@ -206,6 +207,6 @@ The known limits are listed in *Mahogany-CSE release notes, Release 1.1, Known l
 
 The release run does not run the pipeline model (``make model``) or the formal proof of the
 room rule (``make formal``); both passed on the RTL of this release before its layouts were
-built (*Model checking of the context protocol*), and the RTL has not changed since. The hold-cell counts
-above came from ``scripts/hold_buffers.py`` run on the release run's layouts after it ended, not
+built (*Model checking of the context protocol*), and the RTL has not changed since. The
+hold-cell counts above came from ``scripts/hold_buffers.py`` run on the release run's layouts after it ended, not
 from the target itself.
