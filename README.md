@@ -107,7 +107,8 @@ Closed for release 1.1:
 - stand-alone hand-off SDC files for each revision, mode and corner, written
   by the timer and checked against the constraints endpoint by endpoint
   (*Mahogany-CSE integration notes, Hand-off constraints*),
-- CI (`make ci`), which passed on a clean clone of commit 3e5be3b in 609 s,
+- CI (`make ci`), which passed on a clean clone of commit 4f8fd30 (with the
+  pair checks of the testbench) in 642 s,
 - the release run from a clean checkout of commit 6ee2260, its record
   (`runs/release_1_1.rst`) and the tag `release-1.1`.
 
