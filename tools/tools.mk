@@ -43,6 +43,7 @@ PNR_CHECKS_place := placement power_grid clocked timed
 PNR_CHECKS_cts := placement power_grid clocked
 PNR_CHECKS_groute := placement power_grid clocked
 PNR_CHECKS_route := placement power_grid clocked routed route_violations
+PNR_CHECKS_hold := placement power_grid clocked routed route_violations
 PNR_CHECKS_final := placement power_grid clocked routed route_violations
 
 # From the clock tree on, a session holds the slow and the fast corner, and the end checks call
@@ -56,6 +57,7 @@ PNR_ALLOW_groute := $(PNR_ALLOW_AFTER_TREE)
 # both in routing and in the end check of the routes. The kit's KLayout deck has no density
 # check for them either.
 PNR_ALLOW_route := $(PNR_ALLOW_AFTER_TREE) 'DRT-9890'
+PNR_ALLOW_hold := $(PNR_ALLOW_route)
 PNR_ALLOW_final := $(PNR_ALLOW_AFTER_TREE) 'DRT-9890'
 # The timing ECO round (eco/round.tcl) ends as the final stage does.
 PNR_CHECKS_round := $(PNR_CHECKS_final)
