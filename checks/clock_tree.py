@@ -9,7 +9,7 @@ import sys
 import tomllib
 
 LINE = re.compile(
-    r"^clock_tree: (?P<clock>\S+) pins (?P<pins>\d+) min_ps (?P<min>[-\d.]+) "
+    r"^clock_tree(?P<banks>_banks)?: (?P<clock>\S+) pins (?P<pins>\d+) min_ps (?P<min>[-\d.]+) "
     r"max_ps (?P<max>[-\d.]+) mean_ps (?P<mean>[-\d.]+)$"
 )
 
@@ -42,6 +42,9 @@ def main():
         max_insertion = float(limits["max_insertion_ps"])
         max_skew = float(limits["max_skew_ps"])
         max_offset = float(limits["max_offset_ps"])
+        bank_advance = [float(value) for value in limits["bank_advance_ps"]]
+        if len(bank_advance) != 2 or bank_advance[0] > bank_advance[1]:
+            raise ValueError(f"bank_advance_ps {bank_advance} is not [least, most]")
     except (OSError, KeyError, TypeError, ValueError, tomllib.TOMLDecodeError) as error:
         return fail(f"limits {args.limits}: {error}")
     if len(clocks) != 2:
@@ -93,12 +96,14 @@ def main():
     with open(args.log) as handle:
         lines = [line.rstrip("\n") for line in handle]
     trees = {}
+    banks = {}
     for line in lines:
-        if line.startswith("clock_tree: ") and line != "clock_tree: done":
+        if line.startswith(("clock_tree: ", "clock_tree_banks: ")) and line != "clock_tree: done":
             match = LINE.match(line)
             if not match:
                 return fail(f"unreadable line '{line}' in {args.log}")
-            trees[match.group("clock")] = {key: float(match.group(key)) for key in ("pins", "min", "max", "mean")}
+            figures = {key: float(match.group(key)) for key in ("pins", "min", "max", "mean")}
+            (banks if match.group("banks") else trees)[match.group("clock")] = figures
     if any("RCX-0107" in line for line in lines):
         return fail(f"the extraction found no wires, see {args.log}")
     if result.returncode != 0 or "clock_tree: done" not in lines:
@@ -122,6 +127,22 @@ def main():
             faults.append(f"{clock} insertion delay {tree['max']:.1f} ps is above {max_insertion:g} ps")
         if skew > max_skew:
             faults.append(f"{clock} skew {skew:.1f} ps is above {max_skew:g} ps")
+    # The banks are clocked ahead of their clock's registers by design, so they count in the
+    # insertion bound but not in the skew, and each must lie within the advance window.
+    for clock, bank in banks.items():
+        if clock not in trees:
+            return fail(f"bank clock pins on {clock}, which has no register figures")
+        earliest = trees[clock]["mean"] - bank["max"]
+        latest = trees[clock]["mean"] - bank["min"]
+        print(f"{clock:10} {int(bank['pins']):7d} {bank['min']:8.1f} {bank['max']:8.1f} {bank['mean']:8.1f}"
+              f"   bank pins, {earliest:.1f} to {latest:.1f} ps ahead of the registers' mean")
+        print(f"FIGURE clock_bank_advance_min_{clock}_ps {earliest:.1f}")
+        print(f"FIGURE clock_bank_advance_max_{clock}_ps {latest:.1f}")
+        if bank["max"] > max_insertion:
+            faults.append(f"{clock} bank insertion delay {bank['max']:.1f} ps is above {max_insertion:g} ps")
+        if earliest < bank_advance[0] or latest > bank_advance[1]:
+            faults.append(f"{clock} bank pins lie {earliest:.1f} to {latest:.1f} ps ahead of the registers' mean, "
+                          f"outside {bank_advance[0]:g} to {bank_advance[1]:g} ps")
     first, second = clocks
     offset = trees[first]["mean"] - trees[second]["mean"]
     print(f"FIGURE clock_tree_offset_ps {offset:.1f}")

@@ -51,6 +51,7 @@ foreach clock $::env(CHECK_CLOCKS) {
   }
 
   set delays {}
+  set bank_delays {}
   foreach pin $pins {
     set name [get_full_name $pin]
     if {[dict exists $seen $name]} {
@@ -61,7 +62,11 @@ foreach clock $::env(CHECK_CLOCKS) {
     if {![string is double -strict $arrival]} {
       error "clock tree: $name has no arrival from $clock"
     }
-    lappend delays [expr {$arrival * $scale * 1e12}]
+    if {[get_property [$pin instance] is_memory]} {
+      lappend bank_delays [expr {$arrival * $scale * 1e12}]
+    } else {
+      lappend delays [expr {$arrival * $scale * 1e12}]
+    }
   }
 
   set delays [lsort -real $delays]
@@ -72,5 +77,16 @@ foreach clock $::env(CHECK_CLOCKS) {
   set mean [expr {$total / [llength $delays]}]
   puts [format "clock_tree: %s pins %d min_ps %.2f max_ps %.2f mean_ps %.2f" $clock [llength $delays] \
     [lindex $delays 0] [lindex $delays end] $mean]
+
+  # Bank clock pins, which the tree clocks ahead of the registers on purpose
+  if {[llength $bank_delays]} {
+    set bank_delays [lsort -real $bank_delays]
+    set total 0.0
+    foreach delay $bank_delays {
+      set total [expr {$total + $delay}]
+    }
+    puts [format "clock_tree_banks: %s pins %d min_ps %.2f max_ps %.2f mean_ps %.2f" $clock [llength $bank_delays] \
+      [lindex $bank_delays 0] [lindex $bank_delays end] [expr {$total / [llength $bank_delays]}]]
+  }
 }
 puts "clock_tree: done"

@@ -39,25 +39,16 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Layout margin on input hold
-# The layout stages read hold on the inputs about 20 ps better than sign-off does, so they set
-# INPUT_HOLD_PAD_PS and take every input that much earlier for hold. Sign-off leaves it at 0.
-if {![info exists INPUT_HOLD_PAD_PS]} {
-  set INPUT_HOLD_PAD_PS 0
+# Layout correction on bus output hold
+# The layout tool's timer checks an output's hold against the late clock arrival of the register
+# that the budget names, and sign-off's timer against its early one. On the layout of release 1.1
+# the layout read every bus output between 27.8 and 27.9 ps below sign-off at FF, and put hold
+# cells on 85 of them that sign-off did not need. The layout stages set BUS_OUTPUT_HOLD_CREDIT_PS
+# and check the bus outputs' hold that much earlier. Sign-off leaves it at 0.
+if {![info exists BUS_OUTPUT_HOLD_CREDIT_PS]} {
+  set BUS_OUTPUT_HOLD_CREDIT_PS 0
 }
-set input_min [expr {-$INPUT_HOLD_PAD_PS}]
-
-# Layout margin on bank input hold
-# The banks need 50 ps of input hold, and their clock comes down the long wires of the strips'
-# branches. The layout read hold there up to 23 ps better than sign-off did at the fast corner,
-# so the layout stages set BANK_HOLD_PAD_PS and raise the hold uncertainty at the banks' clock
-# pins by that much. Sign-off leaves it at 0.
-if {![info exists BANK_HOLD_PAD_PS]} {
-  set BANK_HOLD_PAD_PS 0
-}
-if {$BANK_HOLD_PAD_PS > 0} {
-  set_clock_uncertainty -hold [expr {$hold_uncertainty + $BANK_HOLD_PAD_PS}] [get_pins {g_child*.u_*_bank.u_macro/clk}]
-}
+set bus_output_min $BUS_OUTPUT_HOLD_CREDIT_PS
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
@@ -67,7 +58,7 @@ set axi_edge [at_mean_arrival axi_clk]
 # Child links
 set child_inputs [get_ports -filter "direction == input" ch*]
 set child_outputs [get_ports -filter "direction == output" ch*]
-set_input_delay {*}$core_edge -min $input_min $child_inputs
+set_input_delay {*}$core_edge -min 0 $child_inputs
 set_input_delay {*}$core_edge -max [expr {0.45 * $core_period}] $child_inputs
 set_output_delay {*}$core_edge -min 0 $child_outputs
 set_output_delay {*}$core_edge -max [expr {0.45 * $core_period}] $child_outputs
@@ -75,7 +66,7 @@ set_output_delay {*}$core_edge -max [expr {0.45 * $core_period}] $child_outputs
 # Parent link
 set parent_inputs [get_ports -filter "direction == input" par_*]
 set parent_outputs [get_ports -filter "direction == output" par_*]
-set_input_delay {*}$core_edge -min $input_min $parent_inputs
+set_input_delay {*}$core_edge -min 0 $parent_inputs
 set_input_delay {*}$core_edge -max [expr {0.50 * $core_period}] $parent_inputs
 set_output_delay {*}$core_edge -min 0 $parent_outputs
 set_output_delay {*}$core_edge -max [expr {0.50 * $core_period}] $parent_outputs
@@ -83,15 +74,15 @@ set_output_delay {*}$core_edge -max [expr {0.50 * $core_period}] $parent_outputs
 # Pass-through bus
 set bus_inputs [get_ports {bus_in_data* bus_in_valid}]
 set bus_outputs [get_ports {bus_out_data* bus_out_valid}]
-set_input_delay {*}$core_edge -min $input_min $bus_inputs
+set_input_delay {*}$core_edge -min 0 $bus_inputs
 set_input_delay {*}$core_edge -max [expr {0.55 * $core_period}] $bus_inputs
-set_output_delay {*}$core_edge -min 0 $bus_outputs
+set_output_delay {*}$core_edge -min $bus_output_min $bus_outputs
 set_output_delay {*}$core_edge -max [expr {0.45 * $core_period}] $bus_outputs
 
 # Register port
 set axi_inputs [get_ports -filter "direction == input && name != axi_aclk && name != axi_aresetn" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
-set_input_delay {*}$axi_edge -min $input_min $axi_inputs
+set_input_delay {*}$axi_edge -min 0 $axi_inputs
 set_input_delay {*}$axi_edge -max [expr {0.40 * $axi_period}] $axi_inputs
 set_output_delay {*}$axi_edge -min 0 $axi_outputs
 set_output_delay {*}$axi_edge -max [expr {0.40 * $axi_period}] $axi_outputs
@@ -100,7 +91,7 @@ set_output_delay {*}$axi_edge -max [expr {0.40 * $axi_period}] $axi_outputs
 # The tester uses these only in shift, so in functional mode they take the shift budget on clk.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core_edge -min $input_min $scan_inputs
+set_input_delay {*}$core_edge -min 0 $scan_inputs
 set_input_delay {*}$core_edge -max [expr {0.30 * $core_period}] $scan_inputs
 set_output_delay {*}$core_edge -min 0 $scan_outputs
 set_output_delay {*}$core_edge -max [expr {0.30 * $core_period}] $scan_outputs

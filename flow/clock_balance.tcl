@@ -51,6 +51,43 @@ proc clock_port {iterm} {
   }
 }
 
+# Registers that take an input port's data
+# Their leaves aim ahead of their clock's late target, because an input's hold counts from the
+# mean clock arrival, and each picosecond that such a register is clocked after the mean costs
+# delay on the input path.
+# Only short paths need hold cells, so the search stops four cells behind the port.
+set input_registers [dict create]
+set front {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [regexp {^(ch\d|par_|bus_in_|axi_)} [$bterm getName]]
+      && [$bterm getName] ni {axi_aclk axi_aresetn} && [$bterm getNet] ne "NULL"} {
+    lappend front [$bterm getNet]
+  }
+}
+for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        dict set input_registers [$inst getName] 1
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set front [lsort -unique $next]
+}
+puts "clock balance: [dict size $input_registers] registers within four cells of an input"
+
 # Leaf cells of clk: the cells whose output drives register or bank clock pins
 set leaves {}
 foreach inst [$block getInsts] {
@@ -76,6 +113,11 @@ foreach inst [$block getInsts] {
   set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
   set port [clock_port $input]
   if {[llength $sinks] && $port ne ""} {
+    if {[string match bank_clock_buffer_* $name]} {
+      set port "$port banks"
+    } elseif {[llength [lmap sink $sinks {expr {[dict exists $input_registers [file dirname $sink]] ? 1 : [continue]}}]]} {
+      set port "$port inputs"
+    }
     lappend leaves [list $inst $sinks $port]
   }
 }
@@ -101,14 +143,27 @@ proc leaf_arrivals {leaves} {
   return $arrivals
 }
 set arrivals [leaf_arrivals $leaves]
+# The bank leaves of a clock aim the advance ahead of its register leaves' target.
 set targets [dict create]
 foreach port [lsort -unique [lsearch -all -inline -index 2 -subindices $leaves *]] {
   set values [lsort -real [lmap leaf $leaves arrival $arrivals {
     expr {[lindex $leaf 2] eq $port ? $arrival : [continue]}
   }]]
-  dict set targets $port [lindex $values [expr {int(0.9 * ([llength $values] - 1))}]]
-  puts [format "clock balance: %s leaves %.1f to %.1f ps before, target %.1f ps" $port [lindex $values 0] \
-    [lindex $values end] [dict get $targets $port]]
+  if {[llength $port] == 1} {
+    dict set targets $port [lindex $values [expr {int(0.9 * ([llength $values] - 1))}]]
+  }
+  puts [format "clock balance: %s leaves %.1f to %.1f ps before" $port [lindex $values 0] [lindex $values end]]
+}
+foreach port [dict keys $targets] {
+  if {[lsearch -exact -index 2 $leaves "$port banks"] >= 0} {
+    dict set targets "$port banks" [expr {[dict get $targets $port] - $clock_bank_advance}]
+  }
+  if {[lsearch -exact -index 2 $leaves "$port inputs"] >= 0} {
+    dict set targets "$port inputs" [expr {[dict get $targets $port] - $clock_input_advance}]
+  }
+}
+dict for {port target} $targets {
+  puts [format "clock balance: %s target %.1f ps" $port $target]
 }
 
 set steps 0

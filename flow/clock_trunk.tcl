@@ -157,9 +157,10 @@ proc branches {name members splits master} {
 }
 
 # Regions of leaves
-# The bus bands and the bank clock pins beside them lie north and south of the macro rows, apart
-# from the rest. Each of the two strips gets a branch of its own from the top buffer, with as
-# many levels as the branches of the band and the middle column.
+# The bus bands lie north and south of the macro rows, apart from the rest. Each of the two strips
+# gets a branch of its own from the top buffer, with as many levels as the branches of the band
+# and the middle column. The bank clock buffers are kept apart and hung higher up the tree, so
+# that the banks are clocked ahead of the registers that drive their inputs (see the balance).
 set trunk_buffer_master [$db findMaster $clock_branch_buffer]
 set strip_reach [expr {round(($macro_edge_gap + 6.0) * $dbu)}]
 foreach port {clk axi_aclk} {
@@ -213,6 +214,47 @@ foreach port {clk axi_aclk} {
         incr index
       }
     }
+  }
+
+  # Bank leaves moved up
+  # The bank buffers are split and placed among the register leaves of their region, and then
+  # each moves from its branch end to a feed buffer beside the top branch buffer above it, which
+  # takes the top's own input, so it stands level with the top and three levels above the register
+  # leaves. The banks are then clocked ahead of the registers that drive their inputs, while every
+  # branch stands where it would without them. Banks hung off the core's nearest top
+  # branch instead made the north strip's latest leaf 20 ps later, and a tree of their own was no
+  # earlier at FF, because its long wires do not speed up there. The balance then slows the bank
+  # leaves to their own target.
+  set feeds [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match bank_clock_buffer_* [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set end ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set end [[$iterm getInst] getName]
+      }
+    }
+    if {![string match clock_branch_${port}_* $end]} {
+      continue
+    }
+    if {![regexp "^(clock_branch_${port}_\\w+?_\\d+)_\\d+_\\d+\$" $end -> top]} {
+      error "clock trunk: [$inst getName] hangs off $end, which is no branch end of $port"
+    }
+    dict lappend feeds $top $input
+  }
+  set index 0
+  dict for {top loads} $feeds {
+    set top_inst [$block findInst $top]
+    lassign [inst_centre $top_inst] tx ty
+    set feed [branch_buffer "clock_bank_feed_${port}_$index" $trunk_buffer_master $tx $ty $loads]
+    [lindex $feed 0] connect [[$top_inst findITerm A] getNet]
+    incr index
+  }
+  if {$index} {
+    lappend text "banks on $index feeds"
   }
 
   # Repeaters on long branches

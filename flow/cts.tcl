@@ -39,19 +39,11 @@ timing_summary tree $report_dir
 puts [exec cat $report_dir/tree_slow_latency.rpt]
 
 # Repair
+# Hold waits for the global routes, because the placement's estimate read the trees' long wires
+# and the bank inputs too far from extraction to size hold cells by.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
-
-# Hold buffers for bank inputs can only find rows far from the pins, in the bands or the middle
-# column, and a delay cell there drove up to 127 um of wire at 0.56 ns of slew in sign-off. Slew
-# and load are repaired once more with a margin, the few hold misses that the new sizes leave are
-# repaired with plain buffers, and slew and load once more.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 lassign [regroup_band_repeaters] released joined
 puts "repair: $released repeaters left the bus bands, $joined joined them"

@@ -1,7 +1,7 @@
 # Fill and the final database of cse
 
 set ::clock_tree_built 1
-set ::env(IN_ODB) $::env(OUT_DIR)/5_2_route.odb
+set ::env(IN_ODB) $::env(OUT_DIR)/5_3_hold.odb
 source [file join [file dirname [info script]] read_design.tcl]
 source $flow_dir/timing_summary.tcl
 set out_dir $::env(OUT_DIR)

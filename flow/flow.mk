@@ -131,15 +131,32 @@ $(ROUTE_DEF): $(STAMPS)/route.stamp | $(CTS_DEF) $(FAST_MACRO_LIB)
 
 route: $(ROUTE_DEF)
 
+# Hold repair on the routed database, with the flow's extraction
+HOLD_DEF := $(LAYOUT_DIR)/5_3_hold.def
+HOLD_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/hold.tcl flow/timing_summary.tcl flow/supply_check.tcl \
+  flow/area.tcl
+
+.PHONY: hold
+
+$(STAMPS)/hold.stamp: FORCE | $(ROUTE_DEF)
+	@$(STAMP) $@ $(ROUTE_DEF) $(HOLD_SCRIPTS) $(PNR_TOOL_FILES) --value '$(LAYOUT_ENV) $(LAYOUT_FAST_ENV)' --value '$(call pnr_script,)'
+
+$(HOLD_DEF): $(STAMPS)/hold.stamp | $(ROUTE_DEF) $(FAST_MACRO_LIB)
+	rm -f $@
+	$(LAYOUT_ENV) $(LAYOUT_FAST_ENV) $(call pnr_script,flow/hold.tcl) > $(LAYOUT_DIR)/hold.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/hold.log; exit 1; }
+	@grep -E '^(hold_start|hold|supply):' $(LAYOUT_DIR)/hold.log
+
+hold: $(HOLD_DEF)
+
 # Fill, extracted timing and the final database for sign-off
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/final.tcl flow/timing_summary.tcl flow/supply_check.tcl \
   flow/area.tcl
 
-$(STAMPS)/final.stamp: FORCE | $(ROUTE_DEF)
-	@$(STAMP) $@ $(ROUTE_DEF) $(FINAL_SCRIPTS) $(PNR_TOOL_FILES) --value '$(LAYOUT_ENV) $(LAYOUT_FAST_ENV)' --value '$(call pnr_script,)'
+$(STAMPS)/final.stamp: FORCE | $(HOLD_DEF)
+	@$(STAMP) $@ $(HOLD_DEF) $(FINAL_SCRIPTS) $(PNR_TOOL_FILES) --value '$(LAYOUT_ENV) $(LAYOUT_FAST_ENV)' --value '$(call pnr_script,)'
 
-$(FINAL_DEF): $(STAMPS)/final.stamp | $(ROUTE_DEF) $(FAST_MACRO_LIB)
+$(FINAL_DEF): $(STAMPS)/final.stamp | $(HOLD_DEF) $(FAST_MACRO_LIB)
 	rm -f $@
 	$(LAYOUT_ENV) $(LAYOUT_FAST_ENV) $(call pnr_script,flow/final.tcl) > $(LAYOUT_DIR)/final.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/final.log; exit 1; }
 	@grep -E '^(final|supply):' $(LAYOUT_DIR)/final.log
@@ -244,3 +261,37 @@ $(VIEW_DIR)/cse_top.spef: $(FINAL_DEF)
 .PHONY: views
 views: $(VIEWS)
 	@ls -l $(VIEWS)
+
+# Hold cells by class on the routed layout, read by sign-off's timer at each corner, and the layout
+# timer's reading of the same ends at FF beside it (make hold-paths)
+HOLD_PATHS_DIR := $(LAYOUT_DIR)/hold_paths
+hold_paths_libs_slow = $(LIB_SS) $(LIB_SS_SLVT) $(LIB_MACRO)
+hold_paths_libs_fast = $(LIB_FF) $(LIB_FF_SLVT) $(LIB_MACRO)
+
+.PHONY: hold-paths
+hold-paths: $(FINAL_DEF)
+	@mkdir -p $(HOLD_PATHS_DIR)
+	for corner in slow fast; do \
+	  HOLD_LEFS="$(LAYOUT_LEFS)" HOLD_LIBS="$(hold_paths_libs_$$corner)" HOLD_DEF=$(FINAL_DEF) \
+	    HOLD_SPEF=$(LAYOUT_DIR)/final.spef HOLD_SDC=$(FUNC_SDC) HOLD_SLACK_BOUND_PS=200 \
+	    HOLD_CSV=$(HOLD_PATHS_DIR)/$$corner.csv HOLD_ALL_CSV=$(HOLD_PATHS_DIR)/$${corner}_all.csv \
+	    openroad -no_splash -exit -threads $(VIEW_THREADS) scripts/hold_paths.tcl \
+	    > $(HOLD_PATHS_DIR)/$$corner.log 2>&1 || { tail -n 20 $(HOLD_PATHS_DIR)/$$corner.log; exit 1; }; \
+	done
+	@# The session's own end checks read every output's hold low (see the constraints) and can fail
+	@# a layout that sign-off passes, so its verdict is not used; its closing line must be there.
+	$(LAYOUT_ENV) $(LAYOUT_FAST_ENV) IN_ODB=$(LAYOUT_DIR)/final.odb HOLD_SPEF=$(LAYOUT_DIR)/final.spef \
+	  HOLD_SCENE=fast HOLD_SLACK_BOUND_PS=200 HOLD_ALL_CSV=$(HOLD_PATHS_DIR)/layout_fast.csv \
+	  $(call pnr_script,scripts/hold_slacks_flow.tcl) > $(HOLD_PATHS_DIR)/layout_fast.log 2>&1 || true
+	@grep -q '^hold slacks:' $(HOLD_PATHS_DIR)/layout_fast.log || { tail -n 20 $(HOLD_PATHS_DIR)/layout_fast.log; exit 1; }
+	@echo "slow corner"; $(PYTHON) scripts/hold_classes.py $(HOLD_PATHS_DIR)/slow.csv | grep -v '^FIGURE'
+	@echo "fast corner"; $(PYTHON) scripts/hold_classes.py $(HOLD_PATHS_DIR)/fast.csv \
+	  --every $(HOLD_PATHS_DIR)/fast_all.csv --flow $(HOLD_PATHS_DIR)/layout_fast.csv | grep -v '^FIGURE'
+
+# Power of the layout by group, from the per-instance table of sign-off's power check
+# (make power-groups POWER_TABLE=build/signoff/cse/power/instances.tsv)
+POWER_TABLE := build/signoff/cse/power/instances.tsv
+.PHONY: power-groups
+power-groups:
+	$(PYTHON) scripts/power_groups.py $(POWER_TABLE) --limits signoff/cse.limits.toml \
+	  --csv $(dir $(POWER_TABLE))groups.csv | grep -v '^FIGURE'

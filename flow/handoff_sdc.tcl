@@ -67,18 +67,16 @@ foreach command $::handoff::commands {
 }
 
 # Constraints as sign-off reads them
-# Without flow/settings.tcl the layout margins (INPUT_HOLD_PAD_PS, BANK_HOLD_PAD_PS) keep their
-# sign-off value 0. The port budgets then name the register nearest the mean clock arrival at this
-# corner.
+# Without flow/settings.tcl the layout's correction of the bus outputs' hold
+# (BUS_OUTPUT_HOLD_CREDIT_PS) keeps its sign-off value 0. The port budgets then name the register
+# nearest the mean clock arrival at this corner.
 set ::clock_tree_built 1
 if {[info exists ::env(VIEW_PERIOD_PS)]} {
   set ::CLK_PERIOD_PS $::env(VIEW_PERIOD_PS)
 }
 uplevel #0 [list source $constraints]
-foreach margin {INPUT_HOLD_PAD_PS BANK_HOLD_PAD_PS} {
-  if {[info exists ::$margin] && [set ::$margin] != 0} {
-    error "handoff sdc: $margin is [set ::$margin], and sign-off reads the constraints with it at 0"
-  }
+if {[info exists ::BUS_OUTPUT_HOLD_CREDIT_PS] && $::BUS_OUTPUT_HOLD_CREDIT_PS != 0} {
+  error "handoff sdc: BUS_OUTPUT_HOLD_CREDIT_PS is $::BUS_OUTPUT_HOLD_CREDIT_PS, and sign-off reads the constraints with it at 0"
 }
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {

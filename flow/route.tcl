@@ -32,17 +32,11 @@ source $flow_dir/clock_offset.tcl
 balance_trees global_routing
 
 # Repair on the global routes
+# Hold waits for the routed database (flow/hold.tcl). A hold pass here, a slew pass after it and a
+# second hold pass with plain buffers had put hold cells on top of hold cells, and left the inputs
+# 32 ps over their need in the median.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
-
-# Hold buffers for bank inputs can only find rows far from the pins, in the bands or the middle
-# column, and a delay cell there drove up to 127 um of wire at 0.56 ns of slew in sign-off. Slew
-# and load are repaired once more with a margin, and the hold misses that the new sizes leave are
-# repaired last, with plain buffers. A slew repair after that pass sized up the bank inputs' hold
-# cells and left 19 ps of hold missing there at the fast corner.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # scan_en is a constant in functional mode, so repair would leave its buffer tree alone, and one of
@@ -50,7 +44,6 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 lassign [regroup_band_repeaters] released joined
 puts "repair: $released repeaters left the bus bands, $joined joined them"
 puts "repair: [pull_into_fences] buffers moved into the bus bands"

@@ -69,8 +69,10 @@ set clock_bank_buffer BUFx12f_ASAP7_75t_SL
 
 # Clock trunk and branches
 # clk splits its core leaves into 4, 4 and 8 parts, 128 branch ends of about nine leaves, and
-# each strip into 1, 2 and 4, so that every leaf sits behind the root, a centre buffer and three
-# branch buffers. The wires above the leaves are routed on M5 to M7.
+# each strip into 1, 2 and 4, so that every register leaf sits behind the root, a centre buffer
+# and three branch buffers. The sixteen bank buffers are then moved up to feed buffers beside the
+# top branch buffers above them, two levels above the register leaves. The wires above the leaves
+# are routed on M5 to M7.
 set clock_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_branch_buffer BUFx24_ASAP7_75t_SL
@@ -89,20 +91,35 @@ set clock_balance_ladders {
 set clock_balance_tolerance 6.0
 set clock_balance_passes 6
 
+# Bank clock advance, in ps at the slow corner on the placement's estimate
+# The banks need 50 ps of input hold, and the registers that drive their inputs are clocked with
+# the rest of the tree. On the layout of release 1.1 the bank inputs read from -32.6 to +61.5 ps
+# of hold at FF without their hold cells (run measure_01), so the bank leaves are balanced to an
+# arrival this far ahead of the register leaves' target, about 45 ps at FF. The bank write paths
+# had 265 ps of setup or more at SS at 940 ps, and the read paths gain the same amount.
+set clock_bank_advance 60.0
+
+# Input register advance, in ps at the slow corner on the placement's estimate
+# An input's hold counts from the registers' mean clock arrival, and the leaves are balanced to
+# the arrival that nine in ten reach, about 12 ps after the mean. The leaves of the 8,472 registers
+# within four cells of an input aim this far ahead of that target, which puts them near the mean.
+# Sign-off holds port registers within 49 ps of the mean.
+set clock_input_advance 15.0
+
 # Timing repair, in ps
 # Sign-off read setup 14 to 15 ps better than the layout's own extraction, so 10 ps of setup
-# margin is kept for the ECO revision. Between registers the layout aims at 10 ps of hold, and the
-# first sign-off slack run on the designed tree read the nearest of those ends at 7.1 ps at the
-# fast corner, so the aim stays. Inputs and bank pins get pads on top, through the constraints.
-# The inputs' budget names a register at the trees' mean, and sign-off read their hold about
-# 20 ps worse than the layout did (route 2), so their pad is 20 ps. The bank inputs need 50 ps of
-# hold, their clock comes down the strips' long wires, and sign-off read them 12 ps worse than the
-# layout's extraction, which read them 20 ps worse than the global routes that hold is repaired
-# on. Their pad of 30 ps and the 10 ps aim cover those 32 ps.
+# margin is kept for the ECO revision.
+# Hold is repaired once, on the routed database with the flow's extraction (flow/hold.tcl). On the
+# layout of release 1.1 the layout tool's timer read the same hold as sign-off's timer on the same
+# parasitics at every register and bank input, to within 0.3 ps once the old input and bank pads
+# were taken off (run measure_01), so the routed margin covers sign-off's own extraction alone.
 set setup_margin 10
-set hold_margin 10
-set INPUT_HOLD_PAD_PS 20
-set BANK_HOLD_PAD_PS 30
+set routed_hold_margin 3
+
+# The layout tool's timer reads an output's hold against the late arrival of the budget's
+# reference register. On the layout of release 1.1 that put every bus output 27.8 to 27.9 ps
+# below sign-off at FF (run measure_01), so the bus outputs get this much credit in the layout.
+set BUS_OUTPUT_HOLD_CREDIT_PS 25
 
 # Hold repair may use the delay cells, which the platform bars with every other *xp* cell.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -1,0 +1,92 @@
+# Hold repair of cse on the routed database, read on the flow's extraction
+
+set ::clock_tree_built 1
+set ::env(IN_ODB) $::env(OUT_DIR)/5_2_route.odb
+source [file join [file dirname [info script]] read_design.tcl]
+source $flow_dir/timing_summary.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Extracted wires
+# The layout tool's timer and sign-off's read the same hold on the same parasitics, outputs aside
+# (see the constraints), so the repair here aims at the routed margin alone.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out_dir/5_2_route.spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $out_dir/5_2_route.spef
+}
+timing_summary hold_start $report_dir
+
+# Start state
+set start {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# A delay cell far from its load can drive a long wire, so slew and load are repaired with a margin
+# after the first pass, and the hold that the new sizes take away is repaired again.
+global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+
+# Legalization of the new, resized and moved cells alone
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name] || [dict get $start $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst $locked {
+  if {[$inst getLocation] ne [lindex [dict get $start [$inst getName]] 1]} {
+    incr moved
+  }
+}
+if {$moved} {
+  error "hold: $moved locked cells moved in legalization"
+}
+
+# Nets of the changed cells are routed again
+set dirty {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $report_dir/hold_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+global_connect
+check_placement -verbose
+source $flow_dir/supply_check.tcl
+puts [format "hold: %d cells added or resized, %d nets routed again" [llength $changed] [dict size $dirty]]
+
+source $flow_dir/area.tcl
+lassign [layout_area] cell_area tap_area macro_area
+puts [format "hold: cells %.1f um2, %d instances" $cell_area [llength [$block getInsts]]]
+write_db $out_dir/5_3_hold.odb
+write_def $out_dir/5_3_hold.def
