@@ -268,16 +268,17 @@ HOLD_PATHS_DIR := $(LAYOUT_DIR)/hold_paths
 hold_paths_libs_slow = $(LIB_SS) $(LIB_SS_SLVT) $(LIB_MACRO)
 hold_paths_libs_fast = $(LIB_FF) $(LIB_FF_SLVT) $(LIB_MACRO)
 
+hold_paths_run = HOLD_LEFS="$(LAYOUT_LEFS)" HOLD_LIBS="$(hold_paths_libs_$(1))" HOLD_DEF=$(FINAL_DEF) \
+  HOLD_SPEF=$(LAYOUT_DIR)/final.spef HOLD_SDC=$(FUNC_SDC) HOLD_SLACK_BOUND_PS=200 \
+  HOLD_CSV=$(HOLD_PATHS_DIR)/$(1).csv HOLD_ALL_CSV=$(HOLD_PATHS_DIR)/$(1)_all.csv \
+  openroad -no_splash -exit -threads $(VIEW_THREADS) scripts/hold_paths.tcl \
+  > $(HOLD_PATHS_DIR)/$(1).log 2>&1 || { tail -n 20 $(HOLD_PATHS_DIR)/$(1).log; exit 1; }
+
 .PHONY: hold-paths
 hold-paths: $(FINAL_DEF)
 	@mkdir -p $(HOLD_PATHS_DIR)
-	for corner in slow fast; do \
-	  HOLD_LEFS="$(LAYOUT_LEFS)" HOLD_LIBS="$(hold_paths_libs_$$corner)" HOLD_DEF=$(FINAL_DEF) \
-	    HOLD_SPEF=$(LAYOUT_DIR)/final.spef HOLD_SDC=$(FUNC_SDC) HOLD_SLACK_BOUND_PS=200 \
-	    HOLD_CSV=$(HOLD_PATHS_DIR)/$$corner.csv HOLD_ALL_CSV=$(HOLD_PATHS_DIR)/$${corner}_all.csv \
-	    openroad -no_splash -exit -threads $(VIEW_THREADS) scripts/hold_paths.tcl \
-	    > $(HOLD_PATHS_DIR)/$$corner.log 2>&1 || { tail -n 20 $(HOLD_PATHS_DIR)/$$corner.log; exit 1; }; \
-	done
+	$(call hold_paths_run,slow)
+	$(call hold_paths_run,fast)
 	@# The session's own end checks read every output's hold low (see the constraints) and can fail
 	@# a layout that sign-off passes, so its verdict is not used; its closing line must be there.
 	$(LAYOUT_ENV) $(LAYOUT_FAST_ENV) IN_ODB=$(LAYOUT_DIR)/final.odb HOLD_SPEF=$(LAYOUT_DIR)/final.spef \

@@ -88,3 +88,9 @@ signoff_06_cse,sign-off,2,82445,16579,33.5,0,8.6,,0,signoff_06_whole.rst
 signoff_06_cse_eco,sign-off,2,82445,16579,10.7,0,8.6,,0,signoff_06_whole.rst
 release_1_1_cse,release sign-off,2,82445,16579,33.5,0,8.6,,0,release_1_1.rst
 release_1_1_cse_eco,release sign-off,2,82445,16579,10.7,0,8.6,,0,release_1_1.rst
+measure_01,sign-off slack,2,82445,16579,33.5,0,8.6,,,measure_01_release_1_1.rst
+hold_01,placement,2,82445,15313.1,-10.2,-51,,,,hold_01_bank_clocks.rst
+hold_01,clock tree,2,82445,15754.5,29.8,0,,,,hold_01_bank_clocks.rst
+hold_01,global route,2,82445,15805.4,25.6,0,,0,,hold_01_bank_clocks.rst
+hold_01,hold repair,2,82445,16059.5,26.0,0,4.9,,0,hold_01_bank_clocks.rst
+hold_01,eco round,2,82445,,15.2,0,4.9,,0,hold_01_bank_clocks.rst
