@@ -193,12 +193,15 @@ The Makefile builds every view from a clean checkout, for both revisions:
 ``make views`` writes the base revision's into ``build/cse/views/`` and
 ``make eco-views`` the ECO revision's into ``build/eco/views/``. ``make
 signoff`` builds both sets before it runs the two whole sign-offs. The views of
-release 1.1 come from its tag, commit 6ee2260, and were built and judged by
+release 1.1 come from its commit, 6ee2260, and were built and judged by
 its release run from a clean checkout (runs/release_1_1.rst): the base's by the
 run of ``signoff/cse.toml`` at 0.98 ns, the ECO revision's by the run of
 ``signoff/cse_eco.toml`` at 0.94 ns. Their layouts are those that sign-off 6
 judged (runs/signoff_06_whole.rst), byte for byte. The views of release 1.0
-come from its tag (runs/release_1_0.rst).
+come from its commit, b2eff1b (runs/release_1_0.rst). The repository that
+integration receives holds the main branch without tags, so a release is
+built by checking out its commit (``git checkout 6ee2260``) in a clean clone
+with its own build folder.
 
 .. list-table::
    :header-rows: 1
@@ -262,9 +265,9 @@ no variables, expressions or conditions, so any SDC reader takes it alone.
 that sign-off runs, in one session for each mode and corner. The session loads
 the corner's Liberty files with the routed netlist and SPEF of the views,
 reads the mode's constraints as sign-off reads them and saves them with
-``write_sdc`` (``flow/handoff_sdc.tcl``). The layout-only margins
-``INPUT_HOLD_PAD_PS`` and ``BANK_HOLD_PAD_PS`` are then at their sign-off value
-of 0, and the ECO revision's files get ``CLK_PERIOD_PS`` at 940. The script
+``write_sdc`` (``flow/handoff_sdc.tcl``). The layout-only correction of the
+bus outputs' hold, ``BUS_OUTPUT_HOLD_CREDIT_PS``, is then at its sign-off
+value of 0, and the ECO revision's files get ``CLK_PERIOD_PS`` at 940. The script
 adds the waveforms, which ``write_sdc`` leaves out where they are the default,
 and a line ``set_units -time ps -capacitance fF``.
 

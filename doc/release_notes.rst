@@ -4,13 +4,15 @@ Mahogany-CSE release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit 6ee2260 of this repository, tagged ``release-1.1``. It
+Release 1.1 is commit 6ee226012f19 (6ee2260) of the main branch. It
 changes one rule of the scheduler and closes both revisions again from the new
 synthesis. Its figures come from one ``make signoff SIGNOFF_FLAGS=--release``
 of a clean checkout of that commit with an empty build folder
 (runs/release_1_1.rst), which built the layouts of sign-off 6
 (runs/signoff_06_whole.rst) byte for byte and matched their record. Release
-1.0 stays buildable from its tag.
+1.0 stays buildable from its commit: check out ``b2eff1b`` in a clean clone
+with its own build folder and run ``make signoff SIGNOFF_FLAGS=--release``, or
+``make gds eco`` for the layouts alone.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -117,7 +119,7 @@ Known limits
 Release 1.0
 -----------
 
-Release 1.0 is commit b2eff1b of this repository, tagged ``release-1.0``. Its
+Release 1.0 is commit b2eff1b221c5 (b2eff1b) of the main branch. Its
 figures come from one ``make signoff SIGNOFF_FLAGS=--release`` of a clean
 checkout of that commit with an empty build folder (runs/release_1_0.rst).
 

@@ -581,11 +581,27 @@ these scripts put it, because it had taken each repeater to its one load and
 made the strips' leaves the latest (run place_10). The wires above the leaves
 are routed on M5 to M7.
 
+Bank clocks. The banks are clocked ahead of the registers that drive their
+inputs, so that the clock rather than delay cells meets most of their 50 ps of
+input hold. Each bank buffer is first split and placed with its region's
+leaves, so every branch stands where it would without the banks. It then moves
+to a feed buffer beside the top branch buffer above it, and the feed takes that
+buffer's own input: the partial row's eight banks sit behind the north strip's
+repeater, and the offset row's behind the core's top branches. The banks'
+leaves are three levels above the register leaves. The bank write paths lose
+that much setup and the bank reads gain it. On the layout of release 1.1 the
+write paths had 265 ps of setup or more at 940 ps, and the reads 17 ps (run
+measure_01).
+
 Balance. Each leaf is then stepped down in size while its sinks lie more than
-6 ps ahead of the arrival that nine leaves in ten reach, and back up while they
-lie behind it. The gates step from ICGx8DC through ICGx4DC and ICGx5 to ICGx4,
-the buffers from BUFx12f through BUFx8 and BUFx6f to BUFx4f. No cell is added,
-and smaller leaves load the branches less.
+6 ps ahead of its target, and back up while they lie behind it. The register
+leaves' target is the arrival that nine leaves in ten reach. The bank leaves
+aim 60 ps ahead of it, and the leaves of the 8,472 registers within four cells
+of a data input aim 15 ps ahead, because an input's hold counts from the mean
+clock arrival and every picosecond that such a register lags the mean costs
+delay on the input. The gates step from ICGx8DC through ICGx4DC and ICGx5 to
+ICGx4, the buffers from BUFx12f through BUFx8 and BUFx6f to BUFx4f. No cell is
+added, and smaller leaves load the branches less.
 
 ``axi_clk`` has 71 registers in five leaves under one branch buffer, and delay
 buffers between its pin and its root bring its mean to that of ``clk``. They
@@ -600,26 +616,32 @@ the 28% that the requirements allow.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, slow corner, at the register and bank clock pins
+   * - Figure, slow corner
      - Bound
-     - Routed layout of release 1.1 (run route_04)
-   * - ``clk`` insertion delay, latest pin
+     - Routed layout of release 1.2 (run hold_01)
+   * - ``clk`` insertion delay, latest register or bank pin
      - 300 ps
-     - 295.5 ps
-   * - ``clk`` skew
+     - 297.1 ps
+   * - ``clk`` skew at the registers
      - 49 ps
-     - 40.3 ps
+     - 37.0 ps
+   * - bank clock pins ahead of the registers' mean
+     - 20 to 100 ps
+     - 47.3 to 66.6 ps
    * - ``axi_clk`` insertion delay, latest pin
      - 300 ps
-     - 277.7 ps
+     - 278.7 ps
    * - mean of ``clk`` minus mean of ``axi_clk``
      - within 30 ps
-     - 7.2 ps
+     - 9.4 ps
 
 The insertion bound keeps the 5% derate of the tree under 15 ps, the skew bound
 is 5% of the base period, and the offset bound is the 30 ps that sign-off allows
-registers at the ports. The figures come from the project's clock tree check,
-which extracts the routed layout itself.
+registers at the ports. The banks are left out of the skew, since they are
+early by design. Their window starts at 20 ps, below which the clock no longer
+meets most of their hold, and ends at 100 ps, which leaves the bank writes over
+165 ps of the setup that they had at 940 ps. The figures come from the
+project's clock tree check, which extracts the routed layout itself.
 
 Resets
 ------
@@ -963,35 +985,33 @@ uncertainty. Port drivers are ``BUFx2_ASAP7_75t_L`` and loads 5 fF.
 Layout margins
 --------------
 
-The layout stages repair setup to 10 ps and hold to 10 ps on their own wire
-estimates. Two groups of endpoints get more hold through pads in the
-functional constraints, which sign-off leaves at 0.
+The layout stages repair setup to 10 ps on their own wire estimates. Hold is
+repaired once, on the routed database with the flow's extraction, to 3 ps. On
+the layout of release 1.1 the layout tool's timer and sign-off's read the same
+hold on the same parasitics at every register, bank and input end (run
+measure_01), and sign-off's own extraction read the thinnest end 0.3 ps below
+the flow's, so the 3 ps covers extraction alone. The earlier pads on inputs
+(20 ps) and bank inputs (30 ps) are gone, since they covered no difference
+between the timers.
 
-- Inputs get 20 ps more (``INPUT_HOLD_PAD_PS``), because the layout read hold
-  on the inputs about 20 ps better than sign-off did (route 2). An input's hold
-  check sets the early reading of the register that the port budget names
-  against the late reading of the capturing register, with no common clock
-  path to take back, so the 5% derates alone cost every input about 28 ps at
-  the tree's 280 ps.
-- Bank inputs get 30 ps more (``BANK_HOLD_PAD_PS``). They need 50 ps of hold
-  at every corner, their clock comes down the strips' long wires, and sign-off
-  read them 32 ps worse than the global routes that hold is repaired on.
+Outputs are the exception. The layout tool's timer checks an output's hold
+against the late reading of the register that the port budget names, and
+sign-off's timer against its early reading. On the layout of release 1.1 that
+put every bus output 27.8 to 27.9 ps below sign-off at FF, and the layout put
+hold cells on 85 of them that sign-off did not need. The layout stages
+therefore check the bus outputs' hold 25 ps earlier
+(``BUS_OUTPUT_HOLD_CREDIT_PS``), which sign-off leaves at 0. The other outputs
+read 0 to 28 ps below sign-off and have over 36 ps of hold at FF at sign-off,
+so they get no correction.
 
-Outputs get no pad. The layout tool's timer checks an output's hold against
-the late reading of the register that the port budget names, and sign-off's
-timer against its early reading, so the layout reads every output's hold at FF
-about 28 ps below sign-off, and its repair can add hold cells that sign-off
-does not need (run record of sign-off 6, *Hold cells on the bus outputs*).
-
-On the layout of release 1.1 (run place_11) the repair put in 9,611 hold
-buffers and delay cells: 3,945 at bank inputs, 636 behind inputs, 254 on scan
-links, 162 at outputs (on 84 bus output nets, for the reason above) and 4,614
-on other paths, against 11,852 at release 1.0. The scan chains start above the
-south strip, so that no chain begins at a bus stage register (run place_11).
-Sign-off 6 read 8.6 ps of hold at FF on that layout, on a scan link in chain
-12, against 8.1 ps on a scan link at release 1.0. The input from
-``scan_in[0]``, which was the thinnest at 3.4 ps when chain 0 began at a bus
-stage register (sign-off 5), reads 44.8 ps (run place_11).
+On the layout of release 1.2 (run hold_01) the repair put in 4,664 hold
+buffers and delay cells: 235 at bank inputs, 1,130 behind inputs, 237 on scan
+links, 3 at outputs and 3,059 on other paths, most of them behind the inputs'
+port buffers. Release 1.1 had 9,611. An input still needs a median 9 ps of
+delay at FF, because its hold check sets the early reading of the register
+that the port budget names against the late reading of the capturing register,
+with no common clock path to take back. The scan chains start above the south
+strip, so that no chain begins at a bus stage register (run place_11).
 
 Timing ECO
 ----------
