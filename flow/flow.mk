@@ -177,15 +177,15 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 
 gds: $(FINAL_GDS)
 
-# Picture of the routed layout
-routed-picture: $(ROUTE_DEF)
-	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(ROUTE_DEF) IMAGE_FILE=$(LAYOUT_DIR)/routed_full.png \
+# Picture of the routed layout, after its hold repair
+routed-picture: $(HOLD_DEF)
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(HOLD_DEF) IMAGE_FILE=$(LAYOUT_DIR)/routed_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
 	convert $(LAYOUT_DIR)/routed_full.png -resize 600x -colors 24 $(LAYOUT_DIR)/routed.png
 
 # Picture of the clock trees' upper nets on the routed layout
-clock-picture: $(ROUTE_DEF)
-	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(ROUTE_DEF) IMAGE_FILE=$(LAYOUT_DIR)/clock_full.png \
+clock-picture: $(HOLD_DEF)
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(HOLD_DEF) IMAGE_FILE=$(LAYOUT_DIR)/clock_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/clock_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1
 	convert $(LAYOUT_DIR)/clock_full.png -resize 640x -colors 32 $(LAYOUT_DIR)/clock_tree.png
 
