@@ -43,8 +43,8 @@ PNR_CHECKS_place := placement power_grid clocked timed
 PNR_CHECKS_cts := placement power_grid clocked
 PNR_CHECKS_groute := placement power_grid clocked
 PNR_CHECKS_route := placement power_grid clocked routed route_violations
-PNR_CHECKS_hold := placement power_grid clocked routed route_violations
-PNR_CHECKS_final := placement power_grid clocked routed route_violations
+PNR_CHECKS_hold := placement power_grid clocked routed route_violations limits
+PNR_CHECKS_final := placement power_grid clocked routed route_violations limits
 
 # From the clock tree on, a session holds the slow and the fast corner, and the end checks call
 # the timer without naming one (STA-1556). The 27 unread inputs that the sign-off configuration
