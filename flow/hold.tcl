@@ -26,40 +26,56 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Cells that repair added, resized or moved are legalized alone, the rest locked in place.
+proc legalize_changed {start} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [dict get $start $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  set moved 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] ne [lindex [dict get $start [$inst getName]] 1]} {
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "hold: $moved locked cells moved in legalization"
+  }
+}
+
 # Repair
-# A delay cell far from its load can drive a long wire, so slew and load are repaired with a margin
-# after the first pass, and the hold that the new sizes take away is repaired again.
+# A delay cell for a bank input can only find a row outside the bank's channel, and legalization
+# takes it there from where repair put it. One such HB1 then drove 80 um of wire up the channel at
+# 0.395 ns of slew in sign-off (run signoff_07), so slew and load are repaired after each
+# legalization, and the hold that new sizes take away is repaired again, last with plain buffers,
+# because a delay cell added in that pass broke the slew limit once more.
 global_route -start_incremental
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+legalize_changed $start
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+legalize_changed $start
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+legalize_changed $start
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+legalize_changed $start
 set_dont_use $hold_cells
+repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+legalize_changed $start
 
-# Legalization of the new, resized and moved cells alone
 set changed {}
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start $name] || [dict get $start $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set moved 0
-foreach inst $locked {
-  if {[$inst getLocation] ne [lindex [dict get $start [$inst getName]] 1]} {
-    incr moved
-  }
-}
-if {$moved} {
-  error "hold: $moved locked cells moved in legalization"
 }
 
 # Nets of the changed cells are routed again
