@@ -618,7 +618,7 @@ the 28% that the requirements allow.
 
    * - Figure, slow corner
      - Bound
-     - Routed layout of release 1.2 (run hold_01)
+     - Routed layout of commit 8fb97fd
    * - ``clk`` insertion delay, latest register or bank pin
      - 300 ps
      - 297.1 ps
@@ -1004,10 +1004,13 @@ therefore check the bus outputs' hold 25 ps earlier
 read 0 to 28 ps below sign-off and have over 36 ps of hold at FF at sign-off,
 so they get no correction.
 
-On the layout of release 1.2 (run hold_01) the repair put in 4,664 hold
-buffers and delay cells: 235 at bank inputs, 1,130 behind inputs, 237 on scan
-links, 3 at outputs and 3,059 on other paths, most of them behind the inputs'
-port buffers. Release 1.1 had 9,611. An input still needs a median 9 ps of
+On the layout of commit 8fb97fd the repair put in 4,697 hold buffers and delay
+cells: 239 at bank inputs, 1,148 behind inputs, 239 on scan links, 3 at
+parent link outputs and 3,068 on other paths, most of them behind the inputs'
+port buffers. Release 1.1 had 9,611. The stage legalizes its cells after each
+pass before it repairs slew, because a delay cell that legalization took out
+of a bank's channel drove up to 80 um of wire at 0.395 ns of slew (run
+signoff_07), and it ends with plain buffers. An input still needs a median 9 ps of
 delay at FF, because its hold check sets the early reading of the register
 that the port budget names against the late reading of the capturing register,
 with no common clock path to take back. The scan chains start above the south
