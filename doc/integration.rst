@@ -305,6 +305,18 @@ the layouts of release 1.0, and again on those of release 1.1 (sign-off 6),
 every endpoint of both revisions had the same slack under both files at all
 three corners.
 
+Main after release 1.1
+----------------------
+
+Main now builds the layouts of release 1.2, which is in progress and not
+released: the banks are clocked ahead of the registers, hold is repaired once
+on the routed database, and the block carries 4,697 hold cells in place of
+9,611 (*Mahogany-CSE release notes, Release 1.2*). Its ports, pins, pin order,
+outline, macros and constraints at the ports are those of release 1.1, but its
+thinnest hold at the fast corner is 4.9 ps, on a scan link in the south bus
+band, against 8.6 ps. Integration should take the views of release 1.1, built
+from its commit, until release 1.2 has its release run.
+
 What differs between the revisions
 ----------------------------------
 

@@ -1,6 +1,113 @@
 Mahogany-CSE release notes
 ==========================
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 recovers area and power from the hold cells and the clock network
+of release 1.1, with the RTL, outline, floorplan, macros, pins, bus stages,
+testbench and locked limits unchanged. It is not released yet: main carries
+its layout, which has not had its whole sign-off of both revisions nor its
+release run, and release 1.1 stays the shipped release.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Measurement first (runs/measure_01_release_1_1.rst). On the release 1.1
+  base the bank inputs and the inputs read a median +80.7 and +46.8 ps of hold
+  at FF against a need of a few ps. The layout's pads of 30 and 20 ps were
+  exactly the difference between its timer and sign-off's, and the hold
+  repair ran three times on estimates.
+- Bank clocks. The banks are now clocked 47 to 67 ps ahead of the registers'
+  mean at SS, by feed buffers level with the top branches of the tree, so that
+  the clock meets most of their 50 ps of input hold. Bank writes had over
+  265 ps of setup to give, and bank reads gain (*Mahogany-CSE design
+  specification, Clock trees*).
+- Input registers. The leaves of the registers within four cells of a data
+  input aim 15 ps ahead of the other leaves, because an input's hold counts
+  from the mean clock arrival.
+- Hold repair. Hold is repaired once, on the routed database with the flow's
+  extraction, to 3 ps, and the input and bank pads are gone. The layout checks
+  the bus outputs' hold 25 ps earlier, which is its timer's measured
+  difference from sign-off's less a margin, so no bus output gets a cell that
+  sign-off does not need.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.1 figures come from its release run (runs/release_1_1.rst) and
+measurement 1. The release 1.2 figures come from the layout of commit 8d9030e
+(runs/hold_01_bank_clocks.rst, runs/signoff_07_base.rst), whose base failed its
+whole sign-off on six slew misses that commit 8fb97fd fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 layout (8d9030e)
+   * - power at TT, base (ECO revision), estimate
+     - 136.2 mW (140.6)
+     - 134.4 mW (138.6)
+   * - banks
+     - 83.84 mW
+     - 83.80 mW
+   * - clock network (trunk and branches, gate copies, leaf buffers)
+     - 11.97 mW (6.18, 3.48, 1.62)
+     - 13.07 mW (6.75, 3.88, 1.76)
+   * - registers
+     - 17.71 mW
+     - 17.69 mW
+   * - hold cells
+     - 3.71 mW
+     - 1.32 mW
+   * - other logic
+     - 19.00 mW
+     - 18.53 mW
+   * - hold cells (scan, input, bank, output, other)
+     - 9,611 (254, 636, 3,945, 162, 4,614)
+     - 4,664 (237, 1,130, 235, 3, 3,059)
+   * - standard cell area, instances
+     - 16,579 um2, 114,740
+     - 16,059.5 um2, 108,084
+   * - setup at SS, TT, FF, base
+     - +33.5, +147.1, +203.4 ps
+     - +33.4, +204.7, +259.9 ps
+   * - setup at SS, TT, FF, ECO revision
+     - +10.7, +128.4, +184.8 ps
+     - +18.0, +183.1, +238.4 ps
+   * - hold at SS, TT, FF
+     - +30.7, +17.9, +8.6 ps
+     - +25.0, +13.2, +4.9 ps
+   * - clk registers at SS, skew
+     - 258.1 to 297.0 ps, 38.9 ps
+     - 260.2 to 297.1 ps, 37.0 ps
+   * - bank clock pins at SS
+     - 283.5 to 302.8 ps
+     - 47.3 to 66.6 ps ahead of the registers' mean
+   * - SLVT share, base and ECO revision
+     - 1.24%, 3.01%
+     - 1.32%, 2.66%
+   * - instances touched by the ECO
+     - 1,934 (1.77%)
+     - 1,369 (1.33%)
+
+Known limits
+~~~~~~~~~~~~
+
+- Power misses its targets: 134.4 mW in the base against 133.6, and 138.6 mW
+  in the ECO revision against 138.0. The hold cells gave back 2.4 mW, but the
+  clock network took 1.1 mW more: the bank feeds' wires and the input leaves,
+  which the balance now steps down less. Both stand in signoff/pending.
+- The thinnest hold is 4.9 ps at FF, on a scan link in the south bus band,
+  against 8.6 ps in release 1.1, because hold is now repaired to 3 ps on the
+  flow's extraction in place of 10 ps plus pads on estimates. The chip's flat
+  timing should check the block's hold paths again.
+- The change to the bank clocks has not had its change review by a reviewer
+  with no part in it.
+- The limits of release 1.1 below stand, but for the hold cells on the bus
+  outputs, which are gone.
+
 Release 1.1
 -----------
 
