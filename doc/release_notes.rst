@@ -7,8 +7,10 @@ Release 1.2 (in progress)
 Release 1.2 recovers area and power from the hold cells and the clock network
 of release 1.1, with the RTL, outline, floorplan, macros, pins, bus stages,
 testbench and locked limits unchanged. It is not released yet: main carries
-its layout, which has not had its whole sign-off of both revisions nor its
-release run, and release 1.1 stays the shipped release.
+its layouts. The base passed its whole sign-off at 0.98 ns (sign-off 8,
+SIGNOFF PASS), the ECO revision has passed its slack, power, electrical and
+frozen checks but not yet its whole run, and neither has had a release run, so
+release 1.1 stays the shipped release.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -36,19 +38,19 @@ Before and after
 ~~~~~~~~~~~~~~~~
 
 Release 1.1 figures come from its release run (runs/release_1_1.rst) and
-measurement 1. The release 1.2 figures come from the layout of commit 8d9030e
-(runs/hold_01_bank_clocks.rst, runs/signoff_07_base.rst), whose base failed its
-whole sign-off on six slew misses that commit 8fb97fd fixes.
+measurement 1. The release 1.2 figures come from the layouts of commit 8fb97fd
+(runs/signoff_08_base.rst): the base's whole sign-off and a partial run of the
+ECO revision.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - Release 1.2 layout (8d9030e)
+     - Release 1.2 layout (8fb97fd)
    * - power at TT, base (ECO revision), estimate
      - 136.2 mW (140.6)
-     - 134.4 mW (138.6)
+     - 134.4 mW (138.7)
    * - banks
      - 83.84 mW
      - 83.80 mW
@@ -60,22 +62,22 @@ whole sign-off on six slew misses that commit 8fb97fd fixes.
      - 17.69 mW
    * - hold cells
      - 3.71 mW
-     - 1.32 mW
+     - 1.33 mW
    * - other logic
      - 19.00 mW
-     - 18.53 mW
+     - 18.54 mW
    * - hold cells (scan, input, bank, output, other)
      - 9,611 (254, 636, 3,945, 162, 4,614)
-     - 4,664 (237, 1,130, 235, 3, 3,059)
+     - 4,697 (239, 1,148, 239, 3, 3,068)
    * - standard cell area, instances
      - 16,579 um2, 114,740
-     - 16,059.5 um2, 108,084
+     - 16,062.3 um2, 108,117
    * - setup at SS, TT, FF, base
      - +33.5, +147.1, +203.4 ps
-     - +33.4, +204.7, +259.9 ps
+     - +33.4, +204.7, +260.1 ps
    * - setup at SS, TT, FF, ECO revision
      - +10.7, +128.4, +184.8 ps
-     - +18.0, +183.1, +238.4 ps
+     - +18.1, +184.2, +239.2 ps
    * - hold at SS, TT, FF
      - +30.7, +17.9, +8.6 ps
      - +25.0, +13.2, +4.9 ps
@@ -95,7 +97,7 @@ whole sign-off on six slew misses that commit 8fb97fd fixes.
 Known limits
 ~~~~~~~~~~~~
 
-- Power misses its targets: 134.4 mW in the base against 133.6, and 138.6 mW
+- Power misses its targets: 134.4 mW in the base against 133.6, and 138.7 mW
   in the ECO revision against 138.0. The hold cells gave back 2.4 mW, but the
   clock network took 1.1 mW more: the bank feeds' wires and the input leaves,
   which the balance now steps down less. Both stand in signoff/pending.

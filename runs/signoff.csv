@@ -2,19 +2,19 @@ name,figure,value
 cse,bench_downsweep_cycles,4
 cse,bench_scan_cycles,16
 cse,bench_sustained_cycles,32
-cse,cell_area_um2,16579
+cse,cell_area_um2,16062.3
 cse,core_area_um2,78833.7
 cse,die_area_um2,81299.2
 cse,excepted_endpoints,8
 cse,exceptions,7
-cse,hold_slack_ns,0.008623
+cse,hold_slack_ns,0.004924
 cse,max_delays_ns,2.94
 cse,period_ns,0.98
-cse,power_mw,136.237
-cse,setup_slack_ns,0.033527
+cse,power_mw,134.426
+cse,setup_slack_ns,0.033363
 cse,synth_cells,82429
 cse,timed_endpoints,91862
-cse,wire_length_um,1.50951e+06
+cse,wire_length_um,1.35689e+06
 cse_eco,bench_downsweep_cycles,4
 cse_eco,bench_scan_cycles,16
 cse_eco,bench_sustained_cycles,32

@@ -97,3 +97,5 @@ hold_01,eco round,2,82445,,15.2,0,4.9,,0,hold_01_bank_clocks.rst
 signoff_07_cse,sign-off (FAIL: electrical),2,82445,16060,33.4,0,4.9,,0,signoff_07_base.rst
 signoff_07_cse_eco,partial sign-off,2,82445,16060,18.0,0,4.9,,,signoff_07_base.rst
 hold_02,hold repair,2,82445,16062.3,26.0,0,4.9,,0,signoff_07_base.rst
+signoff_08_cse,sign-off,2,82445,16062,33.4,0,4.9,,0,signoff_08_base.rst
+signoff_08_cse_eco,partial sign-off,2,82445,16062,18.1,0,4.9,,,signoff_08_base.rst

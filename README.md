@@ -11,140 +11,115 @@ block in two fixed pipeline stages. The block is one flat ASAP7 level, `cse`
 (top module `cse_top`), with sixteen 256x128 SRAM macros, delivered in two
 revisions of one layout: the base at 980 ps and the ECO revision at 940 ps.
 
-<img src="doc/routed.png" width="280" alt="Routed layout of the release 1.1 base">
+<img src="doc/routed.png" width="280" alt="Routed layout of the release 1.2 base">
 
-The routed base of the release 1.1 layout (`make routed-picture`). The
-placement is in `doc/layout.png` (`make layout-picture`) and the clock tree's
-trunk and branches in `doc/clock_tree.png` (`make clock-picture`). All three
-were drawn from the layout that commit c5bcf19 builds (run place_11), whose
-layout files have not changed since.
+The routed base of the release 1.2 layout after its hold repair
+(`make routed-picture`). The placement is in `doc/layout.png`
+(`make layout-picture`) and the clock tree's trunk and branches in
+`doc/clock_tree.png` (`make clock-picture`). All three were drawn from the
+layout of commit 8d9030e (run hold_01); commit 8fb97fd changed only where a
+few hundred hold cells stand.
 
 ## Targets and results
 
-Release 1.1 is commit 6ee2260 (tag `release-1.1`). It fixes the gap between
-stored scans that release 1.0 listed, by a room rule that counts the parent
-credits the engine holds, and closes both revisions again from the new
-synthesis. The figures below come from its release run, one
-`make signoff SIGNOFF_FLAGS=--release` of a clean checkout of that commit
-with an empty build folder (`runs/release_1_1.rst`), unless the source column
-names another run. That run built the same layouts, byte for byte, as the
-whole sign-off runs that wrote the record in `runs/signoff.csv` (sign-off 6,
-`runs/signoff_06_whole.rst`), and its figures matched the record. Release 1.0
-is commit b2eff1b (tag `release-1.0`), and its figures are in
-`doc/release_notes.rst`.
+Release 1.1, commit 6ee2260, is signed off in both revisions and is the
+shipped release. Main carries the work of release 1.2, which recovers area
+and power from the hold cells and the clock network with the RTL, outline,
+floorplan, macros, pins, bus stages, testbench and limits unchanged. Release
+1.2 is not released. The release 1.1 figures come from its release run
+(`runs/release_1_1.rst`), a `make signoff SIGNOFF_FLAGS=--release` of a clean
+checkout of that commit. The release 1.2 figures come from the layouts of
+commit 8fb97fd, judged by sign-off 8 (`runs/signoff_08_base.rst`), whose base
+gave SIGNOFF PASS at 980 ps, unless the source names another run.
 
-| Target (specification) | Base, 980 ps | ECO revision, 940 ps | Source |
+| Target (specification, and release 1.2's own) | Release 1.1, base / ECO revision | Release 1.2 layout, base / ECO revision | Source of the release 1.2 figures |
 |---|---|---|---|
-| Whole sign-off, every check, nothing open | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | release run |
-| Setup slack >= 0 at SS, 0.63 V, 100 C, 5% OCV | +33.5 ps (TNS 0); +147.1 ps at TT, +203.4 ps at FF | +10.7 ps (TNS 0); +128.4 ps at TT, +184.8 ps at FF | release run, `slack` |
-| Hold >= 0 at SS and FF | +30.7 ps at SS, +17.9 ps at TT, +8.6 ps at FF (a scan link in chain 12) | +30.7, +17.9, +8.6 ps (the base's paths) | release run, `slack` |
-| ECO: at most 5% of instances; outline, pins, macros, clock trees and bus stages kept | not applicable | 1,934 touched (1.77%): 1,930 SLVT swaps, 4 cells resized or added; `frozen` passes | release run, `frozen` and `make own-checks-eco` |
-| Equivalence of the routed netlist with the RTL | EQUIVALENT (two parts around the clock gate copies) | EQUIVALENT (two parts) | release run (`make equiv-final`, `make equiv-eco`) |
-| `axi_clk` = `clk` / 2, synchronous; shift at 100 MHz | as constrained; `sdc`, `constrained` and `clocks` pass | as the base | release run |
-| Setup uncertainty 3%, hold 8 ps; port budgets 45/50/55-45/40% | as constrained; `sdc` passes | as the base | release run |
-| Port skew at SS at most 5% of the period | clk 23.8 ps (at most 49) | clk 23.8 ps (at most 47) | release run, `clocks` |
-| Die area at most 81,299.3 um2 (outline fixed at RTL freeze) | 250.506 x 324.54 um (core 246.186 x 320.22 um) | the base's | release run, `goals` |
-| Signals on M1 to M7, M8 and M9 for power | no violation, open or short; no signal above M7 | as the base | release run, `routing` |
-| Static IR drop at most 3% per rail, 5 mW per SRAM | 1.18% VDD, 1.17% VSS (estimate: the SRAM view is typical only) | 1.23% VDD, 1.22% VSS (estimate) | release run, `ir` |
-| Power at TT, workload run (no limit) | 136.2 mW (estimate) | 140.6 mW (estimate) | release run, `power` |
-| SLVT at most 28% of cells | 1.24% (the clock tree's cells) | 3.01% | release run (`make check-slvt`, `make check-slvt-eco`) |
-| Clock trees at SS: insertion at most 300 ps, skew at most 49 ps, trees within 30 ps in mean | clk 258.1 to 297.0 ps (skew 38.9), axi_clk 264.3 to 277.1 ps, means 10.6 ps apart | clk 258.0 to 296.9 ps (skew 38.9), axi_clk 264.3 to 277.1 ps, 10.5 ps apart | release run (`make check-clock-tree` on each layout) |
-| Four-state reset check, scan shift through all 16 chains, stand-alone hand-off SDC | pass on the RTL, synthesized and routed netlists; shift and SDC checks pass | pass on the routed netlist; shift and SDC checks pass | release run (`make own-checks`, `make own-checks-eco`) |
-| Downsweep at most 5 cycles pin to pin | 4 cycles | the same RTL | `make check-downsweep`, bench |
-| Stored scan crosses the network in 16 cycles (`bench_scan_cycles` <= 16) | 16 cycles; sustained 32 cycles per 16-beat scan at either lane setting; stored scans follow each other 16 cycles apart (`stored_burst`, a sign-off run) | the same RTL | release run, `runs/bench_room_rule.rst` |
-| About 50,000 cells (planned size 100,000 in the limits) | 82,445 after synthesis, `LANES` = 2 | the same netlist | `make synth`, `size` |
-| Placed WNS at SS within 5% of the period (-49 ps) | -10.2 ps | not applicable | `runs/place_11_chain_heads.rst` |
-| Hold buffers under half of the earlier layout's 24,009 | 9,611 (254 on scan links, 636 behind inputs, 3,945 at bank pins, 162 at bus outputs, 4,614 on other paths) | 9,615 (the base's and 4 added by the round) | `scripts/hold_buffers.py` on the release run's layouts |
+| Whole sign-off, every check, nothing open | SIGNOFF PASS, 28 / 29 passed | **SIGNOFF PASS, 28 passed** / not run whole | sign-off 8; the ECO revision had `--only slack,power,electrical,frozen` |
+| Setup slack >= 0 at SS, 0.63 V, 100 C, 5% OCV (TT, FF) | +33.5 (+147.1, +203.4) / +10.7 ps | +33.4 (+204.7, +260.1) / +18.1 ps (+184.2, +239.2) | sign-off 8 |
+| Hold >= 0 at SS, TT and FF | +30.7, +17.9, +8.6 ps / the same | +25.0, +13.2, +4.9 ps (a scan link in the south band) / the same | sign-off 8 |
+| ECO: at most 5% of instances; outline, pins, macros, clock trees, bus stages kept | 1,934 (1.77%) | 1,369 SLVT swaps (1.33%); `frozen` passes | `make eco`, sign-off 8 |
+| Equivalence of the routed netlists with the RTL | EQUIVALENT / EQUIVALENT | EQUIVALENT / EQUIVALENT (two parts each) | `make equiv-final`, `make equiv-eco` |
+| Die area at most 81,299.3 um2 (outline fixed at RTL freeze) | 250.506 x 324.54 um | the same | `goals` |
+| Static IR drop at most 3% per rail, 5 mW per SRAM (estimate) | 1.18%, 1.17% / 1.23%, 1.22% | 1.13%, 1.13% / not run | sign-off 8 |
+| Power at TT, workload run: base at most 133.6 mW, ECO at most 138.0 (estimate) | 136.2 / 140.6 mW | **134.4 / 138.7 mW, both over** | sign-off 8, `signoff/pending` |
+| Hold cells at most 4,800 (`scripts/hold_buffers.py`) | 9,611 / 9,615 | 4,697 / the same | the layout of commit 8fb97fd |
+| Standard cell area under 16,579 um2 | 16,579 um2 | 16,062.3 um2 | the layout of commit 8fb97fd |
+| SLVT at most 28% of cells | 1.24% / 3.01% | 1.32% / 2.66% | `make own-checks`, `make own-checks-eco` |
+| Clock trees at SS: insertion at most 300 ps, register skew at most 49 ps, means within 30 ps | clk 258.1 to 297.0 ps, skew 38.9 ps, 10.6 ps apart | clk 260.2 to 297.1 ps, skew 37.0 ps, 9.4 ps apart; banks 47.3 to 66.6 ps ahead of the registers' mean (window 20 to 100) | `make check-clock-tree` |
+| Port skew at SS at most 5% of the period | 23.8 ps | 22.1 ps (at most 49) / not run | sign-off 8, `clocks` |
+| Four-state reset check, scan shift through all 16 chains, hand-off SDC | pass / pass | pass / pass | `make own-checks`, `make own-checks-eco` |
+| Downsweep at most 5 cycles; stored scan in 16 cycles | 4 and 16 cycles | the same RTL and testbench | bench |
 
 ## Status
 
-**Release 1.1 (commit 6ee2260, tag `release-1.1`) is signed off in both
-revisions.** Its release run, `make signoff SIGNOFF_FLAGS=--release` in a
-clean checkout of that commit with an empty build folder and the layout tools
-at 8 threads, exited 0 after 4 h 46 min (`runs/release_1_1.rst`):
+**Release 1.1 (commit 6ee2260) is signed off in both revisions** and stays the
+shipped release. Its release run exited 0 with SIGNOFF PASS in both revisions
+and every own check passing (`runs/release_1_1.rst`). To build it, check out
+its commit (`git checkout 6ee2260`) in a clean clone with its own build folder
+and run `make signoff SIGNOFF_FLAGS=--release`, or `make gds eco` for the
+layouts alone. Release 1.0 is commit b2eff1b (`runs/release_1_0.rst`) and is
+built the same way.
 
-- base at 980 ps: SIGNOFF PASS, 28 checks passed, none failed,
-- ECO revision at 940 ps: SIGNOFF PASS, 29 checks passed, none failed (frozen included),
-- `make own-checks`, `make own-checks-eco`, `make equiv-final` and
-  `make equiv-eco`: all passed. `make model` and `make formal` passed on the
-  RTL of release 1.1 before the layouts were built, and were not part of the
-  release run.
+**Release 1.2 is in progress on main.** Closed so far:
 
-Its layouts are those that the flow of commit c5bcf19 and later builds (run
-place_11, in which chain 0 begins at a core flop). Commits after 6ee2260 change
-the testbench and the documents only, so main builds the same layouts.
-signoff/pending is empty. The lock check, which needs the lock beside the
-checkout, passed on both configurations in the working checkout on the day of
-the release run (`signoff run --only lock`).
+- the measurement of the release 1.1 base: power by group and hold cells by
+  class, with the slack each class protects and its cause
+  (`runs/measure_01_release_1_1.rst`, `make hold-paths`, `make power-groups`),
+- the bank clocks, clocked 47 to 67 ps ahead of the registers' mean at SS by
+  feed buffers level with the tree's top branches, and the input registers'
+  leaves aimed 15 ps ahead, with the clock tree check extended to the banks'
+  advance (*Mahogany-CSE design specification, Clock trees*, run hold_01),
+- hold repaired once on the routed database with the flow's extraction, the
+  input and bank pads removed, and the bus outputs' hold corrected in the
+  layout, so no bus output gets a hold cell (*Layout margins*),
+- 4,697 hold cells against 9,611 (target at most 4,800) and 16,062.3 um2 of
+  cells against 16,579 (target lower), on the flow's figures of commit 8fb97fd,
+- the timing ECO redone on the new base with `make eco`: 1,369 instances
+  (1.33%), proved equivalent to the RTL, SLVT 2.66%,
+- the six slew misses of sign-off 7 fixed in the hold stage, and the layout's
+  hold, final and ECO stages now fail on any slew, load or fanout miss
+  (`runs/signoff_07_base.rst`),
+- releases named by commit in the README, release notes and integration notes,
+- CI (`make ci`), which passed on a clean clone of commit f2c7828 in 356 s.
 
-**Release 1.0 (commit b2eff1b) is signed off in both revisions**
-(`runs/release_1_0.rst`). To build it, check out the tag
-(`git checkout release-1.0`) in a clean clone with its own build folder and run
-`make signoff SIGNOFF_FLAGS=--release`, or `make gds eco` for the layouts alone.
+Open for release 1.2:
 
-Closed for release 1.1:
+- the ECO revision's whole sign-off on the new layout; only its slack, power,
+  electrical and frozen checks have run (all passed, sign-off 8), and
+  `runs/signoff.csv` holds sign-off 8's figures for the base but still
+  release 1.1's for the ECO revision,
+- power at TT on the workload run misses its targets: 134.4 mW in the base
+  against 133.6, and 138.7 mW in the ECO revision against 138.0 (sign-off 8).
+  The hold cells gave back 2.4 mW, the clock network took 1.1 mW more (the
+  bank feeds' wires, and the input registers' leaves, which the balance steps
+  down less). Both misses stand in `signoff/pending`,
+- the bank clock change has had no change review by a reviewer with no part
+  in it; the cases such a review must cover are read in the run records
+  (bank input hold at FF, bank setup both ways at both periods, port skew,
+  scan shift, the trees' means), but that is not a review,
+- the release run from a clean checkout.
 
-- the room rule that counts held parent credits, in the specification and
-  the pipeline description, checked in the pipeline model (`make model`),
-  proved on the RTL by k-induction at both lane settings (`make formal`), and
-  reviewed by someone with no part in it, whose three findings are fixed
-  (*Mahogany-CSE design review, Review of the room rule*),
-- the RTL change in the scheduler, parent link and egress, with no register
-  added,
-- the testbench: `stored_burst` passes at both lane settings and is a sign-off
-  run, the new run `room_credits` covers the model's counterexample, every
-  drawn mutant of the sign-off's draw is caught, and coverage stays at 100% of
-  lines and 99.6% of branches (`runs/bench_room_rule.rst`),
-- both revisions closed again from the new synthesis with the same outline,
-  floorplan, pins, macros and limits; the clock tree's scripts changed where
-  its own check failed (`runs/route_04_room_rule_layout.rst`), and the placed
-  timing is within 5% of the period again (`runs/place_10_band_groups.rst`),
-- the thin hold that sign-off 5 read at FF, 3.4 ps on the input path from
-  `scan_in[0]` into a bus stage register that began chain 0: the chains now
-  start above the south strip, that path reads 44.8 ps, and the thinnest hold
-  is a scan link at 8.6 ps (`runs/place_11_chain_heads.rst`, sign-off 6),
-- the timing ECO to 940 ps on the new base (1,934 instances, 1.77%),
-- stand-alone hand-off SDC files for each revision, mode and corner, written
-  by the timer and checked against the constraints endpoint by endpoint
-  (*Mahogany-CSE integration notes, Hand-off constraints*),
-- CI (`make ci`), which passed on a clean clone of commit 4f8fd30 (with the
-  pair checks of the testbench) in 642 s,
-- the release run from a clean checkout of commit 6ee2260, its record
-  (`runs/release_1_1.rst`) and the tag `release-1.1`.
+Open, carried from release 1.1:
 
-Open:
-
-- sign-off's `rtl` check proves 20,160 of 20,447 registers' next states
-  against the RTL and leaves 287 to its random runs; the project's two-part
-  equivalence proves them only through the outputs and bank pins they drive
-  (`runs/release_1_1.rst` and `runs/signoff_06_whole.rst`, *Compare points*),
-- the layout tool's timer reads every output's hold at FF about 28 ps below
-  sign-off's, so the flow put 162 hold cells on 84 bus output nets that
-  sign-off does not need; they stay in the layout (`runs/signoff_06_whole.rst`,
-  *Hold cells on the bus outputs*),
+- sign-off's `rtl` check leaves 283 of 65,404 compare points of the base to
+  random cycles (sign-offs 7 and 8); the project's two-part equivalence proves them
+  only through the outputs and bank pins they drive,
 - the SRAM macro has a typical-only timing view and no GDS: its paths, power
   and the IR drop are estimates, and it is a black box in DRC and LVS,
 - the simulator always lets a synchronizer take two edges, so the bench stands
   in for the three-edge case by moving its checks, not by simulating it,
 - mutant draws with other seeds than the sign-off's leave survivors outside
-  the new logic. After sign-off 6 the testbench gained the run `age_order`
-  (chained behind `stored_burst`) and checks in `errors` and `reset_access`,
-  and later a check of every pair of children sending first beats with
-  different ops in one cycle (commit a112509). The draw with seed 3 went from
-  failing the control bar (12 of 20) to passing both (30 of 30 and 16 of 20).
-  Its four survivors (92, 93, 104 and 109) are argued to be invisible at the
-  pins, with a scratch simulation that agrees and no formal proof
-  (`runs/bench_mutant_survivors.rst`). The default draw, the bench and
-  coverage of sign-off passed on commit a112509 in a run of those checks
-  alone; draws 2, 4 and 5 were not run again. Sign-off 6 ran the testbench of
-  commit e99cbe6.
+  the new logic; the seed 3 draw's four survivors (92, 93, 104 and 109) are
+  argued to be invisible at the pins, with no formal proof
+  (`runs/bench_mutant_survivors.rst`), and draws 2, 4 and 5 were not run
+  again on the final testbench.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the testbench with coverage and mutants, the reference model's tests, synthesis, floorplan to global placement, equivalence of the placed netlist with the RTL (in two parts around the clock gate copies, with a case that must fail), the early sign-off and the floorplan check |
-| `make gds` | synthesis to the routed database, its DEF and the merged GDS in `build/cse/` |
+| `make gds` | synthesis to the routed database (placement, clock trees, routing, hold repair on the routed database, fill), its DEF and the merged GDS in `build/cse/` |
 | `make eco` | the timing ECO round to 940 ps on the routed base, its GDS, its equivalence with the RTL, its SLVT share and the instances it touched, in `build/eco/` |
 | `make views`, `make eco-views` | each revision's hand-off views, in `build/cse/views/` and `build/eco/views/` |
 | `make check-handoff-sdc`, `make check-handoff-sdc-eco` | the hand-off SDC of each mode and corner timed against the constraints, endpoint by endpoint |
@@ -154,6 +129,8 @@ Open:
 | `make formal` | the formal proofs of the totals queue room rule on the RTL, with their covers and mutants, in `build/formal/` (outside CI) |
 | `make bench TEST=NAME SEED=N`, `make bench-lanes1` | one testbench run in the simulator, at two lanes or one |
 | `make clock-picture` | the picture of the clock tree's upper nets |
+| `make hold-paths` | the hold cells of the routed base by class at both corners, read by sign-off's timer, beside the layout timer's reading |
+| `make power-groups` | the power of a layout by group, from the table of a sign-off run's power check (`POWER_TABLE=`) |
 
 `.ci/run` installs what the build needs and calls `make ci`. The build needs
 the installed sign-off command `signoff` (1.6d), which is the project's
@@ -166,7 +143,7 @@ never committed.
 
 ## Documents
 
-- `doc/release_notes.rst`: what releases 1.0 and 1.1 contain and their known limits
+- `doc/release_notes.rst`: what releases 1.0 and 1.1 contain, what release 1.2 changes so far, and their known limits
 - `doc/specification.rst`: the design specification (scan semantics,
   contexts, pipelines, clocks, resets, floorplan, power grid and budgets)
 - `doc/interface.rst`: the ports, registers and link rules, fully enough to
