@@ -25,7 +25,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": false}],
-  "bench": {"top": "cse_tb", "files": ["tb/cse_tb.sv"], "inc": [], "data": ["tests/cases/scan_cases.mem"], "seconds": 40, "plusargs": ["+test=workload", "+test=downsweep", "+test=mixed +seed=1", "+test=mixed +seed=2", "+test=credits+credit_loop", "+test=errors", "+test=resets", "+test=reset_access", "+test=bus+axi", "+test=cases", "+test=stored_burst+age_order", "+test=room_credits"]},
+  "bench": {"top": "cse_tb", "files": ["tb/cse_tb.sv"], "inc": [], "data": ["tests/cases/scan_cases.mem"], "seconds": 40, "plusargs": ["+test=workload", "+test=downsweep", "+test=mixed +seed=1", "+test=mixed +seed=2", "+test=credits+credit_loop", "+test=errors+same_cycle_drops", "+test=resets", "+test=reset_access+axi_reset_valids", "+test=bus+axi", "+test=cases", "+test=stored_burst+age_order", "+test=room_credits"]},
   "spec": "doc/specification.rst",
   "model": "model/cse_model.py",
   "macros": ["fakeram_256x128"],

@@ -1,7 +1,10 @@
 // AXI4-Lite slave in the axi_clk domain. It takes one access at a time. Once
-// AW and W (or AR alone) are valid it raises ready for one cycle, then holds
-// req to the register file until ack comes back and returns the response.
-// A core reset seen while the access is in flight ends it with SLVERR.
+// AW and W (or AR alone) are valid it raises ready for one cycle. The access
+// is accepted only if its valids are still high at the edge that ends that
+// cycle, since a master drops them without a transfer when axi_aresetn falls;
+// it then holds req to the register file until ack comes back and returns the
+// response. A core reset seen while the access is in flight ends it with
+// SLVERR.
 module cse_axi_slave
   import cse_pkg::*;
 (
@@ -62,11 +65,16 @@ module cse_axi_slave
   logic write_pending;
   logic start_write;
   logic start_read;
+  logic accepted;
   logic response_taken;
 
   assign write_pending = awvalid || wvalid;
   assign start_write = core_rst_n && !ack && awvalid && wvalid;
   assign start_read = core_rst_n && !ack && !write_pending && arvalid;
+  // A write is taken only with both of its handshakes at one edge: AW and W
+  // have one ready, and a master that dropped only one valid broke AXI's rule
+  // that a valid stays high until ready.
+  assign accepted = req_write ? (awvalid && wvalid) : arvalid;
   assign response_taken = (bvalid && bready) || (rvalid && rready);
 
   // Access sequence
@@ -95,13 +103,16 @@ module cse_axi_slave
           end
         end
 
-        // The handshake completes in this cycle because every valid stays
-        // high until ready. An access taken while the core has entered reset
-        // is answered at once with SLVERR.
+        // The handshake completes at the edge that ends this cycle if the
+        // valids are still high; without them nothing was transferred and the
+        // slave goes back to idle. An access taken while the core has entered
+        // reset is answered at once with SLVERR.
         ACCEPT: begin
           write_ready <= 1'b0;
           arready <= 1'b0;
-          if (core_rst_n) begin
+          if (!accepted) begin
+            state <= IDLE;
+          end else if (core_rst_n) begin
             req <= 1'b1;
             state <= REQUEST;
           end else begin
@@ -137,7 +148,7 @@ module cse_axi_slave
 
   // Request payload, captured at acceptance
   always_ff @(posedge aclk) begin
-    if (state == ACCEPT) begin
+    if (state == ACCEPT && accepted) begin
       req_addr <= req_write ? awaddr[11:2] : araddr[11:2];
       req_wdata <= req_write ? wdata : '0;
       req_wstrb <= req_write ? wstrb : '0;

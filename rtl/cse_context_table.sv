@@ -76,66 +76,101 @@ module cse_context_table
   logic [CONTEXTS-1:0][CHILDREN-1:0]                 done;
 
   // Beat checks
+  //
+  // A beat is first checked against the context's stored op and length and
+  // against its own child's count, done flag and op bit 3. Beats of
+  // lower-numbered children on the same context in this cycle count as
+  // earlier, but only those that are accepted: the lowest such beat sets the
+  // op of a free context, and the lowest accepted last beat sets the length of
+  // a context whose length is not known yet. A stop applies from the next
+  // cycle, so every beat of this cycle sees the context as it stood before it.
+  logic [CHILDREN-1:0]       own_error;
+  logic [CHILDREN-1:0]       own_illegal;
+  logic [CHILDREN-1:0]       own_not_gathering;
+  logic [CHILDREN-1:0]       own_mismatch;
+  logic [CHILDREN-1:0]       own_order;
+  logic [CHILDREN-1:0]       own_no_last;
+  logic [CHILDREN-1:0]       own_bad_length;
+  logic [CHILDREN-1:0]       same_mismatch;
+  logic [CHILDREN-1:0]       same_bad_length;
   logic [CHILDREN-1:0]       check_error;
   logic [CHILDREN-1:0][3:0]  check_kind;
 
+  // Checks that need no other child's beat of this cycle
   always_comb begin
     for (int i = 0; i < CHILDREN; i++) begin
       logic [CTX_WIDTH-1:0]  ctx;
       logic [BEAT_WIDTH-1:0] count;
-      logic                  reference_op_valid;
-      logic [2:0]            reference_op;
-      logic                  reference_length_valid;
-      logic [BEAT_WIDTH-1:0] reference_length;
-      logic                  illegal;
-      logic                  not_gathering;
-      logic                  mismatch;
-      logic                  order;
-      logic                  no_last;
-      logic                  bad_length;
-
       ctx = head_ctx[i];
       count = arrival[ctx][i];
+      own_illegal[i] = head_op[i][2:1] == 2'b11;
+      own_not_gathering[i] = stopped[ctx] || !(state[ctx] == FREE || state[ctx] == GATHERING) || done[ctx][i];
+      own_mismatch[i] = (state[ctx] != FREE && head_op[i][2:0] != op[ctx])
+                     || (count != '0 && head_op[i][3] != exclusive[ctx][i]);
+      own_order[i] = head_beat[i] != count;
+      own_no_last[i] = head_beat[i] == BEAT_WIDTH'(BEATS - 1) && !head_last[i];
+      own_bad_length[i] = length_valid[ctx]
+                       && (head_beat[i] > length[ctx] || (head_last[i] && head_beat[i] != length[ctx]));
+      own_error[i] = own_illegal[i] || own_not_gathering[i] || own_mismatch[i]
+                  || own_order[i] || own_no_last[i] || own_bad_length[i];
+    end
+  end
 
-      // Beats of lower-numbered children on the same context in this cycle
-      // count as earlier, so they set the reference op of a free context and
-      // the reference length of a context whose length is not known yet.
-      reference_op_valid = state[ctx] != FREE;
-      reference_op = op[ctx];
-      reference_length_valid = length_valid[ctx];
-      reference_length = length[ctx];
+  // The op of a free context: the lowest lower-numbered beat on it that
+  // passes its own checks. That beat meets no same-cycle op or length
+  // reference, so it is accepted, and every accepted beat on the context
+  // carries its op.
+  logic [CHILDREN-1:0] passes_op;
+
+  always_comb begin
+    for (int i = 0; i < CHILDREN; i++) begin
+      logic       reference_valid;
+      logic [2:0] reference_op;
+      reference_valid = 1'b0;
+      reference_op = '0;
       for (int j = CHILDREN - 1; j >= 0; j--) begin
-        if (j < i && head_valid[j] && head_ctx[j] == ctx) begin
-          if (state[ctx] == FREE) begin
-            reference_op_valid = 1'b1;
-            reference_op = head_op[j][2:0];
-          end
-          if (!length_valid[ctx] && head_last[j]) begin
-            reference_length_valid = 1'b1;
-            reference_length = head_beat[j];
-          end
+        if (j < i && head_valid[j] && head_ctx[j] == head_ctx[i] && !own_error[j]) begin
+          reference_valid = 1'b1;
+          reference_op = head_op[j][2:0];
         end
       end
+      same_mismatch[i] = state[head_ctx[i]] == FREE && reference_valid && head_op[i][2:0] != reference_op;
+      passes_op[i] = !own_error[i] && !same_mismatch[i];
+    end
+  end
 
-      illegal = head_op[i][2:1] == 2'b11;
-      not_gathering = stopped[ctx] || !(state[ctx] == FREE || state[ctx] == GATHERING) || done[ctx][i];
-      mismatch = (reference_op_valid && head_op[i][2:0] != reference_op)
-              || (count != '0 && head_op[i][3] != exclusive[ctx][i]);
-      order = head_beat[i] != count;
-      no_last = head_beat[i] == BEAT_WIDTH'(BEATS - 1) && !head_last[i];
-      bad_length = reference_length_valid
-                && (head_beat[i] > reference_length || (head_last[i] && head_beat[i] != reference_length));
+  // The length of a context whose length is not known yet: the lowest
+  // lower-numbered last beat on it that passes every op check. No accepted
+  // last beat stands below it, so it is accepted too.
+  always_comb begin
+    for (int i = 0; i < CHILDREN; i++) begin
+      logic                  reference_valid;
+      logic [BEAT_WIDTH-1:0] reference_length;
+      reference_valid = 1'b0;
+      reference_length = '0;
+      for (int j = CHILDREN - 1; j >= 0; j--) begin
+        if (j < i && head_valid[j] && head_ctx[j] == head_ctx[i] && passes_op[j] && head_last[j]) begin
+          reference_valid = 1'b1;
+          reference_length = head_beat[j];
+        end
+      end
+      same_bad_length[i] = !length_valid[head_ctx[i]] && reference_valid
+                        && (head_beat[i] > reference_length || (head_last[i] && head_beat[i] != reference_length));
+    end
+  end
 
-      check_error[i] = illegal || not_gathering || mismatch || order || no_last || bad_length;
-      if (illegal) begin
+  always_comb begin
+    for (int i = 0; i < CHILDREN; i++) begin
+      check_error[i] = own_error[i] || same_mismatch[i] || same_bad_length[i];
+      if (own_illegal[i]) begin
         check_kind[i] = 4'(ERR_ILLEGAL_OP);
-      end else if (not_gathering) begin
+      end else if (own_not_gathering[i]) begin
         check_kind[i] = 4'(ERR_NOT_GATHERING);
-      end else if (mismatch) begin
+      end else if (own_mismatch[i] || same_mismatch[i]) begin
         check_kind[i] = 4'(ERR_OP_MISMATCH);
-      end else if (order) begin
+      end else if (own_order[i]) begin
         check_kind[i] = 4'(ERR_ORDER);
-      end else if (no_last) begin
+      end else if (own_no_last[i]) begin
         check_kind[i] = 4'(ERR_NO_LAST);
       end else begin
         check_kind[i] = 4'(ERR_LENGTH);

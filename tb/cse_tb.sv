@@ -3180,6 +3180,188 @@ module cse_tb;
     expect_clean_registers("after the directed cases");
   endtask
 
+  // Beats dropped for an error in the same cycle as other children's beats on
+  // the same context (Mahogany-CSE interface, Errors and Requests that meet).
+  // Child j's beat breaks a rule; every higher child sends a beat that breaks
+  // none, in the same cycle. A dropped beat sets neither the op nor the
+  // length that the others are checked against, so only child j's error may
+  // be reported. Cases 0 to 3 are on a gathering context whose length is not
+  // known yet, after beats 0 to 5 of every child; cases 4 and 5 are on a free
+  // context.
+  task automatic test_same_cycle_drops();
+    int cases;
+    power_up();
+    parent_auto = 0;
+    cases = 0;
+    for (int kind = 0; kind < 6; kind++) begin
+      for (int j = 0; j < n_children - 1; j++) begin
+        int c;
+        int want_kind;
+        logic [8:0] want_bit;
+        logic [3:0] bad_op;
+        int bad_beat;
+        bit bad_last;
+        logic [3:0] good_op;
+        int good_beat;
+        c = (kind * (n_children - 1) + j) % n_contexts;
+        good_op = {1'b0, (kind % 2 == 0) ? OP_SUM : OP_MAX};
+        if (kind < 4) begin
+          for (int i = 0; i < n_children; i++) begin
+            for (int b = 0; b < 6; b++) push_raw(i, c, b, 0, good_op);
+          end
+          wait_cycles(40);
+          expect_reg(ADDR_ERR_STATUS, 32'h0, $sformatf("beats 0 to 5 on context %0d", c));
+          good_beat = 6;
+        end else begin
+          good_beat = 0;
+        end
+        case (kind)
+          0: begin  // an illegal op on a last beat
+            bad_op = 4'(6 + j % 2) | 4'(8 * (j / 2 % 2));
+            bad_beat = 2; bad_last = 1;
+            want_kind = ERR_ILLEGAL_OP; want_bit = 9'h001;
+          end
+          1: begin  // a last beat out of order
+            bad_op = good_op;
+            bad_beat = 2 + j % 3; bad_last = 1;
+            want_kind = ERR_ORDER; want_bit = 9'h008;
+          end
+          2: begin  // a last beat whose op bits 2:0 differ from the context's
+            bad_op = good_op ^ 4'(1 << (j % 3));
+            bad_beat = 2; bad_last = 1;
+            want_kind = ERR_OP_MISMATCH; want_bit = 9'h002;
+          end
+          3: begin  // a last beat whose op bit 3 differs from its earlier beats
+            bad_op = good_op ^ 4'h8;
+            bad_beat = 2 + j % 3; bad_last = 1;
+            want_kind = ERR_OP_MISMATCH; want_bit = 9'h002;
+          end
+          4: begin  // a first beat with an illegal op
+            bad_op = 4'(6 + j % 2);
+            bad_beat = 0; bad_last = j % 2;
+            want_kind = ERR_ILLEGAL_OP; want_bit = 9'h001;
+          end
+          default: begin  // a first beat out of order
+            bad_op = {1'b0, OP_MIN};
+            bad_beat = 1 + j % 4; bad_last = 0;
+            want_kind = ERR_ORDER; want_bit = 9'h008;
+          end
+        endcase
+        push_raw(j, c, bad_beat, bad_last, bad_op);
+        for (int i = j + 1; i < n_children; i++) push_raw(i, c, good_beat, 0, good_op);
+        wait_cycles(30);
+        for (int i = j + 1; i < n_children; i++) begin
+          `CHECK(child_last_send[i] == child_last_send[j], ("case %0d, child %0d: child %0d sent in cycle %0d, child %0d in %0d, not one cycle", kind, j, i, child_last_send[i], j, child_last_send[j]))
+        end
+        expect_error(want_bit, 9'h000, want_kind, j, c, 16'(1 << c),
+          $sformatf("case %0d: child %0d's beat dropped beside higher children's beats on context %0d", kind, j, c));
+        clear_errors(16'(1 << c), "after a dropped beat beside other children's beats");
+        cases++;
+      end
+    end
+    $display("same-cycle drops: %0d cases checked", cases);
+    check_one_scan(3, BEATS, "scan after the dropped beats");
+    expect_clean_registers("after the dropped beats");
+  endtask
+
+  // A register access whose valids fall with axi_aresetn before its handshake
+  // (AXI4, Handshake process and Reset; Mahogany-CSE interface, Clocks and
+  // resets). The slave raises ready at edge E0; before E1 the pin falls and the
+  // master drops its valids at once, while its payload lines carry a write of
+  // another value to ROOT. No transfer took place, so ROOT keeps its value and
+  // no response may rise. The fall is placed in the first and in the second
+  // clk cycle of that axi_aclk cycle, for a write and for a read, with resets
+  // of 9 to 11 clk cycles.
+  task automatic test_axi_reset_valids();
+    logic [31:0] value;
+    int accesses;
+    power_up();
+    accesses = 0;
+    for (int step = 0; step < 12; step++) begin
+      bit is_write;
+      bit second_cycle;
+      int length;
+      bit responded;
+      logic [15:0] kept;
+      is_write = (step % 4) < 2;
+      second_cycle = step % 2;
+      length = 9 + step % 3;
+      kept = 16'h8ba5 ^ 16'(step);
+      set_root(kept);
+      wait (axi_requests.size() == 0 && axi_served == axi_issued);
+      @(posedge axi_aclk);
+      @(negedge clk);
+      if (is_write) begin
+        axi_awaddr = ADDR_ID;
+        axi_wdata = 32'h0000_0000;
+        axi_wstrb = 4'hf;
+        axi_awvalid = 1;
+        axi_wvalid = 1;
+      end else begin
+        axi_araddr = ADDR_ID;
+        axi_arvalid = 1;
+      end
+      axi_bready = 1;
+      axi_rready = 1;
+      // E0: the edge at which the slave raises ready
+      forever begin
+        @(posedge axi_aclk);
+        #(EDGE_MARGIN_NS);
+        if (is_write ? (axi_awready && axi_wready) : axi_arready) break;
+        `CHECK(!(axi_awready || axi_wready || axi_arready), ("register port gave only part of the ready pair"))
+      end
+      @(negedge clk);
+      if (second_cycle) begin
+        @(posedge clk);
+        @(negedge clk);
+      end
+      `CHECK(is_write ? (axi_awready && axi_wready) : axi_arready, ("ready fell before the register port reset"))
+      axi_aresetn = 0;
+      axi_low = 1;
+      axi_fall = cycle;
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+      axi_arvalid = 0;
+      axi_awaddr = ADDR_ROOT;
+      axi_wdata = 32'h0000_745a;
+      axi_wstrb = 4'hf;
+      axi_araddr = ADDR_ROOT;
+      responded = 0;
+      // The inner fork is wrapped so that disable fork ends only its watcher
+      fork
+        begin
+          fork
+            #(length * period_ns);
+            forever begin
+              @(posedge axi_aclk);
+              if (axi_bvalid || axi_rvalid) responded = 1;
+              axi_bready = 1'($urandom);
+              axi_rready = 1'($urandom);
+            end
+          join_any
+          disable fork;
+        end
+      join
+      axi_aresetn = 1;
+      axi_low = 0;
+      axi_rise = cycle;
+      axi_idle();
+      repeat (8) begin
+        @(posedge axi_aclk);
+        if (axi_bvalid || axi_rvalid) responded = 1;
+      end
+      `CHECK(!responded, ("step %0d: the register port answered a %s that was never accepted", step, is_write ? "write" : "read"))
+      reg_read(ADDR_ROOT, value);
+      `CHECK(value == {16'h0, kept}, ("step %0d: ROOT reads %h after a %s whose valids fell with the register port reset, expected %h", step, value, is_write ? "write" : "read", kept))
+      expect_reg(ADDR_ID, ID_VALUE, "ID after a register port reset before a handshake");
+      accesses++;
+    end
+    $display("register port reset before a handshake: %0d accesses checked", accesses);
+    root_shadow = 16'h0;
+    reg_write(ADDR_ROOT, 32'h0);
+    expect_clean_registers("after the register port resets before a handshake");
+  endtask
+
   // Main
   initial begin
     int max_cycles;
@@ -3231,6 +3413,8 @@ module cse_tb;
           "stored_burst": test_stored_burst();
           "room_credits": test_room_credits();
           "age_order": test_age_order();
+          "same_cycle_drops": test_same_cycle_drops();
+          "axi_reset_valids": test_axi_reset_valids();
           default: `CHECK(0, ("unknown test %s", tests[n]))
         endcase
         check_links_at_rest();
