@@ -19,10 +19,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Scan enable
-# The tester holds scan_en high for the whole shift, so only the chain paths are timed here.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -41,8 +37,11 @@ set_input_delay {*}$axi_edge -max $port_budget $axi_inputs
 set_output_delay {*}$axi_edge -min 0 $axi_outputs
 set_output_delay {*}$axi_edge -max $port_budget $axi_outputs
 
-# Every other port, on clk
-set core_inputs [get_ports -filter "direction == input && name !~ axi_* && name != clk && name != rst_n && name != scan_en" *]
+# Every other port, on clk. scan_en is among them: it is timed in this mode with no case analysis,
+# from the tester's clk edge to the scan flops' SE pins, the clock gate copies' test enables and the
+# scan_out gates, so that a change of scan_en within the input budget acts at the next clk edge.
+# Paths that scan_en selects are timed here both ways, shift and capture, at the tester's clock.
+set core_inputs [get_ports -filter "direction == input && name !~ axi_* && name != clk && name != rst_n" *]
 set core_outputs [get_ports -filter "direction == output && name !~ axi_*" *]
 set_input_delay {*}$core_edge -min 0 $core_inputs
 set_input_delay {*}$core_edge -max $port_budget $core_inputs
