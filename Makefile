@@ -189,7 +189,7 @@ bench-lanes1: $(LANES1_PKG)
 	$(call bench_run,$(LANES1_RTL),$(BENCH_DIR)/lanes1/$(TEST)_$(SEED).log)
 
 # Continuous integration, in order, with the time of each step
-CI_STEPS := installed so-bench model-test synth place equiv early check-floorplan
+CI_STEPS := installed check-eco-design check-eco-design-case so-bench model-test synth place equiv early check-floorplan
 
 # A flow step that fails stops the flow steps after it, which are then counted as failed.
 ci:
@@ -217,7 +217,7 @@ include eco/eco.mk
 # runs instead, which also fail on anything open and compare their figures with that record, so
 # they write none.
 SIGNOFF_FLAGS := --record
-signoff: $(FINAL_GDS) $(ECO_GDS) $(VIEWS) $(ECO_VIEWS)
+signoff: $(FINAL_GDS) $(ECO_GDS) $(VIEWS) $(ECO_VIEWS) check-eco-design
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \

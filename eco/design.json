@@ -58,14 +58,14 @@
       "+test=downsweep",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=credits",
-      "+test=credit_loop",
-      "+test=errors",
+      "+test=credits+credit_loop",
+      "+test=errors+same_cycle_drops",
       "+test=resets",
-      "+test=reset_access",
-      "+test=bus",
-      "+test=axi",
-      "+test=cases"
+      "+test=reset_access+axi_reset_valids",
+      "+test=bus+axi",
+      "+test=cases",
+      "+test=stored_burst+age_order",
+      "+test=room_credits"
     ]
   },
   "spec": "doc/specification.rst",

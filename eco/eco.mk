@@ -10,7 +10,23 @@ ECO_SCRIPTS := eco/round.tcl eco/settings.tcl flow/settings.tcl flow/read_design
 ECO_ENV = $(LAYOUT_ENV) $(LAYOUT_FAST_ENV) OUT_DIR=$(ECO_DIR) ECO_PERIOD_PS=$(ECO_PERIOD_PS) \
   ECO_IN_ODB=$(LAYOUT_DIR)/final.odb ECO_SPEF=$(LAYOUT_DIR)/final.spef
 
-.PHONY: eco eco-round eco-gds equiv-eco check-slvt-eco signoff-eco
+.PHONY: eco eco-round eco-gds equiv-eco check-slvt-eco signoff-eco eco-design check-eco-design check-eco-design-case
+
+# The ECO revision's design description is the base's with the ECO clocks, testbench entry included.
+# It is committed, since the ECO revision's sign-off configuration names it.
+ECO_DESIGN := eco/design.json
+
+eco-design:
+	$(PYTHON) scripts/eco_design.py design.json --period-ps $(ECO_PERIOD_PS) -o $(ECO_DESIGN)
+
+check-eco-design:
+	$(PYTHON) scripts/eco_design.py design.json --period-ps $(ECO_PERIOD_PS) -o $(ECO_DESIGN) --check
+
+# The description that release 1.1's ECO revision was signed off with, whose testbench list had
+# fallen behind the base's, must fail it
+check-eco-design-case:
+	@mkdir -p $(CHECKS_DIR)/eco_design
+	$(call expect_failure,$(PYTHON) scripts/eco_design.py design.json --period-ps $(ECO_PERIOD_PS) -o tests/cases/eco_design_stale.json --check,$(CHECKS_DIR)/eco_design/stale.log,ECO DESIGN FAIL)
 
 # Round on the base database
 $(STAMPS)/eco.stamp: FORCE | $(FINAL_DEF)
@@ -134,5 +150,5 @@ eco-views: $(ECO_VIEWS)
 	@ls -l $(ECO_VIEWS)
 
 # Whole sign-off of the ECO revision
-signoff-eco: $(ECO_GDS)
+signoff-eco: $(ECO_GDS) check-eco-design
 	$(SIGNOFF) run $(ECO_CONFIG)

@@ -3,6 +3,7 @@ include = "signoff/cse.limits.toml"
 # The timing audit of the ECO layout, with the SLVT Liberty loaded, had not ended after the
 # 60 minutes that the default allows; the base's took 53.
 patience = 5
+# eco/design.json is design.json with the ECO clocks, written by make eco-design (scripts/eco_design.py)
 design = "eco/design.json"
 related_clocks = [["clk", "axi_clk"]]
 
