@@ -77,13 +77,13 @@ module cse_context_table
 
   // Beat checks
   //
-  // A beat is first checked against the context's stored op and length and
-  // against its own child's count, done flag and op bit 3. Beats of
-  // lower-numbered children on the same context in this cycle count as
-  // earlier, but only those that are accepted: the lowest such beat sets the
-  // op of a free context, and the lowest accepted last beat sets the length of
-  // a context whose length is not known yet. A stop applies from the next
-  // cycle, so every beat of this cycle sees the context as it stood before it.
+  // A beat is checked against the context's stored op and length and against
+  // its own child's count, done flag and op bit 3. Beats of lower-numbered
+  // children on the same context in this cycle count as earlier, but only
+  // those that are accepted: the lowest such beat sets the op of a free
+  // context, and the lowest accepted last beat sets the length of a context
+  // whose length is not known yet. A stop applies from the next cycle, so
+  // every beat of this cycle sees the context as it stood before it.
   logic [CHILDREN-1:0]       own_error;
   logic [CHILDREN-1:0]       own_illegal;
   logic [CHILDREN-1:0]       own_not_gathering;
@@ -116,11 +116,41 @@ module cse_context_table
     end
   end
 
-  // The op of a free context: the lowest lower-numbered beat on it that
-  // passes its own checks. That beat meets no same-cycle op or length
-  // reference, so it is accepted, and every accepted beat on the context
-  // carries its op.
-  logic [CHILDREN-1:0] passes_op;
+  // The references of this cycle rest on what a context holds in each state.
+  // A free context has no arrivals, no done flags and no length, since reset
+  // and freeing clear them and only an accepted beat sets them, which takes
+  // the context out of free in the same cycle; and a done flag is set only
+  // with the length. A stopped context, or one that is not gathering, drops
+  // every beat as not gathering, which outranks the kinds below, so the
+  // references may leave those cases out. Hence:
+  // - on a free context, a beat passes its own checks exactly when its op is
+  //   legal and its beat is 0; the lowest such beat meets no reference, so it
+  //   is accepted and sets the op;
+  // - a length reference acts only on a gathering context with no length,
+  //   since on a free context every beat but beat 0 is already out of order.
+  //   There a last beat is accepted exactly when its op is legal, its op
+  //   matches the context's (bit 3 too once the child has a beat) and its
+  //   beat is its child's count, and no lower accepted last beat differs;
+  //   so the lowest last beat that passes those checks is accepted and sets
+  //   the length.
+  logic [CHILDREN-1:0][CHILDREN-1:0] same_context;
+  logic [CHILDREN-1:0]               first_candidate;
+  logic [CHILDREN-1:0]               length_candidate;
+  logic [CHILDREN-1:0]               length_reference;
+
+  always_comb begin
+    for (int i = 0; i < CHILDREN; i++) begin
+      logic [CTX_WIDTH-1:0] ctx;
+      ctx = head_ctx[i];
+      for (int j = 0; j < CHILDREN; j++) begin
+        same_context[i][j] = j < i && head_valid[j] && head_ctx[j] == ctx;
+      end
+      first_candidate[i] = head_op[i][2:1] != 2'b11 && head_beat[i] == '0;
+      length_candidate[i] = head_last[i] && !own_illegal[i] && !own_order[i]
+                         && head_op[i][2:0] == op[ctx]
+                         && (arrival[ctx][i] == '0 || head_op[i][3] == exclusive[ctx][i]);
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < CHILDREN; i++) begin
@@ -129,33 +159,37 @@ module cse_context_table
       reference_valid = 1'b0;
       reference_op = '0;
       for (int j = CHILDREN - 1; j >= 0; j--) begin
-        if (j < i && head_valid[j] && head_ctx[j] == head_ctx[i] && !own_error[j]) begin
+        if (same_context[i][j] && first_candidate[j]) begin
           reference_valid = 1'b1;
           reference_op = head_op[j][2:0];
         end
       end
       same_mismatch[i] = state[head_ctx[i]] == FREE && reference_valid && head_op[i][2:0] != reference_op;
-      passes_op[i] = !own_error[i] && !same_mismatch[i];
     end
   end
 
-  // The length of a context whose length is not known yet: the lowest
-  // lower-numbered last beat on it that passes every op check. No accepted
-  // last beat stands below it, so it is accepted too.
+  // A lower last beat sets the length only if no last beat below it on the
+  // context passes the same checks; each beat is compared with every lower
+  // one at once, so that the candidates' checks are the only ones in series.
   always_comb begin
-    for (int i = 0; i < CHILDREN; i++) begin
-      logic                  reference_valid;
-      logic [BEAT_WIDTH-1:0] reference_length;
-      reference_valid = 1'b0;
-      reference_length = '0;
-      for (int j = CHILDREN - 1; j >= 0; j--) begin
-        if (j < i && head_valid[j] && head_ctx[j] == head_ctx[i] && passes_op[j] && head_last[j]) begin
-          reference_valid = 1'b1;
-          reference_length = head_beat[j];
+    for (int j = 0; j < CHILDREN; j++) begin
+      length_reference[j] = length_candidate[j];
+      for (int k = 0; k < CHILDREN; k++) begin
+        if (same_context[j][k] && length_candidate[k]) begin
+          length_reference[j] = 1'b0;
         end
       end
-      same_bad_length[i] = !length_valid[head_ctx[i]] && reference_valid
-                        && (head_beat[i] > reference_length || (head_last[i] && head_beat[i] != reference_length));
+    end
+    for (int i = 0; i < CHILDREN; i++) begin
+      logic conflict;
+      conflict = 1'b0;
+      for (int j = 0; j < CHILDREN; j++) begin
+        if (same_context[i][j] && length_reference[j]
+            && (head_beat[i] > head_beat[j] || (head_last[i] && head_beat[i] != head_beat[j]))) begin
+          conflict = 1'b1;
+        end
+      end
+      same_bad_length[i] = !length_valid[head_ctx[i]] && conflict;
     end
   end
 
