@@ -93,8 +93,13 @@ the kit's SLVT views besides the LVT ones.
      - 274.0 ps
      - 277.1 ps
 
-In ``shift`` both clocks run at 100 MHz and ``scan_en`` is held high. In
-functional operation ``scan_en`` must be low. There are 16 chains on
+In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high for shift and
+low for capture. ``scan_en`` is timed in that mode as an input on ``clk``: a
+change that reaches the pin between 0 and 3.0 ns after a ``clk`` rising edge
+(30% of the 10 ns period) acts at the next rising edge, so the tester needs
+no wait beyond that edge. It is not timed at the functional period, so a
+change of ``scan_en`` needs a whole 10 ns ``clk`` cycle before the edge that
+uses it. In functional operation ``scan_en`` must be low. There are 16 chains on
 ``scan_in[15:0]`` and ``scan_out[15:0]``.
 
 The constraints of the two modes are ``constraints/cse_func.sdc`` and
@@ -257,7 +262,7 @@ Hand-off constraints
 Each hand-off SDC holds what the timer holds after it has read the mode's
 constraints on the routed block: both clocks with their period and waveform,
 the clock uncertainty, the derates, the driving cells and loads, every port
-delay, the case analysis on ``scan_en`` and the bounds and false paths of the
+delay, the case analysis on ``scan_en`` in ``func`` and the bounds and false paths of the
 resets. Every value is a literal in ps or fF. The file sources nothing and has
 no variables, expressions or conditions, so any SDC reader takes it alone.
 

@@ -71,14 +71,18 @@ The register port's ready outputs are low from the fourth ``clk`` edge after
 ``rst_n`` falls until the internal core reset releases, and an access accepted
 in between completes with SLVERR and, if it is a read, returns 0. All ready and valid outputs of the register
 port are low from the third ``axi_aclk`` edge after ``axi_aresetn`` falls.
+Both resets must be asserted at power-up. Until the register port's own reset
+has acted, its outputs are undefined; the fourth-edge rule applies to later
+core resets.
 
 A core reset clears every context, every credit counter, every buffer, the
 totals queue and every register (``ROOT`` and the error registers too).
 
 A reset of the register port alone (``axi_aresetn``) clears the AXI4-Lite
-slave and the core side of its handshake. An access in flight is lost, with no
-response, though a write that had already reached the register file may have
-taken effect. The engine, its contexts and its registers keep running and keep
+slave and the core side of its handshake. An access that the slave has
+accepted (valid and ready high at an ``axi_aclk`` edge) and not yet answered is
+lost, with no response, though such a write may have taken effect. A write that
+was not accepted never acts. The engine, its contexts and its registers keep running and keep
 their values. While the register port is in reset, all of its ready and valid
 outputs are low.
 
@@ -316,7 +320,8 @@ Every error sets its bit in ``ERR_STATUS``. The first error while
 ``ERR_FIRST.valid`` is clear is captured in ``ERR_FIRST``. The offending flit is
 dropped, and its credit is returned if it took a slot. Errors that name a
 context stop that context: it produces no further totals or results until
-software writes its bit in ``CTX_CLEAR``.
+software writes its bit in ``CTX_CLEAR``. A stop applies from the next cycle:
+beats of other children checked in the same cycle are checked as before it.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +521,7 @@ write changes or acts on.
      - ``CTX_BUSY``
      - RO
      - 0
-     - bits 15:0, the context is not free
+     - bits 15:0, the context is not free, or is stopped
 
 ``ERR_FIRST.valid`` is cleared by a write to ``ERR_STATUS`` that leaves every
 bit of ``ERR_STATUS`` clear. While valid is clear, ``ERR_FIRST`` reads 0.
@@ -545,9 +550,9 @@ Requests that meet
      - the order is free: the context ends stopped, or freed with the error
        still recorded in ``ERR_STATUS``
    * - first beats from several children on a free context in one cycle
-     - the lowest-numbered child's beat sets the op that the others are
-       checked against; the length is set by the lowest-numbered child that
-       ends its contribution in that cycle
+     - the lowest-numbered child's accepted beat sets the op that the others
+       are checked against, and the lowest-numbered child whose accepted beat
+       ends its contribution sets the length; a dropped beat sets neither
    * - a ``CTX_CLEAR`` write during a healthy scan
      - no effect
    * - a ``CTX_CLEAR`` write to a stopped context whose scan is in the
@@ -632,6 +637,9 @@ Scan
      - chain outputs while ``scan_en`` is high, low while it is low
 
 In scan shift both clocks run at 100 MHz, in phase, and ``scan_en`` is high.
+``scan_en`` is timed on ``clk`` at that rate: a change that reaches the pin at
+most 3.0 ns after a ``clk`` rising edge acts at the next rising edge, with no
+further wait.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Every scan register
 inverts the bit that it shifts, and a chain that holds both clock domains
 crosses from ``clk`` to ``axi_clk`` once, behind a lockup latch. The chain

@@ -336,8 +336,8 @@ Bypasses
        starts the next stream in the following cycle, with no gap
    * - context table
      - when beats of several children reach a free context in one cycle, the
-       lowest-numbered child's beat sets the op that the others are checked
-       against, and the lowest-numbered child that ends its contribution in a
-       cycle sets the length that the others are checked against
+       lowest-numbered child's accepted beat sets the op that the others are
+       checked against, and the lowest-numbered child whose accepted beat ends
+       its contribution sets the length; a dropped beat sets neither
 
 The receive buffers have no bypass: a flit always spends P0 being written.

@@ -299,7 +299,8 @@ Contexts
 
 Each of the 16 contexts is in one of five states, and a stopped flag beside
 the state marks a context that an error has named. ``CTX_BUSY`` shows every
-state but free, and ``CTX_STOPPED`` shows the flag.
+state but free, and every stopped context, and ``CTX_STOPPED`` shows the
+flag.
 
 .. list-table::
    :header-rows: 1
@@ -540,8 +541,12 @@ from the slow side would be seen on two ``clk`` edges. Levels avoid both. The
 ``cse_regs`` side of the handshake is also cleared by the AXI reset, so a reset
 of the register port alone cannot leave it waiting for a phase that never comes.
 
-In ``func`` ``scan_en`` is low. In ``shift`` the tester drives both clock ports
-at 100 MHz and holds ``scan_en`` high, and only the chain paths are timed.
+In ``func`` ``scan_en`` is low, held by case analysis. In ``shift`` the tester
+drives both clock ports at 100 MHz, and ``scan_en`` is an input on ``clk`` with
+the shift budget of the other inputs, 0 to 30% of the period after the clock
+edge. That mode times the ``scan_en`` tree to the scan flops' SE pins, the
+clock gate copies' test enables and the ``scan_out`` gates, and the paths it
+selects both ways, shift and capture, at the tester's clock.
 
 
 Clock trees
@@ -658,7 +663,9 @@ Clocks and resets*. In outline:
   is reset with it. The register port stays alive but holds its ready outputs
   low, and an access it had already accepted completes with SLVERR.
 - A reset of the register port alone clears the slave and the core side of the
-  handshake. An access in flight is lost, and the engine keeps running.
+  handshake. An access that the slave has accepted and not yet answered is
+  lost, a write that was not accepted never acts, and the engine keeps
+  running.
 - The two resets may overlap in any order and any cycle. Each domain leaves
   reset on its own synchronizer, and the register port accepts no access until
   the core is out of reset too.
