@@ -201,6 +201,27 @@ Results
 Known limits
 ~~~~~~~~~~~~
 
+- A register access whose valids fall with ``axi_aresetn`` after the slave has
+  raised ready, and before the edge that would complete the handshake, is
+  still taken: a write then acts on the register file with whatever the
+  payload lines carry, and a read is answered. Both resets' rules of AXI4 and
+  of *Mahogany-CSE interface, Clocks and resets* are broken. Repaired in
+  release 1.2.
+- A beat dropped for its own error, in the same cycle as other children's
+  beats on its context, still sets the op or the length that they are checked
+  against, so ``ERR_STATUS`` can show ``OP_MISMATCH`` or ``LENGTH`` for
+  children that broke no rule. The real error stops the context in that cycle,
+  so no result is wrong. Repaired in release 1.2.
+- ``scan_en`` is timed in neither mode: the functional mode holds it at 0 and
+  the shift mode at 1 by case analysis, so nothing bounds how long a tester
+  must wait after changing it. Repaired in release 1.2.
+- The 940 ps revision was signed off without two of the base's testbench
+  runs, ``stored_burst+age_order`` and ``room_credits``: its design
+  description's testbench list was a copy from before they were added. Its
+  testbench, netlist simulations, coverage and mutants were judged without the
+  runs of the totals queue room rule, of stored scans 16 cycles apart and of
+  the oldest-first order of stored scans. The two-part equivalence covers the
+  ECO's logic.
 - The thinnest hold margin is 8.6 ps at FF in the base, on a scan link in
   chain 12 (8.1 ps on a scan link at release 1.0). The chip's flat timing
   should check the block's hold paths again.
@@ -304,6 +325,20 @@ layouts.
 Known limits
 ~~~~~~~~~~~~
 
+- A register access whose valids fall with ``axi_aresetn`` after the slave has
+  raised ready, and before the edge that would complete the handshake, is
+  still taken: a write then acts on the register file with whatever the
+  payload lines carry, and a read is answered. Both resets' rules of AXI4 and
+  of *Mahogany-CSE interface, Clocks and resets* are broken. Repaired in
+  release 1.2.
+- A beat dropped for its own error, in the same cycle as other children's
+  beats on its context, still sets the op or the length that they are checked
+  against, so ``ERR_STATUS`` can show ``OP_MISMATCH`` or ``LENGTH`` for
+  children that broke no rule. The real error stops the context in that cycle,
+  so no result is wrong. Repaired in release 1.2.
+- ``scan_en`` is timed in neither mode: the functional mode holds it at 0 and
+  the shift mode at 1 by case analysis, so nothing bounds how long a tester
+  must wait after changing it. Repaired in release 1.2.
 - The SRAM macro ``fakeram_256x128`` has a typical-only Liberty view and no
   layout. Its own delays are derated by 10% in place of 5% at every corner, so
   every path through a bank, the power (16 macros at about 5 mW each) and the
