@@ -133,8 +133,8 @@ route: $(ROUTE_DEF)
 
 # Hold repair on the routed database, with the flow's extraction
 HOLD_DEF := $(LAYOUT_DIR)/5_3_hold.def
-HOLD_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/hold.tcl flow/timing_summary.tcl flow/supply_check.tcl \
-  flow/area.tcl
+HOLD_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/hold.tcl flow/clock_routed.tcl flow/timing_summary.tcl \
+  flow/supply_check.tcl flow/area.tcl
 
 .PHONY: hold
 

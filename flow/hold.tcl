@@ -57,6 +57,7 @@ proc legalize_changed {start} {
 # legalization, and the hold that new sizes take away is repaired again, last with plain buffers,
 # because a delay cell added in that pass broke the slew limit once more.
 global_route -start_incremental
+source $flow_dir/clock_routed.tcl
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
 legalize_changed $start

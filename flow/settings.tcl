@@ -99,6 +99,16 @@ set clock_balance_passes 6
 # had 265 ps of setup or more at SS at 940 ps, and the read paths gain the same amount.
 set clock_bank_advance 60.0
 
+# Leaves over the insertion bound after routing, in ps at the slow corner as the hold stage reads it
+# The balance sizes the leaves on the placement's estimate. In the first layout of the repaired RTL
+# one leaf that it had stepped down, an ICGx4DC of 28 prefix network registers, came out the latest
+# of the tree at 300.5 ps in the clock tree check, against the specification's bound of 300 ps. The
+# hold stage steps each leaf whose latest sink it reads above this bound back up its ladder before
+# it repairs hold (flow/clock_routed.tcl). Its timer, with both corners loaded, read the latest
+# sinks about 10 ps later than the clock tree check does: on that layout 101 leaves were stepped,
+# and the check then read 297.8 ps where the stage read 308.3.
+set clock_routed_insertion_bound 297.0
+
 # Input register advance, in ps at the slow corner on the placement's estimate
 # An input's hold counts from the registers' mean clock arrival, and the leaves are balanced to
 # the arrival that nine in ten reach, about 12 ps after the mean. The leaves of the 8,472 registers
