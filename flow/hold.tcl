@@ -58,9 +58,21 @@ proc legalize_changed {start} {
 # because a delay cell added in that pass broke the slew limit once more.
 global_route -start_incremental
 source $flow_dir/clock_routed.tcl
+
+# scan_en, as the shift mode times it
+# The functional constraints hold scan_en at 0, so its paths to the scan flops' SE pins, the clock
+# gate copies' test enables and the scan_out gates have no hold check here. Sign-off's shift mode
+# times them from the clk edge at the registers' mean arrival, with no more delay (run signoff_09:
+# an SE pin on the port's own net, clocked 44 ps after that edge, missed by 44 ps at SS). Hold
+# checks do not depend on the period, so the case analysis is lifted and scan_en gets the shift
+# mode's least input delay for these repairs.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
 legalize_changed $start
+report_checks -path_delay min -from [get_ports scan_en] -format end -endpoint_count 3
+set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 legalize_changed $start
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
