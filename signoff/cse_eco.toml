@@ -58,6 +58,22 @@ from = ["axi_aresetn"]
 modes = ["func"]
 reason = "register port reset, asynchronous at the pin, into its two-stage synchronizer on axi_clk"
 
+# The shift mode times scan_en rather than holding it at 1, so the capture paths from the reset pins
+# into their synchronizers' first stages are seen there too.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage"]
+modes = ["shift"]
+reason = "core reset, asynchronous at the pin and inactive during shift and capture, into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_aresetn"]
+to = ["u_axi_reset.first_stage"]
+modes = ["shift"]
+reason = "register port reset, asynchronous at the pin and inactive during shift and capture, into its two-stage synchronizer"
+
 # Structure
 [[allow]]
 what = "latch"
