@@ -2449,6 +2449,19 @@ module cse_tb;
     wait_cycles(30);
     expect_error(9'h004, 9'h000, ERR_LENGTH, 6, 8, 16'h0100, "contribution longer than the first");
     clear_errors(16'h0100, "after the second length error");
+    // A contribution that runs past the known length without a last beat is
+    // stopped at the first beat beyond it, not at beat 15
+    push_raw(2, 10, 0, 0, {1'b0, OP_XOR});
+    push_raw(2, 10, 1, 1, {1'b0, OP_XOR});
+    wait_cycles(20);
+    push_raw(5, 10, 0, 0, {1'b0, OP_XOR});
+    push_raw(5, 10, 1, 0, {1'b0, OP_XOR});
+    wait_cycles(20);
+    expect_reg(ADDR_ERR_STATUS, 32'h0, "beat at the known length without a last beat");
+    push_raw(5, 10, 2, 0, {1'b0, OP_XOR});
+    wait_cycles(30);
+    expect_error(9'h004, 9'h000, ERR_LENGTH, 5, 10, 16'h0400, "beat beyond the known length without a last beat");
+    clear_errors(16'h0400, "after the beat beyond the known length");
 
     // Length on every context
     for (int c = 0; c < n_contexts; c++) begin
@@ -3258,6 +3271,33 @@ module cse_tb;
         clear_errors(16'(1 << c), "after a dropped beat beside other children's beats");
         cases++;
       end
+    end
+    // The lowest child's accepted last beat sets the length that higher
+    // children's beats of its cycle are checked against. Every child has
+    // beats 0 to 5 on a gathering context with no length, and the children
+    // above j one more; in one cycle child j ends at beat 6 and each higher
+    // child sends beat 7, which runs past that length. Each child keeps its
+    // own op bit 3, so that both settings of every child's bit are checked.
+    for (int j = 0; j < n_children - 1; j++) begin
+      int c;
+      logic [2:0] base_op;
+      c = (6 * (n_children - 1) + j) % n_contexts;
+      base_op = (j % 2 == 0) ? OP_AND : OP_MIN;
+      for (int i = 0; i < n_children; i++) begin
+        for (int b = 0; b < ((i > j) ? 7 : 6); b++) push_raw(i, c, b, 0, {1'((i + j) % 2), base_op});
+      end
+      wait_cycles(40);
+      expect_reg(ADDR_ERR_STATUS, 32'h0, $sformatf("beats before the length on context %0d", c));
+      push_raw(j, c, 6, 1, {1'((j + j) % 2), base_op});
+      for (int i = j + 1; i < n_children; i++) push_raw(i, c, 7, 0, {1'((i + j) % 2), base_op});
+      wait_cycles(30);
+      for (int i = j + 1; i < n_children; i++) begin
+        `CHECK(child_last_send[i] == child_last_send[j], ("length case, child %0d: child %0d sent in cycle %0d, child %0d in %0d, not one cycle", j, i, child_last_send[i], j, child_last_send[j]))
+      end
+      expect_error(9'h004, 9'h000, ERR_LENGTH, j + 1, c, 16'(1 << c),
+        $sformatf("child %0d's last beat sets the length for higher children's beats on context %0d", j, c));
+      clear_errors(16'(1 << c), "after a length set in the same cycle");
+      cases++;
     end
     $display("same-cycle drops: %0d cases checked", cases);
     check_one_scan(3, BEATS, "scan after the dropped beats");
