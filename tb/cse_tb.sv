@@ -2450,18 +2450,25 @@ module cse_tb;
     expect_error(9'h004, 9'h000, ERR_LENGTH, 6, 8, 16'h0100, "contribution longer than the first");
     clear_errors(16'h0100, "after the second length error");
     // A contribution that runs past the known length without a last beat is
-    // stopped at the first beat beyond it, not at beat 15
-    push_raw(2, 10, 0, 0, {1'b0, OP_XOR});
-    push_raw(2, 10, 1, 1, {1'b0, OP_XOR});
-    wait_cycles(20);
-    push_raw(5, 10, 0, 0, {1'b0, OP_XOR});
-    push_raw(5, 10, 1, 0, {1'b0, OP_XOR});
-    wait_cycles(20);
-    expect_reg(ADDR_ERR_STATUS, 32'h0, "beat at the known length without a last beat");
-    push_raw(5, 10, 2, 0, {1'b0, OP_XOR});
-    wait_cycles(30);
-    expect_error(9'h004, 9'h000, ERR_LENGTH, 5, 10, 16'h0400, "beat beyond the known length without a last beat");
-    clear_errors(16'h0400, "after the beat beyond the known length");
+    // stopped at the first beat beyond it, not at beat 15, for every child
+    for (int i = 0; i < n_children; i++) begin
+      int other;
+      int c;
+      other = (i + 3) % n_children;
+      c = (10 + i) % n_contexts;
+      push_raw(other, c, 0, 0, {1'b0, OP_XOR});
+      push_raw(other, c, 1, 1, {1'b0, OP_XOR});
+      wait_cycles(20);
+      push_raw(i, c, 0, 0, {1'b0, OP_XOR});
+      push_raw(i, c, 1, 0, {1'b0, OP_XOR});
+      wait_cycles(20);
+      expect_reg(ADDR_ERR_STATUS, 32'h0, $sformatf("child %0d's beat at the known length without a last beat", i));
+      push_raw(i, c, 2, 0, {1'b0, OP_XOR});
+      wait_cycles(30);
+      expect_error(9'h004, 9'h000, ERR_LENGTH, i, c, 16'(1 << c),
+        $sformatf("child %0d's beat beyond the known length without a last beat", i));
+      clear_errors(16'(1 << c), "after the beat beyond the known length");
+    end
 
     // Length on every context
     for (int c = 0; c < n_contexts; c++) begin
