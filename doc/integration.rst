@@ -314,13 +314,17 @@ Main after release 1.1
 ----------------------
 
 Main now builds the layouts of release 1.2, which is in progress and not
-released: the banks are clocked ahead of the registers, hold is repaired once
-on the routed database, and the block carries 4,697 hold cells in place of
-9,611 (*Mahogany-CSE release notes, Release 1.2*). Its ports, pins, pin order,
-outline, macros and constraints at the ports are those of release 1.1, but its
-thinnest hold at the fast corner is 4.9 ps, on a scan link in the south bus
-band, against 8.6 ps. Integration should take the views of release 1.1, built
-from its commit, until release 1.2 has its release run.
+released (*Mahogany-CSE release notes, Release 1.2*). Its RTL repairs two
+faults at the ports that releases 1.0 and 1.1 carry: a register access whose
+valids fall with ``axi_aresetn`` before its handshake was still taken, and a
+beat dropped for its own error set the op or the length that other children's
+beats of its cycle were checked against. Its shift mode times ``scan_en``. Its
+ports, pins, pin order, outline and macros are those of release 1.1, but its
+layout is new, and its thinnest hold at the fast corner is 6.0 ps, on
+``scan_en`` to a bus stage's SE pin in the shift mode (7.3 ps in the
+functional mode), against 8.6 ps. Integration should take the views of
+release 1.1, built from its commit, until release 1.2 has its release run, and
+should know that release 1.1 carries both faults.
 
 What differs between the revisions
 ----------------------------------

@@ -606,7 +606,11 @@ of a data input aim 15 ps ahead, because an input's hold counts from the mean
 clock arrival and every picosecond that such a register lags the mean costs
 delay on the input. The gates step from ICGx8DC through ICGx4DC and ICGx5 to
 ICGx4, the buffers from BUFx12f through BUFx8 and BUFx6f to BUFx4f. No cell is
-added, and smaller leaves load the branches less.
+added, and smaller leaves load the branches less. The balance works on the
+placement's estimate, so before it repairs hold on the routed database the
+hold stage steps each leaf whose latest sink it reads above 297 ps one size
+back up, up to three times (``flow/clock_routed.tcl``). That stage's timer
+reads the latest sinks about 10 ps later than the clock tree check does.
 
 ``axi_clk`` has 71 registers in five leaves under one branch buffer, and delay
 buffers between its pin and its root bring its mean to that of ``clk``. They
@@ -623,22 +627,22 @@ the 28% that the requirements allow.
 
    * - Figure, slow corner
      - Bound
-     - Routed layout of commit 8fb97fd
+     - Routed layout of commit 9918ecb
    * - ``clk`` insertion delay, latest register or bank pin
      - 300 ps
-     - 297.1 ps
+     - 297.9 ps
    * - ``clk`` skew at the registers
      - 49 ps
-     - 37.0 ps
+     - 41.3 ps
    * - bank clock pins ahead of the registers' mean
      - 20 to 100 ps
-     - 47.3 to 66.6 ps
+     - 44.0 to 70.2 ps
    * - ``axi_clk`` insertion delay, latest pin
      - 300 ps
-     - 278.7 ps
+     - 282.8 ps
    * - mean of ``clk`` minus mean of ``axi_clk``
      - within 30 ps
-     - 9.4 ps
+     - 5.9 ps
 
 The insertion bound keeps the 5% derate of the tree under 15 ps, the skew bound
 is 5% of the base period, and the offset bound is the 30 ps that sign-off allows
@@ -1011,10 +1015,16 @@ therefore check the bus outputs' hold 25 ps earlier
 read 0 to 28 ps below sign-off and have over 36 ps of hold at FF at sign-off,
 so they get no correction.
 
-On the layout of commit 8fb97fd the repair put in 4,697 hold buffers and delay
-cells: 239 at bank inputs, 1,148 behind inputs, 239 on scan links, 3 at
-parent link outputs and 3,068 on other paths, most of them behind the inputs'
-port buffers. Release 1.1 had 9,611. The stage legalizes its cells after each
+The functional constraints hold ``scan_en`` at 0, so the stage lifts that case
+analysis and gives ``scan_en`` the shift mode's least input delay while it
+repairs hold: the shift mode times ``scan_en`` to the scan flops, and an SE pin
+on the port's own net missed by 44 ps there before the stage did so (run
+signoff_09).
+
+On the layout of commit 9918ecb the repair put in 5,035 hold buffers and delay
+cells: 316 at bank inputs, 1,162 behind inputs, 222 on scan links, 1 at an
+output and 3,334 on other paths, most of them behind the inputs' port buffers.
+Release 1.1 had 9,611. The stage legalizes its cells after each
 pass before it repairs slew, because a delay cell that legalization took out
 of a bank's channel drove up to 80 um of wire at 0.395 ns of slew (run
 signoff_07), and it ends with plain buffers. An input still needs a median 9 ps of
