@@ -99,3 +99,13 @@ signoff_07_cse_eco,partial sign-off,2,82445,16060,18.0,0,4.9,,,signoff_07_base.r
 hold_02,hold repair,2,82445,16062.3,26.0,0,4.9,,0,signoff_07_base.rst
 signoff_08_cse,sign-off,2,82445,16062,33.4,0,4.9,,0,signoff_08_base.rst
 signoff_08_cse_eco,partial sign-off,2,82445,16062,18.1,0,4.9,,,signoff_08_base.rst
+repair_01,synthesis,2,83511,,-415.9,,,,,signoff_09_repair.rst
+repair_02,synthesis,2,82056,,-190.6,,,,,signoff_09_repair.rst
+repair_02,placement,2,82056,15241.1,-22.4,-167,,,,signoff_09_repair.rst
+repair_02,global route,2,82056,15753.5,23.9,0,,0,,signoff_09_repair.rst
+repair_02,hold repair,2,82056,16057.7,25.2,0,8.6,,0,signoff_09_repair.rst
+signoff_09_slack,partial sign-off (FAIL: shift hold),2,82056,16057.7,32.6,0,-44.2,,,signoff_09_repair.rst
+repair_03,hold repair,2,82056,16058.9,25.2,0,8.6,,0,signoff_09_repair.rst
+repair_03,eco round,2,82056,,15.2,0,8.6,,0,signoff_09_repair.rst
+signoff_09_cse,sign-off,2,82040,16059,32.5,0,6.0,,0,signoff_09_repair.rst
+signoff_09_cse_eco,sign-off,2,82040,16059,12.8,0,6.0,,0,signoff_09_repair.rst
