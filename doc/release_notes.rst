@@ -4,26 +4,42 @@ Mahogany-CSE release notes
 Release 1.2 (in progress)
 -------------------------
 
-Release 1.2 recovers area and power from the hold cells and the clock network
-of release 1.1, with the RTL, outline, floorplan, macros, pins, bus stages,
-testbench and locked limits unchanged. It is not released yet: main carries
-its layouts. The base passed its whole sign-off at 0.98 ns (sign-off 8,
-SIGNOFF PASS), the ECO revision has passed its slack, power, electrical and
-frozen checks but not yet its whole run, and neither has had a release run, so
-release 1.1 stays the shipped release.
+Release 1.2 repairs two faults at the ports that releases 1.0 and 1.1 carry,
+times ``scan_en`` in the shift mode, signs off the 940 ps revision with
+exactly the base's testbench runs, and recovers area and power from the hold
+cells and the clock network of release 1.1. The outline, floorplan, macros,
+pins, bus stages and locked limits are unchanged. It is not released yet: main
+builds its layouts, from synthesis of the repaired RTL. The base passed its
+whole sign-off at 0.98 ns and the ECO revision at 0.94 ns, with the same bench
+runs (sign-off 9, SIGNOFF PASS each); the base's whole run came before the
+last two bench tests, which its partial run then passed. Neither revision has
+had a release run, so release 1.1 stays the shipped release.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
 
+- Register port. An access is taken only if its valids are still high at the
+  edge that ends the slave's ready cycle, so a write or read whose valids fall
+  with ``axi_aresetn`` before its handshake never acts and gets no response
+  (*Mahogany-CSE interface, Clocks and resets*).
+- Beat checks. Only an accepted beat of a lower-numbered child sets the op or
+  the length that the other beats of its cycle are checked against
+  (*Mahogany-CSE interface, Requests that meet*). The references rest on what
+  a context holds in each state, so that the checks keep their depth.
+- ``scan_en`` is timed in the shift mode with the other inputs' budget: a
+  change at most 3.0 ns after a ``clk`` edge acts at the next edge of the
+  tester's clock. The layout's hold stage repairs its hold as that mode reads
+  it.
+- The ECO revision's design description is written from the base's, so both
+  revisions run the same twelve bench runs.
 - Measurement first (runs/measure_01_release_1_1.rst). On the release 1.1
   base the bank inputs and the inputs read a median +80.7 and +46.8 ps of hold
   at FF against a need of a few ps. The layout's pads of 30 and 20 ps were
   exactly the difference between its timer and sign-off's, and the hold
   repair ran three times on estimates.
-- Bank clocks. The banks are now clocked 47 to 67 ps ahead of the registers'
-  mean at SS, by feed buffers level with the top branches of the tree, so that
-  the clock meets most of their 50 ps of input hold. Bank writes had over
-  265 ps of setup to give, and bank reads gain (*Mahogany-CSE design
+- Bank clocks. The banks are clocked 44 to 70 ps ahead of the registers' mean
+  at SS, by feed buffers level with the top branches of the tree, so that the
+  clock meets most of their 50 ps of input hold (*Mahogany-CSE design
   specification, Clock trees*).
 - Input registers. The leaves of the registers within four cells of a data
   input aim 15 ps ahead of the other leaves, because an input's hold counts
@@ -31,84 +47,89 @@ What changed and why
 - Hold repair. Hold is repaired once, on the routed database with the flow's
   extraction, to 3 ps, and the input and bank pads are gone. The layout checks
   the bus outputs' hold 25 ps earlier, which is its timer's measured
-  difference from sign-off's less a margin, so no bus output gets a cell that
-  sign-off does not need.
+  difference from sign-off's less a margin. Before it repairs hold, the stage
+  steps leaves that came out late after routing back up their ladder.
 
 Before and after
 ~~~~~~~~~~~~~~~~
 
 Release 1.1 figures come from its release run (runs/release_1_1.rst) and
-measurement 1. The release 1.2 figures come from the layouts of commit 8fb97fd
-(runs/signoff_08_base.rst): the base's whole sign-off and a partial run of the
-ECO revision.
+measurement 1. The release 1.2 figures come from the layouts that commit
+9918ecb builds, judged by sign-off 9 (runs/signoff_09_repair.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - Release 1.2 layout (8fb97fd)
+     - Release 1.2 layout (9918ecb)
    * - power at TT, base (ECO revision), estimate
      - 136.2 mW (140.6)
-     - 134.4 mW (138.7)
+     - 134.8 mW (139.0)
    * - banks
      - 83.84 mW
-     - 83.80 mW
+     - 84.01 mW
    * - clock network (trunk and branches, gate copies, leaf buffers)
      - 11.97 mW (6.18, 3.48, 1.62)
-     - 13.07 mW (6.75, 3.88, 1.76)
+     - 13.19 mW (6.84, 3.97, 1.69)
    * - registers
      - 17.71 mW
-     - 17.69 mW
+     - 17.65 mW
    * - hold cells
      - 3.71 mW
-     - 1.33 mW
+     - 1.49 mW
    * - other logic
      - 19.00 mW
-     - 18.54 mW
+     - 18.42 mW
    * - hold cells (scan, input, bank, output, other)
      - 9,611 (254, 636, 3,945, 162, 4,614)
-     - 4,697 (239, 1,148, 239, 3, 3,068)
-   * - standard cell area, instances
-     - 16,579 um2, 114,740
-     - 16,062.3 um2, 108,117
+     - 5,035 (222, 1,162, 316, 1, 3,334)
+   * - standard cell area
+     - 16,579 um2
+     - 16,058.9 um2
    * - setup at SS, TT, FF, base
      - +33.5, +147.1, +203.4 ps
-     - +33.4, +204.7, +260.1 ps
+     - +32.5, +194.3, +248.3 ps
    * - setup at SS, TT, FF, ECO revision
      - +10.7, +128.4, +184.8 ps
-     - +18.1, +184.2, +239.2 ps
-   * - hold at SS, TT, FF
+     - +12.8, +176.9, +228.5 ps
+   * - hold at SS, TT, FF, base
      - +30.7, +17.9, +8.6 ps
-     - +25.0, +13.2, +4.9 ps
+     - +26.2, +13.3, +6.0 ps (``scan_en`` in the shift mode)
    * - clk registers at SS, skew
      - 258.1 to 297.0 ps, 38.9 ps
-     - 260.2 to 297.1 ps, 37.0 ps
+     - 256.5 to 297.9 ps, 41.3 ps
    * - bank clock pins at SS
      - 283.5 to 302.8 ps
-     - 47.3 to 66.6 ps ahead of the registers' mean
+     - 44.0 to 70.2 ps ahead of the registers' mean
    * - SLVT share, base and ECO revision
      - 1.24%, 3.01%
-     - 1.32%, 2.66%
+     - 1.37%, 2.82%
    * - instances touched by the ECO
      - 1,934 (1.77%)
-     - 1,369 (1.33%)
+     - 1,509 (1.46%)
 
 Known limits
 ~~~~~~~~~~~~
 
-- Power misses its targets: 134.4 mW in the base against 133.6, and 138.7 mW
-  in the ECO revision against 138.0. The hold cells gave back 2.4 mW, but the
-  clock network took 1.1 mW more: the bank feeds' wires and the input leaves,
-  which the balance now steps down less. Both stand in signoff/pending.
-- The thinnest hold is 4.9 ps at FF, on a scan link in the south bus band,
-  against 8.6 ps in release 1.1, because hold is now repaired to 3 ps on the
-  flow's extraction in place of 10 ps plus pads on estimates. The chip's flat
-  timing should check the block's hold paths again.
+- Power misses its targets: 134.8 mW in the base against 133.6, and
+  139.0 mW in the ECO revision against 138.0. The hold cells gave
+  back 2.2 mW, but the clock network takes 1.2 mW more than in release 1.1:
+  the bank feeds' wires and the input leaves, which the balance steps down
+  less. Both stand in signoff/pending.
+- The repaired RTL's layout has 5,035 hold cells, against release 1.2's
+  target of 4,800 (4,697 on release 1.1's RTL). It stands in signoff/pending.
+- The thinnest hold is 6.0 ps at FF, on ``scan_en`` to a bus stage's SE pin
+  in the shift mode, and 7.3 ps in the functional mode, against 8.6 ps in
+  release 1.1, because hold is now repaired to 3 ps on the flow's extraction.
+  The chip's flat timing should check the block's hold paths again.
+- The beat checks' same-cycle references rest on what a context holds in each
+  state. The bench covers them; no formal proof shows it.
 - The change to the bank clocks has not had its change review by a reviewer
   with no part in it.
 - The limits of release 1.1 below stand, but for the hold cells on the bus
-  outputs, which are gone.
+  outputs, which are gone, and the two port faults, the untimed ``scan_en``
+  and the ECO revision's missing bench runs, which are repaired.
 
 Release 1.1
 -----------
