@@ -11,8 +11,7 @@ cells and the clock network of release 1.1. The outline, floorplan, macros,
 pins, bus stages and locked limits are unchanged. It is not released yet: main
 builds its layouts, from synthesis of the repaired RTL. The base passed its
 whole sign-off at 0.98 ns and the ECO revision at 0.94 ns, with the same bench
-runs (sign-off 9, SIGNOFF PASS each); the base's whole run came before the
-last two bench tests, which its partial run then passed. Neither revision has
+runs (sign-off 9, SIGNOFF PASS each, both at commit b4ca175). Neither revision has
 had a release run, so release 1.1 stays the shipped release.
 
 What changed and why

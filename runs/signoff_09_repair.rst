@@ -202,3 +202,10 @@ with its own ``--out`` beside the ECO revision's whole run, passed all six check
 survivor. Both whole runs wrote their figures to ``runs/signoff.csv``. The base's rows were undone
 in the checkout by a ``git checkout`` of the file before the ECO revision's run, and were put back
 by hand from the values that the base's run had written, as the file's diff showed them then.
+
+The base's second whole run
+---------------------------
+
+``signoff run signoff/cse.toml --record`` at commit b4ca175, with the final testbench, ran from
+04:50 UTC beside nothing else and gave SIGNOFF PASS with 28 checks passed (ended at 06:19 UTC, 89 min; no mutant survived; the same setup, hold and power as the first run: +32.5 ps, +6.0 ps and 134.77 mW). Its figures
+are those of the first run, so ``runs/signoff.csv``, where the first run's rows had been put back by hand, did not change.

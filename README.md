@@ -95,6 +95,7 @@ built the same way. Both carry the two port faults and the untimed `scan_en`
   macros and bus stages of the recovery work; the hold stage now also steps
   leaves that came out late after routing back up their ladder,
 - the base's whole sign-off at 980 ps (sign-off 9, commit 9918ecb, SIGNOFF
+  PASS, 28 passed, and again at commit b4ca175 with the final bench, SIGNOFF
   PASS, 28 passed) and the ECO revision's at 940 ps with the base's twelve
   bench runs (sign-off 9, commit b4ca175, SIGNOFF PASS, 29 passed), both
   revisions' own checks, and the equivalence of both routed netlists with the
@@ -107,11 +108,6 @@ built the same way. Both carry the two port faults and the untimed `scan_en`
 
 Open for release 1.2:
 
-- the base's whole run was made at commit 9918ecb; commits 6f5e503 and
-  b4ca175 then added the bench tests for the two survivors, and the base's
-  `bench`, `coverage`, `mutants` and `gatesim` checks were run again on them
-  (a partial run at commit b4ca175: all four pass, and no mutant survives),
-  but the base has had no whole run since,
 - power at TT on the workload run misses its targets: 134.8 mW in the base
   against 133.6 (sign-off 9), and 139.0 mW in the ECO revision against
   138.0. Both misses stand in `signoff/pending`,
