@@ -207,5 +207,5 @@ The base's second whole run
 ---------------------------
 
 ``signoff run signoff/cse.toml --record`` at commit b4ca175, with the final testbench, ran from
-04:50 UTC beside nothing else and gave SIGNOFF PASS with 28 checks passed (ended at 06:19 UTC, 89 min; no mutant survived; the same setup, hold and power as the first run: +32.5 ps, +6.0 ps and 134.77 mW). Its figures
+04:50 UTC, with ``make hold-paths`` beside it for its first ten minutes, and gave SIGNOFF PASS with 28 checks passed (ended at 06:19 UTC, 89 min; no mutant survived; the same setup, hold and power as the first run: +32.5 ps, +6.0 ps and 134.77 mW). Its figures
 are those of the first run, so ``runs/signoff.csv``, where the first run's rows had been put back by hand, did not change.
